@@ -1,0 +1,167 @@
+Interface of the nqg engine
+===========================
+
+The engine has three AXI4-Stream interfaces on ``clk``, an APB3 slave on ``pclk``, and
+scan. Every data input meets a register with no logic in front of it, and every output
+comes from a register. This page gives what you see at the ports and registers; the
+arithmetic is in the specification (*Specification of the nqg engine*, section Arithmetic).
+
+Ports
+-----
+
+================= ===== ====== ======== ==================================================
+port              dir   width  clock    function
+================= ===== ====== ======== ==================================================
+``clk``           in    1               core clock, 909 ps
+``rst_n``         in    1      async    core reset, active low
+``pclk``          in    1               APB clock, 10 ns
+``presetn``       in    1      async    APB reset, active low
+``w_tdata``       in    256    clk      weight beat
+``w_tvalid``      in    1      clk
+``w_tlast``       in    1      clk      last column beat of the matrix's last strip
+``w_tready``      out   1      clk
+``a_tdata``       in    64     clk      four BF16 elements, element 4k+i in bits 16i+15:16i
+``a_tvalid``      in    1      clk
+``a_tlast``       in    1      clk      last beat of the vector (beat d/4 - 1)
+``a_tready``      out   1      clk
+``r_tdata``       out   64     clk      four BF16 results, row 4k+i in bits 16i+15:16i
+``r_tvalid``      out   1      clk
+``r_tlast``       out   1      clk      last beat of the matrix's results
+``r_tready``      in    1      clk
+``apb_psel``      in    1      pclk
+``apb_penable``   in    1      pclk
+``apb_pwrite``    in    1      pclk
+``apb_paddr``     in    12     pclk     byte address; bits 1:0 are ignored
+``apb_pwdata``    in    32     pclk
+``apb_prdata``    out   32     pclk
+``apb_pready``    out   1      pclk
+``apb_pslverr``   out   1      pclk
+``scan_en``       in    1               shift enable; 0 in functional use
+``scan_in``       in    16              chain inputs; 0 to 14 on ``clk``, 15 on ``pclk``
+``scan_out``      out   16              chain outputs
+================= ===== ====== ======== ==================================================
+
+Streams
+-------
+
+A beat transfers in a cycle in which ``tvalid`` and ``tready`` are both high. The engine
+keeps to AXI4-Stream: it never waits for ``r_tready`` before raising ``r_tvalid``, and it
+holds ``r_tdata`` and ``r_tlast`` while ``r_tvalid`` is high and ``r_tready`` is low.
+``a_tready`` and ``w_tready`` may fall and rise at any time. A source may hold
+``tvalid`` low for any number of cycles between beats.
+
+A vector is d/4 activation beats. A matrix is M/``ROWS`` strips, each of ``ROWS``/16
+header beats and d x ``ROWS``/32 column beats. Its results are M/4 beats in row order.
+
+Framing errors
+~~~~~~~~~~~~~~
+
+The engine frames every stream by the descriptor's counts. A ``tlast`` in the wrong place
+sets a sticky flag in ``ERROR`` and is otherwise ignored: the vector or matrix goes on
+and ends where the counts say, with correct results.
+
+=========================== ====================================================
+case                        flag
+=========================== ====================================================
+``a_tlast`` before beat d/4 - 1   ``A_TLAST_EARLY``, once a vector at most
+no ``a_tlast`` on beat d/4 - 1    ``A_TLAST_MISSING``
+``w_tlast`` on any other beat     ``W_TLAST_EARLY``, once a matrix at most
+no ``w_tlast`` on the last beat   ``W_TLAST_MISSING``
+=========================== ====================================================
+
+Registers
+---------
+
+Addresses are byte offsets. An access to an address that is not listed, or a write to a
+read-only register, completes with ``apb_pslverr`` high, reads 0 and changes nothing.
+Unused bits read 0 and are ignored on write.
+
+============ ====== ===== ============ ========================================================
+register     offset access reset        fields
+============ ====== ===== ============ ========================================================
+CONTROL      0x000  RW    0            bit 0 ENABLE: the engine accepts new vectors
+LENGTH       0x004  RW    1024         bits 12:0 d, a multiple of 32 from 32 to 4096
+ROWS_TOTAL   0x008  RW    1024         bits 15:0 M, a multiple of 32 from 32 to 65504
+EPSILON      0x00C  RW    0x3727C5AC   FP32 epsilon (1e-5)
+TAG          0x010  RW    0            bits 7:0, travels with each vector's descriptor
+ERROR        0x014  RW1C  0            bit 0 A_TLAST_EARLY, 1 A_TLAST_MISSING,
+                                       2 W_TLAST_EARLY, 3 W_TLAST_MISSING
+STATUS       0x018  RO    0            bit 0 VALID, bit 1 CONFIGURED, bit 2 BUSY,
+                                       bits 15:8 TAG of the last vector started
+COUNTS       0x01C  RO    0            bits 7:0 vectors started, bits 15:8 matrices finished
+============ ====== ===== ============ ========================================================
+
+A write of ``LENGTH`` or ``ROWS_TOTAL`` with a value outside its range completes with
+``apb_pslverr`` high and leaves the register unchanged.
+
+``ERROR``, ``STATUS`` and ``COUNTS`` show the last status word that the core sent. Until a
+status word has arrived after ``presetn``, ``STATUS.VALID`` is 0 and all three read 0.
+``CONFIGURED`` is 1 once the core holds a configuration after ``rst_n``. ``BUSY`` is 1
+while a vector or matrix is open or any stage holds data. A matrix is finished when its
+last result beat is accepted.
+
+Writing 1 to an ``ERROR`` bit sends a clear request to the core with the configuration.
+The core clears the flag when the word arrives and reports it in its next status word,
+so a read shortly after the write can still show the flag. A flag that is set again by a
+new event in the same cycle as the clear stays set.
+
+Register writes and vectors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every write to ``CONTROL``, ``LENGTH``, ``ROWS_TOTAL``, ``EPSILON``, ``TAG`` or ``ERROR``
+sends the whole configuration to the core. Writes that follow while a word is in flight
+are merged into one later word. A vector takes the core's copy at its first beat. Whether
+a write applies to a vector whose first beat arrives while the word is in flight is free:
+it depends on the clock ratio. Read ``STATUS.TAG`` to see which settings the last vector
+took. ``ENABLE`` = 0 stops the engine from accepting new vectors; a vector that has
+started, and its matrix, complete.
+
+APB timing
+~~~~~~~~~~
+
+The engine inserts no wait state in normal operation. In any cycle in which ``apb_psel``
+is high and ``apb_pready`` is low, it loads ``apb_prdata`` and ``apb_pslverr`` for the
+addressed register, and it raises ``apb_pready`` in the next cycle. A write takes effect
+in the cycle in which ``apb_psel``, ``apb_penable`` and ``apb_pready`` are high. An
+access whose setup phase falls inside the synchronized reset therefore completes one
+cycle later, with the right data.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are asynchronous at the pins and reach the logic two or three
+cycles of their clock later. Hold each low for at least 64 ``clk`` cycles and 4 ``pclk``
+cycles.
+
+============ ===================================================================================
+event        outcome
+============ ===================================================================================
+``rst_n``    The core stops at once. Beats in flight, open vectors and matrices and their results
+             are lost; ``a_tready`` and ``w_tready`` are low and ``r_tvalid`` falls. After the
+             reset the core sends a status word with ``CONFIGURED`` = 0, the APB side sends the
+             configuration, and the streams open when it arrives. The APB registers keep
+             their values. Start every stream again at a vector or matrix boundary.
+``presetn``  The APB registers return to their reset values and ``apb_pready`` is low. The
+             core goes on with its vectors. After the reset the APB side sends the reset
+             configuration (``ENABLE`` = 0), which applies from the next vector, and the core
+             answers with its status.
+both         Both sides start from reset values.
+============ ===================================================================================
+
+Requests that meet
+------------------
+
+=============================================== ==============================================
+case                                            outcome
+=============================================== ==============================================
+SRAM read and quantizer write to one macro      the read goes first; the write waits a cycle
+register write while a vector loads             the loading vector keeps its descriptor
+header of strip s+1 while strip s finishes      each row carries its own row scale; no conflict
+new vector in a buffer whose matrix is finishing  it starts only after that matrix's last column
+                                                beat; its r waits until the last row has left
+                                                the bank
+``rst_n`` in mid-traffic                        see Resets
+``tlast`` in the wrong place                    see Framing errors
+two APB writes while a word is in flight        merged; the later value wins
+ERROR clear and a new error in one cycle        the flag stays set
+=============================================== ==============================================

@@ -1,0 +1,381 @@
+Specification of the nqg engine
+===============================
+
+The nqg engine takes an activation vector x, normalizes it by its root mean square,
+quantizes it to MXFP8 and multiplies it by a weight matrix that streams in from one
+HBM3E pseudo-channel. It is one flat block in ASAP7 with five SRAMs, clocked at
+1.1 GHz (909 ps). The accelerator places 128 of them, one per pseudo-channel.
+
+For each vector the engine computes, for every matrix row i,
+
+.. math::
+
+   y_i = \mathrm{bf16}\Big( \big(\textstyle\sum_b s_b \sum_{c \in b} w_{ic}\, q_c\big)
+         \times \big(r \times g_i\big) \Big), \qquad
+   r = 1 / \sqrt{\textstyle\sum_c x_c^2 / d + \varepsilon}
+
+where q is the MXFP8 form of x with block scales s, w the E4M3 weights (with the norm
+gain folded in), g the BF16 row scales and d the vector length. The exact order of every
+rounding is given in `Arithmetic`_. The ports and registers are specified in the
+interface specification (*Interface of the nqg engine*).
+
+Operation
+---------
+
+You program ``LENGTH`` (d), ``ROWS_TOTAL`` (M), ``EPSILON`` and ``TAG`` over APB and set
+``CONTROL.ENABLE``. You then send x on the activation stream and the matrix on the
+weight stream, in either order and at any overlap. Results leave on the result stream,
+four rows a beat, strip by strip.
+
+Vectors and matrices pair in order: the n-th matrix is multiplied by the n-th vector.
+Two vectors can be held at once, one in each activation buffer, so vector n+1 loads while
+matrix n streams. Weights of matrix n can start as soon as its vector's first block is
+quantized; the engine stalls the weight stream whenever the column that is next needs a
+block that is not yet stored.
+
+Each vector takes a descriptor (``LENGTH``, ``ROWS_TOTAL``, ``EPSILON``, ``TAG``) from
+the core's copy of the registers at its first x beat. Every unit that works on that
+vector and its matrix uses this descriptor, so a register write applies from the first
+vector whose first beat is accepted after the write has reached the core. ``STATUS.TAG``
+shows the tag of the last vector that started.
+
+Strips
+~~~~~~
+
+The matrix is cut into strips of ``ROWS`` rows (32 in this implementation; the plan
+allowed 16). A strip is a header of ``ROWS``/16 beats of BF16 row scales, then d/(32/``ROWS``)
+column beats. A 1024 x 1024 matrix is 32 strips of 2 + 1024 beats, 32,832 beats in all.
+
+=============== ======================================================================
+beat            content
+=============== ======================================================================
+header beat h   row scale of row 16h+i of the strip in bits 16i+15:16i
+column beat k   byte j holds the weight of row j mod ``ROWS``, column k x (32/``ROWS``) + j div ``ROWS``
+=============== ======================================================================
+
+Rows of a strip accumulate in lanes, one lane a row. At the end of each 32-column block
+every lane hands its exact block sum to the block-sum bank, and a serial FP32 pipeline
+takes one row a cycle from the bank, scales it and adds it to the row's partial. On the
+last block of a strip each row continues through the finish stages and is rounded to
+BF16.
+
+Rates and latency
+~~~~~~~~~~~~~~~~~
+
+=================================================== =========================================
+item                                                value
+=================================================== =========================================
+weight beats                                        1 a cycle, 32 weights
+1024 x 1024 matrix, x loaded, no back-pressure      32,832 cycles, first to last weight beat
+activation beats                                    1 a cycle, 4 elements
+first result beat of a strip                        at most 16 cycles after its last weight beat
+inverse square root                                 at most 40 cycles after the last x beat
+=================================================== =========================================
+
+The result latency is counted from the cycle in which the strip's last column beat is
+accepted on the pins (cycle L) to the first cycle in which ``r_tvalid`` is high with that
+strip's first beat, with ``r_tready`` high and the result FIFO empty. The stages are:
+
+====== ==================================================================
+cycle  stage
+====== ==================================================================
+L+1    north-edge register (weight skid buffer)
+L+2    lane input register, broadcast register
+L+3    product and alignment
+L+4    block accumulate; the block-sum bank loads with it
+L+5    row 0 leaves the bank with its block scale, row scale and r
+L+6/7  block sum to FP32 with the block scale
+L+8/9  FP32 add into the partial
+L+10/11 partial x (r x row scale)
+L+12   BF16 rounding into the result register of row 0
+L+15   row 3 completes the first result beat; ``r_tvalid`` rises
+====== ==================================================================
+
+The engine holds ``w_tready`` low ahead of a strip's last column beat until the r of its
+vector is known, so that this latency holds when x arrives late.
+
+Arithmetic
+----------
+
+Formats
+~~~~~~~
+
+========= ====================================================================
+format    meaning
+========= ====================================================================
+BF16      sign, 8-bit exponent (bias 127), 7-bit fraction
+FP32      IEEE 754 binary32
+E4M3      OCP FP8: sign, 4-bit exponent (bias 7), 3-bit fraction; no infinity;
+          codes 0x7F and 0xFF are NaN; largest magnitude 448 (0x7E)
+E8M0      OCP MX scale: 2^(s-127); 0xFF is NaN
+========= ====================================================================
+
+Every FP32 operation in the engine rounds to nearest, ties to even, with these rules.
+
+- A subnormal input is read as zero of the same sign.
+- A result whose rounded magnitude is below 2^-126 becomes zero with the sign of the
+  exact result.
+- An overflow becomes infinity of the result's sign.
+- Any NaN result is the canonical NaN 0x7FC00000. NaN inputs give NaN.
+- Infinity minus infinity and zero times infinity give NaN.
+- An exact zero sum is +0, except (-0) + (-0) = -0.
+
+A BF16 input (x, row scales) is widened to FP32 by appending 16 zero bits, and a
+subnormal BF16 is read as zero of the same sign.
+
+Block quantization of x
+~~~~~~~~~~~~~~~~~~~~~~~
+
+x is cut into blocks of 32 elements, element 32b+k in block b. For element k let e_k be
+its exponent field and f_k its fraction.
+
+1. An element with e = 0 (zero or subnormal) counts as zero. An element with e = 255
+   (infinity or NaN) is non-finite.
+2. E_max is the largest e over the block's elements with 1 <= e <= 254, or 0 if there is
+   none.
+3. The block scale is s = 0xFF if the block holds a non-finite element, else
+   s = max(E_max - 8, 0).
+4. A zero element becomes E4M3 zero with its sign (0x00 or 0x80).
+5. A normal element has the significand m = 128 + f (eight bits) and the scaled exponent
+   k = e - s, which is at most 8. It becomes the E4M3 value nearest to
+   (m / 128) x 2^k, ties to even:
+
+   - k >= -6: three fraction bits, rounded from f; a carry out of the fraction adds one
+     to k. If k then exceeds 8, or equals 8 with fraction 7, the element saturates to
+     magnitude 448 (exponent field 15, fraction 6). The exponent field is k + 7.
+   - k <= -7: a subnormal, m x 2^(k+2) rounded to an integer between 0 and 8; 8 is the
+     code of the smallest normal (exponent field 1, fraction 0).
+
+6. The elements of a block with s = 0xFF are not specified; that block turns every row
+   of its matrix into NaN (see below).
+
+An all-zero block therefore has s = 0 and zero elements.
+
+Square sum
+~~~~~~~~~~
+
+For each block with a finite scale, every normal element adds the term
+floor(m^2 x 2^27 / 2^(2 (E_max - e))) to the 48-bit unsigned block sum B. Zero elements
+add nothing. The terms are truncated, never rounded, so B does not depend on the order.
+B is at most 32 x 255^2 x 2^27 < 2^48. The block's value is B x 2^(2 E_max - 295).
+
+The block value is converted to FP32 in one rounding and added to the vector's FP32
+sum, which starts at +0, in block order. A block with s = 0xFF makes the sum NaN.
+
+Norm
+~~~~
+
+Once the last block is in, the norm unit computes, each step one FP32 rounding:
+
+1. q = sum / d, with d exact in FP32.
+2. t = q + epsilon.
+3. r = 1 / sqrt(t), correctly rounded. t = NaN or t < 0 gives NaN, t = +-0 gives +inf,
+   t = +inf gives +0. A tie cannot occur, so the result is the FP32 value nearest to the
+   exact root.
+
+Block products
+~~~~~~~~~~~~~~
+
+An E4M3 value with exponent field e and fraction f has the integer significand
+M = f if e = 0, else 8 + f, and the exponent E' = max(e, 1). Its value is
+M x 2^(E' - 10). The product of a weight and an activation element is the signed
+integer (M_w x M_a) << (E'_w + E'_a - 2) in units of 2^-18, at most 36 bits.
+
+Each lane adds its 32 products of a block exactly in a 42-bit two's complement sum A.
+A weight code 0x7F or 0xFF sets the lane's NaN flag for that block.
+
+Row accumulation
+~~~~~~~~~~~~~~~~
+
+At the end of block b the row's block value c = A x 2^(s_b - 145) is converted to FP32
+in one rounding. c is NaN if s_b = 0xFF or the NaN flag is set, and +0 if A = 0.
+The row's partial starts at +0 for each strip, and p = p + c is rounded once per block.
+
+Row finish
+~~~~~~~~~~
+
+On the strip's last block, with g the row scale widened to FP32:
+
+1. factor = r x g, rounded to FP32.
+2. y = p x factor, rounded to FP32.
+3. The result is y rounded to BF16, ties to even; a NaN gives 0x7FC0 and an overflow
+   gives infinity.
+
+Special values at a glance
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================================== ============================================================
+input                                result
+==================================== ============================================================
+zero or subnormal element of x       zero; adds nothing to the square sum
+infinity or NaN in x                 block scale 0xFF, sum NaN, r NaN: every result of the vector is NaN
+all-zero x                           sum +0, q +0, t = epsilon; with epsilon = 0, r = +inf
+element above 448 x 2^s              saturates to 448 (only through rounding of the block's largest)
+NaN weight (0x7F, 0xFF)              that row's result is NaN
+NaN or infinity row scale            follows the FP32 rules (infinity x 0 is NaN)
+subnormal row scale or epsilon       read as zero
+==================================== ============================================================
+
+Memories
+--------
+
+================== ======================= ======================================================
+store              macros                  content and address
+================== ======================= ======================================================
+activation buffer  two ``fakeram_256x64``  element j in word j/8 (bits 8(j mod 8)+7 : 8(j mod 8)),
+0 and 1            each                    word w in macro w mod 2 at address w/2
+block scales       one ``fakeram7_256x32`` scale of block b of buffer u at address 128u + b, bits 7:0
+================== ======================= ======================================================
+
+The macros are single-ported and sit behind the wrappers ``sram_256x64`` and
+``sram_256x32``. The GEMV reads a block as two pairs (addresses 2b and 2b+1 of both
+macros of its buffer) and its scale. Reads are granted at once; a write to a macro that
+is being read in the same cycle waits in the quantizer's output register. Reads take at
+most four cycles in every 32 per buffer, so writes cannot starve, and reads never wait.
+
+A buffer is released in two steps. Its element words and scales go back to the front end
+when the matrix's last column beat has been accepted, since every later stage carries
+what it needs with the data. Its r is released when the matrix's last row has left the
+block-sum bank. A new r waits in the norm unit's output register until then.
+
+Clocks and resets
+-----------------
+
+============ ========= =============================================================
+clock        period    use
+============ ========= =============================================================
+``clk``      909 ps    core; 10 ns in scan shift
+``pclk``     10 ns     APB; asynchronous to ``clk``
+============ ========= =============================================================
+
+``clk`` reaches a root clock gate that drives all of the datapath. The ungated branch
+holds the stream skid buffers, the reset synchronizer, the core half of both crossings,
+the core copy of the configuration and the gate's enable register. The gate is open
+while the synchronized core reset is asserted, while a crossing is busy or the status
+differs from the last value sent, while any skid buffer, pipeline stage or FIFO holds
+data, and while a vector or matrix is open. The enable register resets to open. During
+shift ``scan_en`` holds every clock gate open. The datapath accepts a beat from a skid
+buffer only in a cycle in which the gate passes the next edge.
+
+Both resets are asynchronous at the pin and are synchronized by two flip-flops; every
+register resets synchronously.
+
+============ ========================================= =====================================
+reset        minimum length                            clears
+============ ========================================= =====================================
+``rst_n``    64 ``clk`` cycles and 4 ``pclk`` cycles   the core: buffers, descriptors, streams,
+                                                       error flags, counts, configuration copy
+``presetn``  4 ``pclk`` cycles and 64 ``clk`` cycles   the APB registers
+============ ========================================= =====================================
+
+While a domain is in reset its ports accept nothing: ``a_tready``, ``w_tready`` and
+``r_tvalid`` are low during ``rst_n``, and ``apb_pready`` is low during ``presetn``.
+
+The configuration crosses from ``pclk`` to ``clk`` as one word (enable, length, rows,
+epsilon, tag and an error-clear mask) by a four-phase request and acknowledge handshake
+with held data. The status word crosses back the same way. The APB side sends the
+configuration after every register write, after ``presetn`` ends, and whenever a status
+word shows that the core holds no configuration. The core sends its status whenever it
+differs from the last value sent, and once after each configuration word it receives.
+After ``rst_n`` the core holds ``a_tready`` and ``w_tready`` low until a configuration
+word has arrived.
+
+Units
+-----
+
+================== =========================================================================
+unit               function
+================== =========================================================================
+front_end          activation skid buffer, block staging, quantizer, square sum, norm unit
+activation_store   four ``sram_256x64``, read priority, write wait
+scale_store        one ``sram_256x32``
+gemv               weight skid buffer, header capture, broadcast, lanes, block-sum bank,
+                   scale accumulate, partials, row finish, result FIFO and skid buffer
+register_file      APB3 registers in the ``pclk`` domain
+engine_control     buffer ownership, descriptors, errors, status, root gate enable
+================== =========================================================================
+
+Boundaries between units
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+All signals below are in the ``clk`` domain. A pulse is high for one cycle of the gated
+clock.
+
+``engine_control`` to ``front_end``
+
+=================== ===============================================================================
+signal              meaning
+=================== ===============================================================================
+vector_allow        the front end may accept the first beat of a new vector: the core holds a
+                    configuration, ``ENABLE`` is set, and buffer ``vector_buffer`` is free
+vector_buffer       the buffer that the next or current vector writes; toggles at vector_done
+cfg_length          core copy of ``LENGTH``; the front end keeps its own copy from the first beat
+cfg_epsilon         core copy of ``EPSILON``; kept likewise
+r_release           one pulse per buffer: the matrix's last row has left the bank, r may be replaced
+=================== ===============================================================================
+
+``front_end`` to ``engine_control``
+
+=================== ===============================================================================
+signal              meaning
+=================== ===============================================================================
+vector_start        pulse: the vector's first beat was accepted; the descriptor loads from the
+                    configuration in this cycle
+block_done          pulse: one more block of the current vector is complete in both stores
+vector_done         pulse, with the last block_done
+a_tlast_early       pulse: ``a_tlast`` on a beat before the last
+a_tlast_missing     pulse: no ``a_tlast`` on the last beat
+r_valid             per buffer, r holds the value of that buffer's current vector
+r_value0, r_value1  r per buffer, stable while r_valid
+wake, busy          a beat waits in the skid buffer; the gated logic holds data
+=================== ===============================================================================
+
+``engine_control`` to ``gemv``
+
+=================== ===============================================================================
+signal              meaning
+=================== ===============================================================================
+matrix_allow        the vector of the next matrix has started, so its descriptor is valid
+matrix_buffer       that vector's buffer; toggles at columns_done
+matrix_length       descriptor d of matrix_buffer
+matrix_rows_total   descriptor M of matrix_buffer
+blocks_ready        blocks of matrix_buffer's vector complete in the stores (0 to 128)
+r_ready             r of matrix_buffer's vector is valid (not the r of an older vector)
+=================== ===============================================================================
+
+``gemv`` to ``engine_control``
+
+=================== ===============================================================================
+signal              meaning
+=================== ===============================================================================
+matrix_start        pulse: first header beat of a matrix accepted
+columns_done        pulse: last column beat of the matrix accepted; element words and scales of
+                    matrix_buffer are released
+tail_done           pulse, with tail_buffer: the matrix's last row has left the block-sum bank
+matrix_done         pulse: the matrix's last result beat was accepted on ``r``
+w_tlast_early       pulse: ``w_tlast`` on a beat that is not the matrix's last
+w_tlast_missing     pulse: no ``w_tlast`` on the matrix's last beat
+wake, busy          as for the front end; busy also covers the result FIFO
+=================== ===============================================================================
+
+The root gate enable register is in ``engine_control``, and its output ``clock_on`` goes
+to both datapath units: a skid buffer hands a beat to the gated logic only in a cycle with
+``clock_on`` high.
+
+Floorplan
+---------
+
+The outline is about 1.2:1 with the long side north, sized from the first synthesis for 53%
+utilization (cells and macros over the core). Weights enter on the north edge, in byte
+order under the lanes. The five SRAMs stand in one row flush on the south edge, the scale
+SRAM at the west end and each activation pair mirrored about a shared pin channel. Activations
+enter on the south-west and results leave on the south-east. APB, clocks, resets and scan are
+on the west edge. Signals use M1 to M7; M8 and M9 carry power, with the supply pins on M9.
+
+Scan
+----
+
+Full scan: 15 chains on ``clk`` and one on ``pclk``, from ``scan_in[i]`` to ``scan_out[i]``,
+stitched by location after global placement. ``scan_en`` holds every clock gate open.
+No chain ends on a synchronizer's first stage. In the RTL ``scan_out`` is tied low and
+``scan_in`` is unread; the flow connects them.

@@ -1,0 +1,47 @@
+// nqg package
+
+package nqg_pkg;
+
+  // strip geometry
+  localparam int ROWS = 32;
+  localparam int COLUMNS_PER_BEAT = 32 / ROWS;
+  localparam int HEADER_BEATS = ROWS / 16;
+  localparam int BEATS_PER_BLOCK = 32 / COLUMNS_PER_BEAT;
+
+  // vector limits
+  localparam int BLOCK = 32;
+  localparam int MAX_LENGTH = 4096;
+  localparam int MAX_BLOCKS = MAX_LENGTH / BLOCK;
+  localparam int LENGTH_W = 13;
+  localparam int BLOCK_W = 7;
+  localparam int BLOCK_COUNT_W = 8;
+  localparam int ROWS_TOTAL_W = 16;
+
+  // datapath widths
+  localparam int ACC_W = 42;
+  localparam int SQUARE_SUM_W = 48;
+  localparam int FP32_W = 32;
+
+  // register map
+  localparam logic [11:0] ADDR_CONTROL = 12'h000;
+  localparam logic [11:0] ADDR_LENGTH = 12'h004;
+  localparam logic [11:0] ADDR_ROWS_TOTAL = 12'h008;
+  localparam logic [11:0] ADDR_EPSILON = 12'h00C;
+  localparam logic [11:0] ADDR_TAG = 12'h010;
+  localparam logic [11:0] ADDR_ERROR = 12'h014;
+  localparam logic [11:0] ADDR_STATUS = 12'h018;
+  localparam logic [11:0] ADDR_COUNTS = 12'h01C;
+
+  // register reset values
+  localparam logic [LENGTH_W-1:0] LENGTH_RESET = 13'd1024;
+  localparam logic [ROWS_TOTAL_W-1:0] ROWS_TOTAL_RESET = 16'd1024;
+  localparam logic [31:0] EPSILON_RESET = 32'h3727C5AC;
+
+  // error flags
+  localparam int ERROR_W = 4;
+  localparam int ERR_A_TLAST_EARLY = 0;
+  localparam int ERR_A_TLAST_MISSING = 1;
+  localparam int ERR_W_TLAST_EARLY = 2;
+  localparam int ERR_W_TLAST_MISSING = 3;
+
+endpackage
