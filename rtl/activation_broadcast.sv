@@ -1,0 +1,152 @@
+// activation block prefetch and broadcast
+
+module activation_broadcast
+  import nqg_pkg::*;
+#(
+  parameter int GROUPS = ROWS / 8
+) (
+  input  logic                                     gclk,
+  input  logic                                     rst,
+
+  // matrix of the next column beats
+  input  logic                                     matrix_allow,
+  input  logic                                     matrix_buffer,
+  input  logic [LENGTH_W-1:0]                      matrix_length,
+  input  logic [BLOCK_COUNT_W-1:0]                 blocks_ready,
+  input  logic                                     flush,
+
+  // column beats
+  output logic                                     block_valid,
+  input  logic                                     column_load,
+  input  logic [$clog2(BEATS_PER_BLOCK)-1:0]       beat,
+  input  logic                                     block_advance,
+  output logic [GROUPS-1:0][8*COLUMNS_PER_BEAT-1:0] activation,
+  output logic [7:0]                               scale,
+
+  // store reads
+  output logic                                     pair_read,
+  output logic                                     pair_buffer,
+  output logic [7:0]                               pair_address,
+  input  logic [127:0]                             pair_data,
+  output logic                                     scale_read,
+  output logic [7:0]                               scale_address,
+  input  logic [7:0]                               scale_data,
+
+  output logic                                     busy
+);
+
+  logic                    active;
+  logic [BLOCK_W-1:0]      fetch_block;
+  logic                    second_half;
+  logic [1:0]              valid;
+  logic                    write_slot;
+  logic                    read_slot;
+  logic                    low_pending;
+  logic                    high_pending;
+  logic                    issue;
+  logic                    fetch_last;
+  logic [BLOCK_COUNT_W-1:0] block_total;
+  logic [7:0]              slot_element [2][32];
+  logic [7:0]              slot_scale [2];
+  logic [8*COLUMNS_PER_BEAT-1:0] element;
+
+  assign block_total = matrix_length[LENGTH_W-1:5];
+  assign fetch_last = {1'b0, fetch_block} == block_total - 1'b1;
+
+  // Fetch whole blocks in order into two slots, wrapping to block 0 at the end of a
+  // strip. A flush at the matrix's last column beat drops whatever was fetched ahead,
+  // because the next matrix reads the other buffer. No fetch starts in the cycle that
+  // completes one, since the write slot changes at that edge.
+  assign issue = (active || matrix_allow) && !valid[write_slot] && !high_pending
+              && (second_half || ({1'b0, fetch_block} < blocks_ready));
+
+  assign pair_read = issue;
+  assign pair_buffer = matrix_buffer;
+  assign pair_address = {fetch_block, second_half};
+  assign scale_read = issue && !second_half;
+  assign scale_address = {matrix_buffer, fetch_block};
+
+  always_ff @(posedge gclk) begin
+    if (rst || flush) begin
+      active <= 1'b0;
+      fetch_block <= '0;
+      second_half <= 1'b0;
+      low_pending <= 1'b0;
+      high_pending <= 1'b0;
+    end else begin
+      low_pending <= issue && !second_half;
+      high_pending <= issue && second_half;
+      if (issue) begin
+        active <= 1'b1;
+        second_half <= !second_half;
+        if (second_half) begin
+          fetch_block <= fetch_last ? '0 : fetch_block + 1'b1;
+        end
+      end
+    end
+  end
+
+  // fill the slots
+  always_ff @(posedge gclk) begin
+    if (rst || flush) begin
+      valid <= '0;
+      write_slot <= 1'b0;
+      read_slot <= 1'b0;
+    end else begin
+      if (high_pending) begin
+        valid[write_slot] <= 1'b1;
+        write_slot <= !write_slot;
+      end
+      if (block_advance) begin
+        valid[read_slot] <= 1'b0;
+        read_slot <= !read_slot;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (low_pending) begin
+      for (int k = 0; k < 16; k++) begin
+        slot_element[write_slot][k] <= pair_data[8*k +: 8];
+      end
+      slot_scale[write_slot] <= scale_data;
+    end
+    if (high_pending) begin
+      for (int k = 0; k < 16; k++) begin
+        slot_element[write_slot][16 + k] <= pair_data[8*k +: 8];
+      end
+    end
+  end
+
+  assign block_valid = valid[read_slot];
+
+  // select the beat's elements
+  always_comb begin
+    for (int c = 0; c < COLUMNS_PER_BEAT; c++) begin
+      element[8*c +: 8] = slot_element[read_slot][COLUMNS_PER_BEAT * beat + c];
+    end
+  end
+
+  // Keep one broadcast register per group of eight lanes, so that no single net spans
+  // the array.
+  for (genvar g = 0; g < GROUPS; g++) begin : group
+    (* keep *) logic [8*COLUMNS_PER_BEAT-1:0] broadcast;
+
+    always_ff @(posedge gclk) begin
+      if (column_load) begin
+        broadcast <= element;
+      end
+    end
+
+    assign activation[g] = broadcast;
+  end
+
+  always_ff @(posedge gclk) begin
+    if (column_load) begin
+      scale <= slot_scale[read_slot];
+    end
+  end
+
+  assign busy = low_pending || high_pending;
+
+endmodule

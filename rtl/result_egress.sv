@@ -1,0 +1,140 @@
+// result FIFO and output register
+
+module result_egress
+  import nqg_pkg::*;
+#(
+  parameter int DEPTH = 16
+) (
+  input  logic        clk,
+  input  logic        gclk,
+  input  logic        rst,
+  input  logic        clock_on,
+
+  // result beats from the row tail, never stalled
+  input  logic        beat_valid,
+  input  logic [63:0] beat_data,
+  input  logic        beat_last,
+
+  // room for a strip's results
+  input  logic        strip_reserve,
+  output logic        credit_ok,
+
+  // result stream
+  output logic [63:0] r_tdata,
+  output logic        r_tvalid,
+  output logic        r_tlast,
+  input  logic        r_tready,
+
+  output logic        matrix_done,
+  output logic        busy
+);
+
+  localparam int POINTER_W = $clog2(DEPTH);
+  localparam int STRIP_BEATS = ROWS / 4;
+
+  logic [64:0]          entry [DEPTH];
+  logic [POINTER_W-1:0] read_pointer;
+  logic [POINTER_W-1:0] write_pointer;
+  logic [POINTER_W:0]   count;
+  logic [POINTER_W:0]   committed;
+  logic                 empty;
+  logic                 send;
+  logic [64:0]          send_entry;
+  logic                 pop;
+  logic                 push;
+  logic                 spare_valid;
+  logic [64:0]          spare_entry;
+  logic                 drain;
+  logic                 done_event;
+  logic                 done_pending;
+
+  assign empty = count == '0;
+
+  // Hand a beat to the output register only when the gate passes the next edge; a beat
+  // arriving at an empty FIFO goes straight through.
+  assign send = clock_on && !spare_valid && (!empty || beat_valid);
+  assign send_entry = empty ? {beat_last, beat_data} : entry[read_pointer];
+  assign pop = send && !empty;
+  assign push = beat_valid && !(send && empty);
+
+  // queue beats
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      read_pointer <= '0;
+      write_pointer <= '0;
+      count <= '0;
+    end else begin
+      if (pop) begin
+        read_pointer <= read_pointer + 1'b1;
+      end
+      if (push) begin
+        write_pointer <= write_pointer + 1'b1;
+      end
+      count <= count + {{POINTER_W{1'b0}}, push} - {{POINTER_W{1'b0}}, pop};
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (push) begin
+      entry[write_pointer] <= {beat_last, beat_data};
+    end
+  end
+
+  // Count beats of admitted strips that have not reached the output register, so a
+  // strip is admitted only when all of its beats fit in the FIFO.
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      committed <= '0;
+    end else begin
+      committed <= committed
+                 + (strip_reserve ? (POINTER_W+1)'(STRIP_BEATS) : '0)
+                 - {{POINTER_W{1'b0}}, send};
+    end
+  end
+
+  assign credit_ok = committed <= (POINTER_W+1)'(DEPTH - STRIP_BEATS);
+
+  // drive the output register, with one spare entry behind a registered ready
+  assign drain = !r_tvalid || r_tready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      r_tvalid <= 1'b0;
+      r_tlast <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (drain) begin
+      r_tvalid <= spare_valid || send;
+      r_tlast <= spare_valid ? spare_entry[64] : send && send_entry[64];
+      spare_valid <= 1'b0;
+    end else if (send) begin
+      spare_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drain && spare_valid) begin
+      r_tdata <= spare_entry[63:0];
+    end else if (drain && send) begin
+      r_tdata <= send_entry[63:0];
+    end
+    if (!drain && send) begin
+      spare_entry <= send_entry;
+    end
+  end
+
+  // Hold the end of a matrix until the gate passes an edge, because the output register
+  // runs on the ungated clock and its consumers on the gated one.
+  assign done_event = r_tvalid && r_tready && r_tlast;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      done_pending <= 1'b0;
+    end else begin
+      done_pending <= (done_pending || done_event) && !clock_on;
+    end
+  end
+
+  assign matrix_done = (done_pending || done_event) && clock_on;
+  assign busy = !empty || committed != '0 || r_tvalid || spare_valid || done_pending;
+
+endmodule
