@@ -1,0 +1,397 @@
+// APB register file bench
+
+`timescale 1ps/1ps
+
+module ctl_register_file_tb;
+  import nqg_pkg::*;
+
+  localparam int CONFIG_W = 1 + LENGTH_W + ROWS_TOTAL_W + 32 + 8 + ERROR_W;
+  localparam int STATUS_W = 2 + 8 + 8 + 8 + ERROR_W;
+
+  // clocks and resets
+  logic pclk = 1'b0;
+  logic clk = 1'b0;
+  logic presetn = 1'b0;
+  logic rst_n = 1'b0;
+  logic prst;
+  logic rst;
+
+  always #5000 pclk = !pclk;
+  always #454 clk = !clk;
+
+  // APB
+  logic        psel = 1'b0;
+  logic        penable = 1'b0;
+  logic        pwrite = 1'b0;
+  logic [11:0] paddr = '0;
+  logic [31:0] pwdata = '0;
+  logic [31:0] prdata;
+  logic        pready;
+  logic        pslverr;
+
+  // crossings
+  logic                config_request;
+  logic [CONFIG_W-1:0] config_word;
+  logic                config_acknowledge;
+  logic                config_capture;
+  logic                status_request;
+  logic [STATUS_W-1:0] status_word;
+  logic                status_acknowledge;
+  logic                status_load = 1'b0;
+  logic [STATUS_W-1:0] status_next = '0;
+  logic                status_idle;
+
+  reset_sync u_apb_reset (
+    .clk    (pclk),
+    .reset_n(presetn),
+    .rst    (prst)
+  );
+
+  reset_sync u_core_reset (
+    .clk    (clk),
+    .reset_n(rst_n),
+    .rst    (rst)
+  );
+
+  register_file u_dut (
+    .pclk              (pclk),
+    .prst              (prst),
+    .psel              (psel),
+    .penable           (penable),
+    .pwrite            (pwrite),
+    .paddr             (paddr),
+    .pwdata            (pwdata),
+    .prdata            (prdata),
+    .pready            (pready),
+    .pslverr           (pslverr),
+    .config_request    (config_request),
+    .config_word       (config_word),
+    .config_acknowledge(config_acknowledge),
+    .status_request    (status_request),
+    .status_word       (status_word),
+    .status_acknowledge(status_acknowledge)
+  );
+
+  // core side of both crossings
+  handshake_destination u_config_destination (
+    .clk        (clk),
+    .rst        (rst),
+    .request    (config_request),
+    .acknowledge(config_acknowledge),
+    .capture    (config_capture)
+  );
+
+  handshake_source #(
+    .WIDTH(STATUS_W)
+  ) u_status_source (
+    .clk        (clk),
+    .rst        (rst),
+    .load       (status_load),
+    .word_in    (status_next),
+    .idle       (status_idle),
+    .request    (status_request),
+    .word       (status_word),
+    .acknowledge(status_acknowledge)
+  );
+
+  // record configuration words
+  int unsigned         words_received = 0;
+  logic [CONFIG_W-1:0] last_config = '0;
+  logic [ERROR_W-1:0]  clears_received = '0;
+
+  always @(posedge clk) begin
+    if (config_capture && !rst) begin
+      words_received++;
+      last_config = config_word;
+      clears_received = clears_received | config_word[ERROR_W-1:0];
+    end
+  end
+
+  int unsigned errors = 0;
+
+  task automatic check(input bit condition, input string message);
+    if (!condition) begin
+      $display("ctl_register_file: ERROR %s", message);
+      errors++;
+    end
+  endtask
+
+  // one APB transfer, driven on the falling edge
+  int reset_cycles;
+
+  task automatic apb(input bit write, input logic [11:0] address, input logic [31:0] data,
+                     output logic [31:0] read_data, output logic error, output int waits);
+    @(negedge pclk);
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = write;
+    paddr = address;
+    pwdata = data;
+    reset_cycles = int'(prst);
+    @(negedge pclk);
+    penable = 1'b1;
+    waits = 0;
+    while (!pready) begin
+      reset_cycles += int'(prst);
+      @(negedge pclk);
+      waits++;
+    end
+    read_data = prdata;
+    error = pslverr;
+    @(posedge pclk);
+    #1;
+    psel = 1'b0;
+    penable = 1'b0;
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data,
+                                input bit expect_error);
+    logic [31:0] read_data;
+    logic error;
+    int waits;
+    apb(1'b1, address, data, read_data, error, waits);
+    check(error == expect_error, $sformatf("write %h to %h: pslverr %b", data, address, error));
+    check(waits == 0, $sformatf("write to %h: %0d wait states", address, waits));
+  endtask
+
+  task automatic read_register(input logic [11:0] address, input logic [31:0] expected,
+                               input bit expect_error);
+    logic [31:0] read_data;
+    logic error;
+    int waits;
+    apb(1'b0, address, 32'hDEAD_BEEF, read_data, error, waits);
+    check(error == expect_error, $sformatf("read %h: pslverr %b", address, error));
+    check(read_data == expected, $sformatf("read %h: %h, expected %h", address, read_data, expected));
+    check(waits == 0, $sformatf("read %h: %0d wait states", address, waits));
+  endtask
+
+  task automatic send_status(input logic [STATUS_W-1:0] value);
+    while (!status_idle) begin
+      @(negedge clk);
+    end
+    @(negedge clk);
+    status_next = value;
+    status_load = 1'b1;
+    @(negedge clk);
+    status_load = 1'b0;
+    repeat (10) @(posedge pclk);
+  endtask
+
+  task automatic settle();
+    repeat (12) @(posedge pclk);
+  endtask
+
+  function automatic logic [CONFIG_W-1:0] expected_config(
+    input logic enable, input logic [12:0] length, input logic [15:0] rows_total,
+    input logic [31:0] epsilon, input logic [7:0] tag);
+    return {enable, length, rows_total, epsilon, tag, 4'b0000};
+  endfunction
+
+  initial begin
+    logic [31:0] read_data;
+    logic error;
+    int waits;
+    int unsigned count;
+
+    #100000;
+    rst_n = 1'b1;
+    #20000;
+
+    // reset values and the word sent after presetn
+    presetn = 1'b1;
+    check(pready == 1'b0, "pready high in reset");
+    settle();
+    $display("ctl_register_file: reset values");
+    check(words_received == 1, $sformatf("%0d words after presetn", words_received));
+    check(last_config == expected_config(1'b0, 13'd1024, 16'd1024, 32'h3727C5AC, 8'd0),
+          "reset configuration word");
+    read_register(12'h000, 32'd0, 1'b0);
+    read_register(12'h004, 32'd1024, 1'b0);
+    read_register(12'h008, 32'd1024, 1'b0);
+    read_register(12'h00C, 32'h3727C5AC, 1'b0);
+    read_register(12'h010, 32'd0, 1'b0);
+    read_register(12'h014, 32'd0, 1'b0);
+    read_register(12'h018, 32'd0, 1'b0);
+    read_register(12'h01C, 32'd0, 1'b0);
+
+    // writes and read-back
+    $display("ctl_register_file: writes and read-back");
+    write_register(12'h000, 32'hFFFF_FFFF, 1'b0);
+    write_register(12'h004, 32'd4096, 1'b0);
+    write_register(12'h008, 32'd65504, 1'b0);
+    write_register(12'h00C, 32'h3F80_0000, 1'b0);
+    write_register(12'h010, 32'h0000_01A5, 1'b0);
+    read_register(12'h000, 32'd1, 1'b0);
+    read_register(12'h004, 32'd4096, 1'b0);
+    read_register(12'h008, 32'd65504, 1'b0);
+    read_register(12'h00C, 32'h3F80_0000, 1'b0);
+    read_register(12'h010, 32'h0000_00A5, 1'b0);
+    read_register(12'h013, 32'h0000_00A5, 1'b0);
+    settle();
+    check(last_config == expected_config(1'b1, 13'd4096, 16'd65504, 32'h3F80_0000, 8'hA5),
+          "configuration after writes");
+
+    // range checks leave the register unchanged
+    $display("ctl_register_file: range checks and errors");
+    write_register(12'h004, 32'd0, 1'b1);
+    write_register(12'h004, 32'd48, 1'b1);
+    write_register(12'h004, 32'd4128, 1'b1);
+    write_register(12'h004, 32'd8160, 1'b1);
+    read_register(12'h004, 32'd4096, 1'b0);
+    write_register(12'h004, 32'hFFFF_E020, 1'b0);
+    read_register(12'h004, 32'd32, 1'b0);
+    write_register(12'h008, 32'd0, 1'b1);
+    write_register(12'h008, 32'd1000, 1'b1);
+    read_register(12'h008, 32'd65504, 1'b0);
+    write_register(12'h008, 32'h0001_0020, 1'b0);
+    read_register(12'h008, 32'd32, 1'b0);
+
+    // read-only and unlisted addresses
+    count = words_received;
+    write_register(12'h018, 32'hFFFF_FFFF, 1'b1);
+    write_register(12'h01C, 32'hFFFF_FFFF, 1'b1);
+    write_register(12'h020, 32'hFFFF_FFFF, 1'b1);
+    write_register(12'hFFC, 32'hFFFF_FFFF, 1'b1);
+    read_register(12'h020, 32'd0, 1'b1);
+    read_register(12'h800, 32'd0, 1'b1);
+    apb(1'b1, 12'h004, 32'd33, read_data, error, waits);
+    check(error && read_data == 0, "failed write reads 0");
+    settle();
+    check(words_received == count, "a failed write sent a configuration word");
+
+    // writes while a word is in flight are merged, and the later value wins
+    $display("ctl_register_file: merged writes");
+    count = words_received;
+    write_register(12'h010, 32'd1, 1'b0);
+    write_register(12'h010, 32'd2, 1'b0);
+    write_register(12'h010, 32'd3, 1'b0);
+    write_register(12'h010, 32'd4, 1'b0);
+    settle();
+    check(words_received - count == 2, $sformatf("%0d words for 4 writes", words_received - count));
+    check(last_config[11:4] == 8'd4, "merged word holds the last tag");
+
+    // error clear requests accumulate into the next word
+    $display("ctl_register_file: error clear");
+    clears_received = '0;
+    write_register(12'h014, 32'h0000_0001, 1'b0);
+    write_register(12'h014, 32'h0000_0004, 1'b0);
+    write_register(12'h014, 32'hFFFF_FFF8, 1'b0);
+    settle();
+    check(clears_received == 4'b1101, $sformatf("clears %b", clears_received));
+    check(last_config[3:0] == 4'b1100,
+          "a clear request repeated in a later word");
+    write_register(12'h000, 32'd1, 1'b0);
+    settle();
+    check(last_config[3:0] == 4'b0000, "a clear request repeated after it was sent");
+
+    // status: nothing shows until a word arrives, then it shows as sent
+    $display("ctl_register_file: status words");
+    read_register(12'h018, 32'd0, 1'b0);
+    count = words_received;
+    send_status({1'b1, 1'b1, 8'hC3, 8'h12, 8'h34, 4'b1010});
+    read_register(12'h018, 32'h0000_C307, 1'b0);
+    read_register(12'h01C, 32'h0000_3412, 1'b0);
+    read_register(12'h014, 32'h0000_000A, 1'b0);
+    check(words_received == count, "configured status caused a configuration word");
+
+    // a status with no configuration makes the APB side send one
+    send_status({1'b0, 1'b0, 8'h00, 8'h00, 8'h00, 4'b0000});
+    settle();
+    check(words_received == count + 1, "no configuration sent for an unconfigured core");
+    check(last_config == expected_config(1'b1, 13'd32, 16'd32, 32'h3F80_0000, 8'd4),
+          "resent configuration");
+    read_register(12'h018, 32'h0000_0001, 1'b0);
+
+    // presetn alone: values return to reset, status hidden, reset word sent
+    $display("ctl_register_file: presetn alone");
+    count = words_received;
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (6) @(negedge pclk);
+    presetn = 1'b1;
+    settle();
+    check(words_received == count + 1, "no word after presetn");
+    check(last_config == expected_config(1'b0, 13'd1024, 16'd1024, 32'h3727C5AC, 8'd0),
+          "reset configuration after presetn");
+    read_register(12'h018, 32'd0, 1'b0);
+    read_register(12'h01C, 32'd0, 1'b0);
+    read_register(12'h014, 32'd0, 1'b0);
+
+    // an access in each cycle around the end of presetn
+    $display("ctl_register_file: accesses at the end of presetn");
+    for (int offset = -4; offset <= 3; offset++) begin
+      for (int write = 0; write < 2; write++) begin
+        write_register(12'h010, 32'h0000_0077, 1'b0);
+        @(negedge pclk);
+        presetn = 1'b0;
+        repeat (6) @(negedge pclk);
+
+        // Setup inside the synchronized reset costs a wait state a cycle.
+        fork
+          begin
+            repeat (4) @(negedge pclk);
+            presetn = 1'b1;
+          end
+          begin
+            repeat (4 + offset) @(negedge pclk);
+            apb(write[0], 12'h010, 32'h0000_0055, read_data, error, waits);
+          end
+        join
+        check(!error, $sformatf("offset %0d: pslverr", offset));
+        check(waits == reset_cycles, $sformatf("offset %0d: %0d wait states, %0d cycles in reset",
+                                               offset, waits, reset_cycles));
+        if (write == 0) begin
+          $display("ctl_register_file:   read at offset %0d: %0d wait states", offset, waits);
+        end
+        if (write == 0) begin
+          check(read_data == 0, $sformatf("offset %0d: read %h after reset", offset, read_data));
+        end else begin
+          read_register(12'h010, 32'h0000_0055, 1'b0);
+        end
+        settle();
+      end
+    end
+
+    // first cycle after the synchronized reset
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (6) @(negedge pclk);
+    presetn = 1'b1;
+    while (prst) begin
+      @(posedge pclk);
+    end
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    paddr = 12'h00C;
+    @(negedge pclk);
+    penable = 1'b1;
+    check(pready, "no response to a setup in the first cycle after presetn");
+    check(prdata == 32'h3727C5AC, $sformatf("read %h in the first cycle after presetn", prdata));
+    @(posedge pclk);
+    #1;
+    psel = 1'b0;
+    penable = 1'b0;
+    settle();
+
+    // back-to-back transfers with no idle cycle
+    $display("ctl_register_file: back-to-back transfers");
+    fork
+      begin
+        write_register(12'h00C, 32'h1234_5678, 1'b0);
+        read_register(12'h00C, 32'h1234_5678, 1'b0);
+        write_register(12'h020, 32'd0, 1'b1);
+        read_register(12'h00C, 32'h1234_5678, 1'b0);
+      end
+    join
+
+    settle();
+    if (errors == 0) begin
+      $display("ctl_register_file: PASS");
+    end else begin
+      $display("ctl_register_file: FAIL, %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule

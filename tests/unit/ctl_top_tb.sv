@@ -1,0 +1,324 @@
+// top-level control bench
+
+`timescale 1ps/1ps
+
+module ctl_top_tb;
+  import nqg_pkg::*;
+
+  // clocks and resets
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+
+  always #454 clk = !clk;
+  always #5000 pclk = !pclk;
+
+  // streams
+  logic [255:0] w_tdata = '0;
+  logic         w_tvalid = 1'b0;
+  logic         w_tlast = 1'b0;
+  logic         w_tready;
+  logic [63:0]  a_tdata = '0;
+  logic         a_tvalid = 1'b0;
+  logic         a_tlast = 1'b0;
+  logic         a_tready;
+  logic [63:0]  r_tdata;
+  logic         r_tvalid;
+  logic         r_tlast;
+  logic         r_tready = 1'b1;
+
+  // APB
+  logic        apb_psel = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+
+  // scan
+  logic [15:0] scan_out;
+
+  nqg u_dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .pclk       (pclk),
+    .presetn    (presetn),
+    .w_tdata    (w_tdata),
+    .w_tvalid   (w_tvalid),
+    .w_tlast    (w_tlast),
+    .w_tready   (w_tready),
+    .a_tdata    (a_tdata),
+    .a_tvalid   (a_tvalid),
+    .a_tlast    (a_tlast),
+    .a_tready   (a_tready),
+    .r_tdata    (r_tdata),
+    .r_tvalid   (r_tvalid),
+    .r_tlast    (r_tlast),
+    .r_tready   (r_tready),
+    .apb_psel   (apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite (apb_pwrite),
+    .apb_paddr  (apb_paddr),
+    .apb_pwdata (apb_pwdata),
+    .apb_prdata (apb_prdata),
+    .apb_pready (apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_en    (1'b0),
+    .scan_in    (16'd0),
+    .scan_out   (scan_out)
+  );
+
+  int unsigned errors = 0;
+
+  task automatic check(input bit condition, input string message);
+    if (!condition) begin
+      $display("ctl_top: ERROR at %0t ps: %s", $time, message);
+      errors++;
+    end
+  endtask
+
+  // count gated clock edges
+  int unsigned gclk_edges = 0;
+
+  always @(posedge u_dut.gclk) begin
+    gclk_edges++;
+  end
+
+  // collect results
+  int unsigned result_beats = 0;
+  int unsigned result_last = 0;
+  int unsigned result_wrong = 0;
+
+  bit started = 1'b0;
+
+  always @(negedge clk) begin
+    if (started && r_tvalid && r_tready) begin
+      result_beats++;
+      if (r_tlast) begin
+        result_last++;
+      end
+      if (r_tdata != {4{16'h4200}}) begin
+        $display("ctl_top: result %h at %0t ps", r_tdata, $time);
+        result_wrong++;
+      end
+    end
+  end
+
+  // APB master
+  task automatic apb(input bit write, input logic [11:0] address, input logic [31:0] data,
+                     output logic [31:0] read_data, output logic error);
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = data;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    while (!apb_pready) begin
+      @(negedge pclk);
+    end
+    read_data = apb_prdata;
+    error = apb_pslverr;
+    @(posedge pclk);
+    #1;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] read_data;
+    logic error;
+    apb(1'b1, address, data, read_data, error);
+    check(!error, $sformatf("write %h to %h failed", data, address));
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected,
+                                 input string what);
+    logic [31:0] read_data;
+    logic error;
+    apb(1'b0, address, 32'd0, read_data, error);
+    check(!error && read_data == expected,
+          $sformatf("%s: read %h, expected %h", what, read_data, expected));
+  endtask
+
+  task automatic settle();
+    repeat (20) @(posedge pclk);
+  endtask
+
+  // a vector of ones, d = 32, cut short by abort
+  bit abort = 1'b0;
+
+  task automatic send_vector();
+    for (int beat = 0; beat < 8 && !abort; beat++) begin
+      @(negedge clk);
+      a_tvalid = 1'b1;
+      a_tdata = {4{16'h3F80}};
+      a_tlast = beat == 7;
+      while (!a_tready && !abort) begin
+        @(negedge clk);
+      end
+      @(posedge clk);
+    end
+    @(negedge clk);
+    a_tvalid = 1'b0;
+    a_tlast = 1'b0;
+  endtask
+
+  // a 32 x 32 matrix of ones with unit row scales
+  task automatic send_matrix();
+    for (int beat = 0; beat < HEADER_BEATS + 32; beat++) begin
+      @(negedge clk);
+      w_tvalid = 1'b1;
+      w_tdata = (beat < HEADER_BEATS) ? {16{16'h3F80}} : {32{8'h38}};
+      w_tlast = beat == HEADER_BEATS + 31;
+      while (!w_tready) begin
+        @(negedge clk);
+      end
+      @(posedge clk);
+    end
+    @(negedge clk);
+    w_tvalid = 1'b0;
+    w_tlast = 1'b0;
+  endtask
+
+  task automatic wait_results(input int unsigned beats);
+    int unsigned cycles;
+    cycles = 0;
+    while (result_beats < beats && cycles < 5000) begin
+      @(posedge clk);
+      cycles++;
+    end
+    check(result_beats == beats, $sformatf("%0d result beats, expected %0d", result_beats, beats));
+  endtask
+
+  // stop a run that hangs
+  initial begin
+    #100_000_000;
+    $display("ctl_top: FAIL, time limit");
+    $finish;
+  end
+
+  initial begin
+    int unsigned edges;
+
+    // both resets for the minimum length
+    #70000;
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    while (u_dut.rst) begin
+      check(!a_tready && !w_tready && !r_tvalid, "stream open during rst_n");
+      @(posedge clk);
+    end
+    started = 1'b1;
+    check(!a_tready, "a_tready high before a configuration word");
+    check(!$isunknown({a_tready, w_tready, r_tvalid, r_tlast, apb_pready, apb_pslverr,
+                       apb_prdata, scan_out}), "output unknown after reset");
+    check(!$isunknown({u_dut.clock_on, u_dut.datapath_rst, u_dut.config_request,
+                       u_dut.status_request, u_dut.vector_allow, u_dut.matrix_allow}),
+          "control signal unknown after reset");
+    settle();
+    check(!$isunknown({u_dut.clock_on, u_dut.vector_allow, u_dut.matrix_allow, u_dut.r_ready,
+                       u_dut.blocks_ready, u_dut.status_word}),
+          "control signal unknown after configuration");
+    $display("ctl_top: out of reset");
+    expect_register(ADDR_STATUS, 32'h0000_0003, "STATUS after reset");
+    check(!a_tready, "a_tready high with ENABLE = 0");
+
+    // configure and run one vector and matrix
+    write_register(ADDR_LENGTH, 32);
+    write_register(ADDR_ROWS_TOTAL, 32);
+    write_register(ADDR_TAG, 8'h5A);
+    write_register(ADDR_CONTROL, 1);
+    settle();
+    check(!u_dut.clock_on, "root gate open while idle");
+    edges = gclk_edges;
+    repeat (200) @(posedge clk);
+    check(gclk_edges == edges, "gated clock runs while idle");
+
+    $display("ctl_top: vector and matrix");
+    fork
+      send_vector();
+      send_matrix();
+    join
+    wait_results(8);
+    check(result_last == 1 && result_wrong == 0,
+          $sformatf("results: %0d last beats, %0d wrong", result_last, result_wrong));
+    settle();
+    expect_register(ADDR_STATUS, 32'h0000_5A03, "STATUS after the matrix");
+    expect_register(ADDR_COUNTS, 32'h0000_0101, "COUNTS after the matrix");
+    expect_register(ADDR_ERROR, 32'h0000_0000, "ERROR after the matrix");
+    check(!u_dut.clock_on, "root gate open after the matrix");
+
+    // rst_n in mid-traffic, then a clean vector and matrix
+    $display("ctl_top: rst_n in mid-traffic");
+    fork
+      send_vector();
+      begin
+        repeat (4) @(posedge clk);
+        rst_n = 1'b0;
+        abort = 1'b1;
+      end
+    join
+    abort = 1'b0;
+    #70000;
+    rst_n = 1'b1;
+    while (u_dut.rst) begin
+      @(posedge clk);
+    end
+    repeat (10) begin
+      @(posedge clk);
+      check(u_dut.u_engine_control.configured || !(a_tready || w_tready),
+            "stream open before the configuration was resent");
+    end
+    settle();
+    expect_register(ADDR_STATUS, 32'h0000_0003, "STATUS after rst_n");
+    expect_register(ADDR_LENGTH, 32'd32, "LENGTH kept over rst_n");
+    result_beats = 0;
+    result_last = 0;
+    fork
+      send_vector();
+      send_matrix();
+    join
+    wait_results(8);
+    check(result_last == 1 && result_wrong == 0, "results after rst_n");
+    settle();
+    expect_register(ADDR_COUNTS, 32'h0000_0101, "COUNTS after rst_n and a matrix");
+
+    // presetn while a matrix streams; the matrix completes
+    $display("ctl_top: presetn in mid-traffic");
+    result_beats = 0;
+    result_last = 0;
+    fork
+      begin
+        send_vector();
+        send_matrix();
+      end
+      begin
+        repeat (20) @(posedge clk);
+        presetn = 1'b0;
+        #70000;
+        presetn = 1'b1;
+      end
+    join
+    wait_results(8);
+    check(result_last == 1 && result_wrong == 0, "results across presetn");
+    settle();
+    expect_register(ADDR_STATUS, 32'h0000_5A03, "STATUS after presetn");
+    expect_register(ADDR_COUNTS, 32'h0000_0202, "COUNTS after presetn");
+    expect_register(ADDR_LENGTH, 32'd1024, "LENGTH after presetn");
+    check(!a_tready, "vector accepted with ENABLE = 0 after presetn");
+
+    settle();
+    if (errors == 0) begin
+      $display("ctl_top: PASS");
+    end else begin
+      $display("ctl_top: FAIL, %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
