@@ -16,4 +16,33 @@ module scale_store (
   output logic        write_ready
 );
 
+  logic        write_select;
+  logic [31:0] macro_data;
+  logic        read_valid;
+
+  // A read takes the macro, so a write waits.
+  assign write_ready = !scale_read;
+  assign write_select = scale_write && !scale_read;
+
+  sram_256x32 u_sram (
+    .clk       (gclk),
+    .enable    (scale_read || write_select),
+    .write     (write_select),
+    .address   (scale_read ? read_address : write_address),
+    .write_data({24'd0, write_data}),
+    .read_data (macro_data)
+  );
+
+  // remember a read
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= scale_read;
+    end
+  end
+
+  // Force the scale to zero outside read cycles, as the macro output is unknown then.
+  assign read_data = read_valid ? macro_data[7:0] : 8'd0;
+
 endmodule
