@@ -2,6 +2,8 @@
   "top": "nqg",
   "files": [
     "rtl/nqg_pkg.sv",
+    "rtl/handshake_source.sv",
+    "rtl/handshake_destination.sv",
     "rtl/clock_gate.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
@@ -34,24 +36,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "nqg_tb",
-    "files": ["tb/nqg_model_pkg.sv", "tb/nqg_tb.sv"],
+    "files": [
+      "tb/nqg_model_pkg.sv",
+      "tb/nqg_job_pkg.sv",
+      "tb/nqg_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=strips",
+      "+test=specials",
+      "+test=framing",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=reset_sweep +seed=1",
+      "+test=reset_sweep +seed=2"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/nqg_model_pkg.sv",
-  "macros": ["fakeram_256x64", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/nqg_func.sdc"]},
-  "goal": {"figure": "bench_matrix_cycles", "claimed": 32832},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/constraints/nqg_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_matrix_cycles",
+    "claimed": 32832
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,1975 @@
+// nqg top-level testbench
+
+`timescale 1ns / 1ps
+
+module nqg_tb;
+  import nqg_pkg::*;
+  import nqg_model_pkg::*;
+  import nqg_job_pkg::*;
+
+  localparam int LATENCY_LIMIT = 16;
+  localparam int RESET_CLK_CYCLES = 64;
+  localparam int RESET_PCLK_CYCLES = 4;
+  localparam real PCLK_PERIOD_NS = 10.0;
+  localparam int CONFIG_GUARD_PCLK = 20;
+  localparam int RESULT_BEATS_PER_STRIP = ROWS / 4;
+  localparam int WORKLOAD_MATRIX_CYCLES = 32832;
+  localparam int IDLE_WINDOW_CYCLES = 400;
+  localparam int NO_PROGRESS_CYCLES = 20000;
+  localparam int READY_RUN_FOR_LATENCY = 64;
+  localparam logic [11:0] ADDR_UNMAPPED = 12'h020;
+  localparam logic [31:0] STATUS_VALID = 32'h1;
+  localparam logic [31:0] STATUS_CONFIGURED = 32'h2;
+  localparam logic [31:0] STATUS_BUSY = 32'h4;
+  localparam logic [31:0] EPSILON_SMALL = 32'h3A83126F;
+
+  // clocks and resets
+  real period_ns = 0.909;
+  real pclk_phase_ns = 0.0;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+
+  // weight stream
+  logic [255:0] w_tdata = '0;
+  logic w_tvalid = 1'b0;
+  logic w_tlast = 1'b0;
+  logic w_tready;
+
+  // activation stream
+  logic [63:0] a_tdata = '0;
+  logic a_tvalid = 1'b0;
+  logic a_tlast = 1'b0;
+  logic a_tready;
+
+  // result stream
+  logic [63:0] r_tdata;
+  logic r_tvalid;
+  logic r_tlast;
+  logic r_tready = 1'b0;
+
+  // APB3
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+
+  // scan
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  nqg dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .w_tdata(w_tdata),
+    .w_tvalid(w_tvalid),
+    .w_tlast(w_tlast),
+    .w_tready(w_tready),
+    .a_tdata(a_tdata),
+    .a_tvalid(a_tvalid),
+    .a_tlast(a_tlast),
+    .a_tready(a_tready),
+    .r_tdata(r_tdata),
+    .r_tvalid(r_tvalid),
+    .r_tlast(r_tlast),
+    .r_tready(r_tready),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run state
+  string test_name = "workload";
+  int seed = 1;
+  int error_count = 0;
+  longint cycle = 0;
+  bit monitor_on = 1'b0;
+  bit stream_stop = 1'b1;
+  int epoch = 0;
+  int job_count = 0;
+
+  // register shadows
+  bit prog_enable = 1'b0;
+  int prog_length = 1024;
+  int prog_rows = 1024;
+  logic [31:0] prog_epsilon = EPSILON_RESET;
+  logic [7:0] prog_tag = 8'd0;
+
+  // expected core status
+  int vectors_started = 0;
+  int matrices_finished = 0;
+  logic [7:0] last_started_tag = 8'd0;
+  logic [3:0] expected_errors = 4'd0;
+
+  // stream traffic shape
+  int a_gap_percent = 0;
+  int w_gap_percent = 0;
+  int r_stall_percent = 0;
+  int r_long_stall_percent = 0;
+  int r_long_stall = 0;
+
+  // queues
+  vector_job plan_vectors[$];
+  vector_job a_queue[$];
+  vector_job a_watch[$];
+  matrix_job w_queue[$];
+  matrix_job w_watch[$];
+  matrix_job r_watch[$];
+  vector_job last_released;
+
+  // latency records
+  typedef struct {
+    int first_index;
+    longint last_column_cycle;
+    bit eligible;
+    int matrix_id;
+    int strip;
+  } latency_record_t;
+  latency_record_t latency_records[$];
+  int latency_max = 0;
+  int latency_checked = 0;
+  bit trace_latency = 1'b0;
+
+  // monitor state
+  int a_watch_beat = 0;
+  int w_watch_beat = 0;
+  int w_result_base = 0;
+  int r_watch_beat = 0;
+  int results_index = 0;
+  int rst_low_edges = 0;
+  int rst_high_edges = 100;
+  int rst_last_low_run = 0;
+  int presetn_low_edges = 0;
+  int presetn_high_edges = 100;
+  int quiet_cycles = 0;
+  int ready_run = 0;
+  int results_checked = 0;
+  bit prev_r_valid = 1'b0;
+  bit prev_r_ready = 1'b0;
+  logic [63:0] prev_r_data = '0;
+  bit prev_r_last = 1'b0;
+  int apb_wait_total = 0;
+
+  // Report an error and go on.
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= 40) begin
+      $display("%0d ns ERROR [%s] %s", longint'($realtime), test_name, message);
+    end
+    if (error_count == 40) begin
+      $display("further errors are not printed");
+    end
+  endfunction
+
+  // End the run at once.
+  task automatic fatal(string message);
+    fail(message);
+    $display("state: cycle %0d, queues plan %0d a %0d/%0d w %0d/%0d r %0d, a_tready %b w_tready %b r_tvalid %b",
+             cycle, plan_vectors.size(), a_queue.size(), a_watch.size(), w_queue.size(), w_watch.size(),
+             r_watch.size(), a_tready, w_tready, r_tvalid);
+    $display("BENCH FAIL: %0d errors", error_count);
+    $finish;
+  endtask
+
+  function automatic void progress(string message);
+    $display("%0d ns [%s] %s", longint'($realtime), test_name, message);
+  endfunction
+
+  // run options
+  initial begin
+    if ($value$plusargs("test=%s", test_name)) begin
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+    end
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+    end
+    trace_latency = $test$plusargs("trace_latency");
+    random_seed(seed);
+    pclk_phase_ns = real'(random_range(0, 9000)) / 1000.0;
+  end
+
+  // clocks
+  initial begin
+    realtime high_ns;
+    realtime low_ns;
+    #0;
+    high_ns = real'($rtoi(period_ns * 500.0)) / 1000.0;
+    low_ns = period_ns - high_ns;
+    forever begin
+      #(low_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #0;
+    #(pclk_phase_ns + 1.0);
+    forever begin
+      #(PCLK_PERIOD_NS / 2.0) pclk = 1'b1;
+      #(PCLK_PERIOD_NS / 2.0) pclk = 1'b0;
+    end
+  end
+
+  // activation driver
+  vector_job a_current;
+  int a_beat = 0;
+
+  always @(posedge clk) begin
+    if (stream_stop) begin
+      a_tvalid <= 1'b0;
+      a_tlast <= 1'b0;
+      a_current = null;
+    end else begin
+      if (a_tvalid && a_tready && a_current != null) begin
+        a_beat++;
+        if (a_beat == a_current.beats()) begin
+          a_current = null;
+        end
+      end
+      if (!(a_tvalid && !a_tready)) begin
+        if (a_current == null && a_queue.size() != 0) begin
+          a_current = a_queue.pop_front();
+          a_beat = 0;
+        end
+        if (a_current != null && (a_gap_percent == 0 || !random_percent(a_gap_percent))) begin
+          a_tvalid <= 1'b1;
+          a_tdata <= a_current.beat_data(a_beat);
+          a_tlast <= a_current.beat_last(a_beat);
+        end else begin
+          a_tvalid <= 1'b0;
+          a_tdata <= {random_word(), random_word()};
+          a_tlast <= random_word() % 2 == 0;
+        end
+      end
+    end
+  end
+
+  // weight driver
+  matrix_job w_current;
+  int w_beat = 0;
+
+  always @(posedge clk) begin
+    if (stream_stop) begin
+      w_tvalid <= 1'b0;
+      w_tlast <= 1'b0;
+      w_current = null;
+    end else begin
+      if (w_tvalid && w_tready && w_current != null) begin
+        w_beat++;
+        if (w_beat == w_current.beats()) begin
+          w_current = null;
+        end
+      end
+      if (!(w_tvalid && !w_tready)) begin
+        if (w_current == null && w_queue.size() != 0) begin
+          w_current = w_queue.pop_front();
+          w_beat = 0;
+        end
+        if (w_current != null && (w_gap_percent == 0 || !random_percent(w_gap_percent))) begin
+          w_tvalid <= 1'b1;
+          w_tdata <= w_current.beat_data(w_beat);
+          w_tlast <= w_current.beat_last(w_beat);
+        end else begin
+          w_tvalid <= 1'b0;
+          w_tdata[31:0] <= random_word();
+          w_tdata[255:224] <= random_word();
+          w_tlast <= random_word() % 2 == 0;
+        end
+      end
+    end
+  end
+
+  // result ready
+  always @(posedge clk) begin
+    if (stream_stop || !monitor_on) begin
+      r_tready <= 1'b0;
+    end else if (r_long_stall > 0) begin
+      r_long_stall--;
+      r_tready <= 1'b0;
+    end else if (r_long_stall_percent != 0 && random_percent(r_long_stall_percent)) begin
+      r_long_stall = random_range(50, 400);
+      r_tready <= 1'b0;
+    end else begin
+      r_tready <= r_stall_percent == 0 || !random_percent(r_stall_percent);
+    end
+  end
+
+  // stream monitor
+  always @(posedge clk) begin
+    vector_job vector;
+    matrix_job matrix;
+    latency_record_t record;
+    logic [63:0] expected_data;
+    bit expected_last;
+    bit handshake;
+    int latency;
+
+    cycle++;
+    handshake = 0;
+    ready_run = r_tready ? ready_run + 1 : 0;
+
+    // reset windows
+    if (!rst_n) begin
+      rst_low_edges++;
+      rst_high_edges = 0;
+    end else begin
+      if (rst_low_edges != 0) begin
+        rst_last_low_run = rst_low_edges;
+      end
+      rst_low_edges = 0;
+      if (rst_high_edges < 1000) begin
+        rst_high_edges++;
+      end
+    end
+    if (monitor_on && (rst_low_edges >= 5 || (rst_high_edges >= 1 && rst_high_edges <= 2 && rst_last_low_run >= 5))) begin
+      if (a_tready !== 1'b0 || w_tready !== 1'b0) begin
+        fail($sformatf("a_tready %b or w_tready %b high while the core is in reset", a_tready, w_tready));
+      end
+      if (r_tvalid !== 1'b0) begin
+        fail("r_tvalid high while the core is in reset");
+      end
+    end
+
+    if (monitor_on && !stream_stop) begin
+      // results and their latency
+      if (r_tvalid && latency_records.size() != 0 && latency_records[0].first_index == results_index) begin
+        record = latency_records.pop_front();
+        latency = int'(cycle - record.last_column_cycle);
+        if (trace_latency) begin
+          $display("latency: matrix %0d strip %0d first beat %0d at cycle %0d, %0d cycles, eligible %b",
+                   record.matrix_id, record.strip, record.first_index, cycle, latency, record.eligible);
+        end
+        if (record.eligible) begin
+          latency_checked++;
+          if (latency > latency_max) begin
+            latency_max = latency;
+          end
+          if (latency > LATENCY_LIMIT) begin
+            fail($sformatf("matrix %0d strip %0d: first result beat %0d cycles after the last column beat, limit %0d",
+                           record.matrix_id, record.strip, latency, LATENCY_LIMIT));
+          end
+        end
+      end
+      if (r_tvalid && r_tready) begin
+        handshake = 1;
+        if (r_watch.size() == 0) begin
+          fail($sformatf("result beat %h with no result expected", r_tdata));
+        end else begin
+          matrix = r_watch[0];
+          expected_data = matrix.result_data(r_watch_beat);
+          expected_last = r_watch_beat == matrix.result_beats() - 1;
+          if (r_tdata !== expected_data) begin
+            fail($sformatf("matrix %0d (d %0d, M %0d) result beat %0d, rows %0d to %0d: expected %h, got %h",
+                           matrix.id, matrix.length, matrix.rows_total, r_watch_beat, 4 * r_watch_beat,
+                           4 * r_watch_beat + 3, expected_data, r_tdata));
+          end
+          if (r_tlast !== expected_last) begin
+            fail($sformatf("matrix %0d result beat %0d: r_tlast %b, expected %b", matrix.id, r_watch_beat,
+                           r_tlast, expected_last));
+          end
+          r_watch_beat++;
+          results_index++;
+          results_checked++;
+          if (r_watch_beat == matrix.result_beats()) begin
+            r_watch_beat = 0;
+            matrix.last_cycle = cycle;
+            void'(r_watch.pop_front());
+            matrices_finished++;
+          end
+        end
+      end
+
+      // activation beats
+      if (a_tvalid && a_tready) begin
+        handshake = 1;
+        if (a_watch.size() == 0) begin
+          fail("activation beat accepted with no vector pending");
+        end else begin
+          vector = a_watch[0];
+          if (a_watch_beat == 0) begin
+            vector.started = 1;
+            vector.first_cycle = cycle;
+            vectors_started++;
+            last_started_tag = vector.tag;
+          end
+          a_watch_beat++;
+          if (a_watch_beat == vector.beats()) begin
+            vector.loaded = 1;
+            vector.last_cycle = cycle;
+            a_watch_beat = 0;
+            void'(a_watch.pop_front());
+            if (vector.early_beats.size() != 0) begin
+              expected_errors[ERR_A_TLAST_EARLY] = 1'b1;
+            end
+            if (vector.missing_last) begin
+              expected_errors[ERR_A_TLAST_MISSING] = 1'b1;
+            end
+          end
+        end
+      end
+
+      // weight beats
+      if (w_tvalid && w_tready) begin
+        handshake = 1;
+        if (w_watch.size() == 0) begin
+          fail("weight beat accepted with no matrix pending");
+        end else begin
+          matrix = w_watch[0];
+          if (w_watch_beat == 0) begin
+            matrix.started = 1;
+            matrix.first_cycle = cycle;
+            matrix.first_time = $realtime;
+          end
+          if (matrix.strip_end(w_watch_beat)) begin
+            record.first_index = w_result_base + (w_watch_beat / matrix.strip_beats()) * RESULT_BEATS_PER_STRIP;
+            record.last_column_cycle = cycle;
+            record.eligible = ready_run >= READY_RUN_FOR_LATENCY;
+            record.matrix_id = matrix.id;
+            record.strip = w_watch_beat / matrix.strip_beats();
+            latency_records.push_back(record);
+            if (trace_latency) begin
+              $display("latency: matrix %0d strip %0d last column at cycle %0d, results %0d of %0d, ready for %0d",
+                       matrix.id, record.strip, cycle, results_index, record.first_index, ready_run);
+            end
+          end
+          w_watch_beat++;
+          if (w_watch_beat == matrix.beats()) begin
+            matrix.weights_last_cycle = cycle;
+            matrix.weights_last_time = $realtime;
+            w_watch_beat = 0;
+            w_result_base += matrix.result_beats();
+            void'(w_watch.pop_front());
+            if (matrix.early_beats.size() != 0) begin
+              expected_errors[ERR_W_TLAST_EARLY] = 1'b1;
+            end
+            if (matrix.missing_last) begin
+              expected_errors[ERR_W_TLAST_MISSING] = 1'b1;
+            end
+          end
+        end
+      end
+
+      // latency needs r_tready high throughout
+      if (!r_tready) begin
+        foreach (latency_records[i]) begin
+          latency_records[i].eligible = 0;
+        end
+      end
+
+      // result stream rules
+      if (prev_r_valid && !prev_r_ready && rst_n && rst_high_edges > 4) begin
+        if (r_tvalid !== 1'b1) begin
+          fail("r_tvalid fell without a transfer");
+        end else if (r_tdata !== prev_r_data || r_tlast !== prev_r_last) begin
+          fail($sformatf("r_tdata or r_tlast changed while stalled: %h/%b to %h/%b", prev_r_data, prev_r_last,
+                         r_tdata, r_tlast));
+        end
+      end
+
+      // progress
+      if (handshake || (a_watch.size() == 0 && w_watch.size() == 0 && r_watch.size() == 0)) begin
+        quiet_cycles = 0;
+      end else begin
+        quiet_cycles++;
+        if (quiet_cycles == NO_PROGRESS_CYCLES) begin
+          fatal($sformatf("no stream transfer for %0d cycles with work pending", NO_PROGRESS_CYCLES));
+        end
+      end
+    end
+    prev_r_valid = r_tvalid === 1'b1;
+    prev_r_ready = r_tready;
+    prev_r_data = r_tdata;
+    prev_r_last = r_tlast;
+  end
+
+  // APB reset window
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      presetn_low_edges++;
+      presetn_high_edges = 0;
+    end else begin
+      presetn_low_edges = 0;
+      if (presetn_high_edges < 1000) begin
+        presetn_high_edges++;
+      end
+    end
+    if (monitor_on && presetn_low_edges >= 5 && apb_pready !== 1'b0) begin
+      fail("apb_pready high while presetn is asserted");
+    end
+  end
+
+  // APB requests, served in order by one agent
+  class apb_request;
+    bit write;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] read_data;
+    bit error;
+    bit at_edge;
+    bit done;
+  endclass
+
+  apb_request apb_requests[$];
+  event apb_kick;
+  event apb_done;
+
+  // Drive on the falling edge and sample pready on the rising edge, so the
+  // engine sees settled inputs. A request made at a falling edge with at_edge
+  // set starts its setup phase at once.
+  initial begin
+    apb_request request;
+    int waits;
+    int outside_waits;
+    forever begin
+      while (apb_requests.size() == 0) begin
+        @(apb_kick);
+      end
+      request = apb_requests.pop_front();
+      if (!request.at_edge) begin
+        @(negedge pclk);
+      end
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = request.write;
+      apb_paddr = request.address;
+      apb_pwdata = request.data;
+      @(posedge pclk);
+      @(negedge pclk);
+      apb_penable = 1'b1;
+      waits = 0;
+      outside_waits = 0;
+      forever begin
+        @(posedge pclk);
+        if (apb_pready === 1'b1) begin
+          break;
+        end
+        waits++;
+        if (presetn && presetn_high_edges > 5) begin
+          outside_waits++;
+        end
+        if (waits > 2000) begin
+          fatal($sformatf("APB %s of %h never completed", request.write ? "write" : "read", request.address));
+        end
+      end
+      request.read_data = apb_prdata;
+      request.error = apb_pslverr;
+      apb_wait_total += waits;
+      if (outside_waits != 0) begin
+        fail($sformatf("APB %s of %h took %0d wait states outside presetn", request.write ? "write" : "read",
+                       request.address, outside_waits));
+      end
+      @(negedge pclk);
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      apb_pwrite = 1'b0;
+      apb_paddr = 12'(random_word());
+      apb_pwdata = random_word();
+      request.done = 1'b1;
+      ->apb_done;
+    end
+  end
+
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data, output bit error, input bit at_edge = 1'b0);
+    apb_request request;
+    request = new;
+    request.write = write;
+    request.address = address;
+    request.data = data;
+    request.at_edge = at_edge && apb_requests.size() == 0;
+    request.done = 1'b0;
+    apb_requests.push_back(request);
+    ->apb_kick;
+    while (!request.done) begin
+      @(apb_done);
+    end
+    read_data = request.read_data;
+    error = request.error;
+  endtask
+
+  task automatic apb_write(logic [11:0] address, logic [31:0] data, bit expect_error = 1'b0, bit at_edge = 1'b0);
+    logic [31:0] read_data;
+    bit error;
+    apb_transfer(1'b1, address, data, read_data, error, at_edge);
+    if (error !== expect_error) begin
+      fail($sformatf("APB write of %h to %h: pslverr %b, expected %b", data, address, error, expect_error));
+    end
+    if (!error) begin
+      case (address & 12'hFFC)
+        ADDR_CONTROL: prog_enable = data[0];
+        ADDR_LENGTH: prog_length = int'(data[12:0]);
+        ADDR_ROWS_TOTAL: prog_rows = int'(data[15:0]);
+        ADDR_EPSILON: prog_epsilon = data;
+        ADDR_TAG: prog_tag = data[7:0];
+        default: begin
+        end
+      endcase
+    end
+  endtask
+
+  task automatic apb_read(logic [11:0] address, output logic [31:0] data, input bit expect_error = 1'b0,
+                          input bit at_edge = 1'b0);
+    bit error;
+    apb_transfer(1'b0, address, 32'd0, data, error, at_edge);
+    if (error !== expect_error) begin
+      fail($sformatf("APB read of %h: pslverr %b, expected %b", address, error, expect_error));
+    end
+    if (error && data !== 32'd0) begin
+      fail($sformatf("APB read of %h with pslverr returned %h, expected 0", address, data));
+    end
+  endtask
+
+  // Read a register and compare it.
+  task automatic apb_check(logic [11:0] address, logic [31:0] expected, string what, bit at_edge = 1'b0);
+    logic [31:0] data;
+    apb_read(address, data, 1'b0, at_edge);
+    if (data !== expected) begin
+      fail($sformatf("%s: register %h reads %h, expected %h", what, address, data, expected));
+    end
+  endtask
+
+  function automatic logic [31:0] shadow_value(logic [11:0] address);
+    case (address & 12'hFFC)
+      ADDR_CONTROL: return {31'd0, prog_enable};
+      ADDR_LENGTH: return 32'(prog_length);
+      ADDR_ROWS_TOTAL: return 32'(prog_rows);
+      ADDR_EPSILON: return prog_epsilon;
+      ADDR_TAG: return {24'd0, prog_tag};
+      default: return 32'd0;
+    endcase
+  endfunction
+
+  // Check every configuration register against its shadow.
+  task automatic check_configuration(string what);
+    apb_check(ADDR_CONTROL, shadow_value(ADDR_CONTROL), what);
+    apb_check(ADDR_LENGTH, shadow_value(ADDR_LENGTH), what);
+    apb_check(ADDR_ROWS_TOTAL, shadow_value(ADDR_ROWS_TOTAL), what);
+    apb_check(ADDR_EPSILON, shadow_value(ADDR_EPSILON), what);
+    apb_check(ADDR_TAG, shadow_value(ADDR_TAG), what);
+  endtask
+
+  function automatic void reset_shadows();
+    prog_enable = 1'b0;
+    prog_length = int'(LENGTH_RESET);
+    prog_rows = int'(ROWS_TOTAL_RESET);
+    prog_epsilon = EPSILON_RESET;
+    prog_tag = 8'd0;
+  endfunction
+
+  // Poll a register until the masked value matches.
+  task automatic poll_register(logic [11:0] address, logic [31:0] mask, logic [31:0] expected, int limit,
+                               string what);
+    logic [31:0] data;
+    for (int attempt = 0; attempt < limit; attempt++) begin
+      apb_read(address, data);
+      if ((data & mask) == (expected & mask)) begin
+        return;
+      end
+    end
+    fail($sformatf("%s: register %h reads %h after %0d reads, expected %h under mask %h", what, address, data,
+                   limit, expected, mask));
+  endtask
+
+  // Write the registers that differ, CONTROL last, and let the word reach the core.
+  task automatic configure(int length, int rows, logic [31:0] epsilon, logic [7:0] tag, bit enable,
+                           bit force_all = 1'b0);
+    bit changed;
+    changed = force_all;
+    if (force_all || length != prog_length) begin
+      apb_write(ADDR_LENGTH, 32'(length));
+      changed = 1;
+    end
+    if (force_all || rows != prog_rows) begin
+      apb_write(ADDR_ROWS_TOTAL, 32'(rows));
+      changed = 1;
+    end
+    if (force_all || epsilon != prog_epsilon) begin
+      apb_write(ADDR_EPSILON, epsilon);
+      changed = 1;
+    end
+    if (force_all || tag != prog_tag) begin
+      apb_write(ADDR_TAG, {24'd0, tag});
+      changed = 1;
+    end
+    if (force_all || enable != prog_enable) begin
+      apb_write(ADDR_CONTROL, {31'd0, enable});
+      changed = 1;
+    end
+    if (changed) begin
+      repeat (CONFIG_GUARD_PCLK) @(posedge pclk);
+    end
+  endtask
+
+  function automatic bit settings_match(vector_job vector);
+    return prog_enable && vector.length == prog_length && vector.rows_total == prog_rows &&
+           vector.epsilon == prog_epsilon && vector.tag == prog_tag;
+  endfunction
+
+  // Release planned vectors in order once the core holds their settings. A
+  // write waits until the previous vector is fully accepted, because its first
+  // beat may sit in the skid buffer until its buffer is free.
+  task automatic configurator();
+    vector_job vector;
+    int start_epoch;
+    forever begin
+      @(negedge clk);
+      if (plan_vectors.size() == 0) begin
+        continue;
+      end
+      vector = plan_vectors.pop_front();
+      start_epoch = epoch;
+      if (!settings_match(vector)) begin
+        while (last_released != null && !last_released.loaded && epoch == start_epoch) begin
+          @(negedge clk);
+        end
+        repeat (8) @(negedge clk);
+        if (epoch != start_epoch) begin
+          continue;
+        end
+        configure(vector.length, vector.rows_total, vector.epsilon, vector.tag, 1'b1);
+        @(negedge clk);
+      end
+      if (epoch != start_epoch) begin
+        continue;
+      end
+      a_queue.push_back(vector);
+      a_watch.push_back(vector);
+      last_released = vector;
+    end
+  endtask
+
+  // Build a vector and its matrix.
+  function automatic void make_pair(output vector_job vector, output matrix_job matrix, input int length,
+                                    input int rows, input logic [31:0] epsilon, input logic [7:0] tag,
+                                    input int centre = 127, input int spread = 6, input int zero_percent = 3);
+    vector = new(job_count, length, rows, epsilon, tag);
+    vector.fill(centre, spread, zero_percent);
+    matrix = new(job_count, length, rows);
+    matrix.fill(127, 3);
+    job_count++;
+  endfunction
+
+  // Plan a pair; the matrix goes to the weight driver unless it is held.
+  task automatic submit(vector_job vector, matrix_job matrix, bit hold_matrix = 1'b0, bit bypass = 1'b0);
+    vector.quantize();
+    matrix.predict(vector);
+    @(negedge clk);
+    if (bypass) begin
+      a_queue.push_back(vector);
+      a_watch.push_back(vector);
+      last_released = vector;
+    end else begin
+      plan_vectors.push_back(vector);
+    end
+    r_watch.push_back(matrix);
+    if (!hold_matrix) begin
+      w_queue.push_back(matrix);
+      w_watch.push_back(matrix);
+    end
+  endtask
+
+  task automatic release_matrix(matrix_job matrix);
+    @(negedge clk);
+    w_queue.push_back(matrix);
+    w_watch.push_back(matrix);
+  endtask
+
+  function automatic bit traffic_pending();
+    return plan_vectors.size() != 0 || a_queue.size() != 0 || a_watch.size() != 0 || w_queue.size() != 0 ||
+           w_watch.size() != 0 || r_watch.size() != 0;
+  endfunction
+
+  task automatic wait_traffic(int limit, string what);
+    int count;
+    count = 0;
+    while (traffic_pending()) begin
+      @(negedge clk);
+      count++;
+      if (count > limit) begin
+        fatal($sformatf("%s: traffic not finished after %0d cycles", what, limit));
+      end
+    end
+  endtask
+
+  task automatic wait_loaded(vector_job vector, int limit, string what);
+    int count;
+    count = 0;
+    while (!vector.loaded) begin
+      @(negedge clk);
+      count++;
+      if (count > limit) begin
+        fatal($sformatf("%s: vector %0d not loaded after %0d cycles", what, vector.id, limit));
+      end
+    end
+  endtask
+
+  // Check STATUS, COUNTS and ERROR once the engine is idle.
+  task automatic check_idle(string what);
+    poll_register(ADDR_STATUS, 32'h0000_FF07,
+                  {16'd0, last_started_tag, 5'd0, 1'b0, 1'b1, 1'b1}, 60, {what, ", STATUS idle"});
+    apb_check(ADDR_COUNTS, {16'd0, 8'(matrices_finished), 8'(vectors_started)}, {what, ", COUNTS"});
+    poll_register(ADDR_ERROR, 32'hFFFF_FFFF, {28'd0, expected_errors}, 20, {what, ", ERROR"});
+  endtask
+
+  // Clear error flags and wait for the clear to arrive.
+  task automatic clear_errors(logic [3:0] flags, string what);
+    apb_write(ADDR_ERROR, {28'd0, flags});
+    expected_errors &= ~flags;
+    poll_register(ADDR_ERROR, 32'hFFFF_FFFF, {28'd0, expected_errors}, 20, {what, ", ERROR after clear"});
+  endtask
+
+  // Forget every stream transfer in flight, as a core reset does.
+  function automatic void flush_streams();
+    epoch++;
+    stream_stop = 1'b1;
+    plan_vectors.delete();
+    a_queue.delete();
+    a_watch.delete();
+    w_queue.delete();
+    w_watch.delete();
+    r_watch.delete();
+    latency_records.delete();
+    last_released = null;
+    a_watch_beat = 0;
+    w_watch_beat = 0;
+    r_watch_beat = 0;
+    w_result_base = 0;
+    results_index = 0;
+    vectors_started = 0;
+    matrices_finished = 0;
+    last_started_tag = 8'd0;
+    expected_errors = 4'd0;
+    quiet_cycles = 0;
+    r_long_stall = 0;
+  endfunction
+
+  function automatic realtime reset_length_ns();
+    realtime core_ns;
+    realtime apb_ns;
+    core_ns = RESET_CLK_CYCLES * period_ns;
+    apb_ns = RESET_PCLK_CYCLES * PCLK_PERIOD_NS;
+    return core_ns > apb_ns ? core_ns : apb_ns;
+  endfunction
+
+  // Assert the chosen resets now, hold them for the minimum length plus
+  // extra_ns, and release each at an edge of its own clock. A queued vector
+  // and an APB read start in the first cycle after each release.
+  task automatic pulse_resets(bit core, bit apb, realtime extra_ns = 0.0, bit first_access = 1'b1);
+    realtime release_at;
+    release_at = $realtime + reset_length_ns() + extra_ns;
+    if (core) begin
+      flush_streams();
+      rst_n = 1'b0;
+    end
+    if (apb) begin
+      presetn = 1'b0;
+    end
+    fork
+      begin
+        if (core) begin
+          // Let the drivers present a beat a cycle early, so the engine
+          // samples it in the first cycle after the release.
+          while ($realtime < release_at - period_ns) begin
+            @(negedge clk);
+          end
+          stream_stop = 1'b0;
+          @(negedge clk);
+          rst_n = 1'b1;
+        end
+      end
+      begin
+        if (apb) begin
+          while ($realtime < release_at) begin
+            @(negedge pclk);
+          end
+          presetn = 1'b1;
+          reset_shadows();
+        end
+      end
+    join
+    if (first_access) begin
+      first_access_checks(core, apb);
+    end
+  endtask
+
+  // Access in the first cycle after a reset ends.
+  task automatic first_access_checks(bit core, bit apb);
+    logic [31:0] data;
+    if (apb) begin
+      apb_check(ADDR_LENGTH, 32'(LENGTH_RESET), "first access after presetn", 1'b1);
+    end else begin
+      apb_check(ADDR_LENGTH, 32'(prog_length), "first access after rst_n", 1'b1);
+    end
+    apb_read(ADDR_UNMAPPED, data, 1'b1, 1'b0);
+    apb_read(ADDR_EPSILON, data);
+    if (data !== prog_epsilon) begin
+      fail($sformatf("EPSILON after reset reads %h, expected %h", data, prog_epsilon));
+    end
+  endtask
+
+  // first reset of every run
+  task automatic initial_reset();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #(reset_length_ns() + 2.0);
+    fork
+      begin
+        @(negedge clk);
+        stream_stop = 1'b0;
+        rst_n = 1'b1;
+      end
+      begin
+        @(negedge pclk);
+        presetn = 1'b1;
+      end
+    join
+    repeat (2) @(posedge pclk);
+    monitor_on = 1'b1;
+    reset_shadows();
+    poll_register(ADDR_STATUS, 32'h0000_FF07, STATUS_VALID | STATUS_CONFIGURED, 60, "STATUS after reset");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // workload: 1024 x 1024 with x loaded beforehand, no stalls
+  task automatic test_workload();
+    vector_job vector;
+    matrix_job matrix;
+    realtime idle_start;
+    realtime idle_end;
+    realtime after_start;
+    realtime after_end;
+    realtime load_start;
+    realtime load_end;
+    longint matrix_cycles;
+
+    configure(1024, 1024, EPSILON_RESET, 8'h5A, 1'b1);
+    make_pair(vector, matrix, 1024, 1024, EPSILON_RESET, 8'h5A, 127, 8, 2);
+    progress("vector of 1024 loads ahead of its matrix");
+    submit(vector, matrix, 1'b1);
+    wait_loaded(vector, 5000, "workload");
+    repeat (100) @(negedge clk);
+
+    idle_start = $realtime;
+    repeat (IDLE_WINDOW_CYCLES) @(negedge clk);
+    idle_end = $realtime;
+
+    progress("1024 x 1024 matrix at full rate");
+    release_matrix(matrix);
+    wait_traffic(40000, "workload");
+
+    after_start = $realtime;
+    repeat (IDLE_WINDOW_CYCLES) @(negedge clk);
+    after_end = $realtime;
+
+    check_idle("workload");
+    matrix_cycles = matrix.weights_last_cycle - matrix.first_cycle + 1;
+    load_start = matrix.first_time;
+    load_end = matrix.weights_last_time;
+    $display("FIGURE matrix_cycles %0d", matrix_cycles);
+    $display("FIGURE cycles %0d", matrix_cycles);
+    $display("FIGURE idle_start_ns %0d", longint'(idle_start));
+    $display("FIGURE idle_end_ns %0d", longint'(idle_end));
+    $display("FIGURE load_start_ns %0d", longint'(load_start));
+    $display("FIGURE load_end_ns %0d", longint'(load_end));
+    $display("FIGURE idle_after_start_ns %0d", longint'(after_start));
+    $display("FIGURE idle_after_end_ns %0d", longint'(after_end));
+    $display("FIGURE latency_max %0d", latency_max);
+    if (matrix_cycles != WORKLOAD_MATRIX_CYCLES) begin
+      fail($sformatf("1024 x 1024 matrix took %0d cycles from first to last weight beat, expected %0d",
+                     matrix_cycles, WORKLOAD_MATRIX_CYCLES));
+    end
+    if (latency_checked != 32) begin
+      fail($sformatf("latency checked on %0d strips, expected 32", latency_checked));
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // random lengths, heights, settings and stalls
+  task automatic pick_traffic_shape();
+    int shapes[4] = '{0, 10, 30, 60};
+    a_gap_percent = shapes[random_range(0, 3)];
+    w_gap_percent = shapes[random_range(0, 3)];
+    r_stall_percent = shapes[random_range(0, 3)];
+    r_long_stall_percent = random_percent(30) ? 1 : 0;
+  endtask
+
+  function automatic logic [31:0] random_epsilon();
+    case (random_range(0, 5))
+      0: return 32'h0000_0000;
+      1: return 32'h0000_0005;
+      2: return EPSILON_SMALL;
+      3: return {1'b0, 8'(random_range(100, 130)), 23'(random_word())};
+      default: return EPSILON_RESET;
+    endcase
+  endfunction
+
+  task automatic test_random();
+    vector_job vector;
+    matrix_job matrix;
+    int budget;
+    int count;
+    int length;
+    int rows;
+    int cost;
+
+    budget = 45000;
+    count = random_range(8, 14);
+    pick_traffic_shape();
+    configure(256, 64, EPSILON_RESET, 8'd1, 1'b1);
+    fork
+      begin
+        while (traffic_pending() || count > 0) begin
+          repeat (random_range(500, 3000)) @(negedge clk);
+          pick_traffic_shape();
+        end
+      end
+      begin
+        for (int n = 0; n < count; n++) begin
+          case (random_range(0, 4))
+            0, 1: length = 32 * random_range(1, 8);
+            2, 3: length = 32 * random_range(8, 32);
+            default: length = 32 * random_range(32, 128);
+          endcase
+          rows = 32 * random_range(1, 8);
+          cost = (rows / ROWS) * (length / COLUMNS_PER_BEAT + HEADER_BEATS);
+          while (cost > budget / (count - n) && rows > 32) begin
+            rows -= 32;
+            cost = (rows / ROWS) * (length / COLUMNS_PER_BEAT + HEADER_BEATS);
+          end
+          while (cost > budget / (count - n) && length > 32) begin
+            length = length / 2 - (length / 2) % 32;
+            if (length < 32) begin
+              length = 32;
+            end
+            cost = (rows / ROWS) * (length / COLUMNS_PER_BEAT + HEADER_BEATS);
+          end
+          budget -= cost;
+          make_pair(vector, matrix, length, rows, random_percent(50) ? EPSILON_RESET : random_epsilon(),
+                    8'(random_word()), random_range(90, 160), random_range(0, 20), random_range(0, 10));
+          progress($sformatf("vector %0d: d %0d, M %0d, epsilon %h, tag %h", vector.id, length, rows,
+                             vector.epsilon, vector.tag));
+          submit(vector, matrix);
+        end
+        count = 0;
+      end
+      begin
+        logic [31:0] data;
+        while (traffic_pending() || count > 0) begin
+          repeat (random_range(5, 60)) @(posedge pclk);
+          case (random_range(0, 3))
+            0: apb_read(ADDR_STATUS, data);
+            1: apb_read(ADDR_COUNTS, data);
+            2: apb_read(12'h100 + 12'(4 * random_range(0, 60)), data, 1'b1);
+            default: begin
+              apb_read(ADDR_ROWS_TOTAL, data);
+              if (data !== 32'(prog_rows)) begin
+                fail($sformatf("ROWS_TOTAL during traffic reads %h, expected %h", data, prog_rows));
+              end
+            end
+          endcase
+        end
+      end
+    join
+    wait_traffic(200000, "random");
+    a_gap_percent = 0;
+    w_gap_percent = 0;
+    r_stall_percent = 0;
+    r_long_stall_percent = 0;
+    check_idle("random");
+    $display("FIGURE latency_max %0d", latency_max);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // short strips back to back, queued vectors, back-pressure, late x
+  task automatic test_strips();
+    vector_job vector;
+    matrix_job matrix;
+    vector_job vectors[3];
+    matrix_job matrices[3];
+    int centres[3] = '{100, 127, 150};
+
+    progress("d 32, 32 strips back to back, a row-scale set per strip");
+    configure(32, 1024, EPSILON_RESET, 8'h11, 1'b1);
+    make_pair(vector, matrix, 32, 1024, EPSILON_RESET, 8'h11);
+    for (int row = 0; row < 1024; row++) begin
+      matrix.row_scales[row] = {1'(row / 32 % 2), 8'(120 + row / 32 % 16), 7'(random_word())};
+    end
+    submit(vector, matrix);
+    wait_traffic(5000, "strips");
+    if (latency_checked < 32) begin
+      fail($sformatf("latency checked on %0d of 32 strips", latency_checked));
+    end
+
+    progress("d 32, M 32, three vectors queued back to back with different norms");
+    configure(32, 32, EPSILON_RESET, 8'h12, 1'b1);
+    for (int n = 0; n < 3; n++) begin
+      make_pair(vectors[n], matrices[n], 32, 32, EPSILON_RESET, 8'h12, centres[n], 2, 0);
+    end
+    for (int n = 0; n < 3; n++) begin
+      vectors[n].quantize();
+      matrices[n].predict(vectors[n]);
+    end
+    if (vectors[0].norm == vectors[1].norm || vectors[1].norm == vectors[2].norm) begin
+      fail("queued vectors do not differ in norm");
+    end
+    @(negedge clk);
+    for (int n = 0; n < 3; n++) begin
+      a_queue.push_back(vectors[n]);
+      a_watch.push_back(vectors[n]);
+      r_watch.push_back(matrices[n]);
+      w_queue.push_back(matrices[n]);
+      w_watch.push_back(matrices[n]);
+    end
+    last_released = vectors[2];
+    wait_traffic(5000, "queued vectors");
+
+    progress("same with the weights ahead of x and x stalled");
+    a_gap_percent = 80;
+    for (int n = 0; n < 3; n++) begin
+      make_pair(vectors[n], matrices[n], 32, 32, EPSILON_RESET, 8'h12, centres[2 - n], 3, 0);
+      vectors[n].quantize();
+      matrices[n].predict(vectors[n]);
+    end
+    @(negedge clk);
+    for (int n = 0; n < 3; n++) begin
+      r_watch.push_back(matrices[n]);
+      w_queue.push_back(matrices[n]);
+      w_watch.push_back(matrices[n]);
+    end
+    repeat (40) @(negedge clk);
+    for (int n = 0; n < 3; n++) begin
+      a_queue.push_back(vectors[n]);
+      a_watch.push_back(vectors[n]);
+    end
+    last_released = vectors[2];
+    wait_traffic(5000, "late x");
+    a_gap_percent = 0;
+
+    progress("late x with longer vectors: the last column waits for r");
+    configure(256, 96, EPSILON_SMALL, 8'h13, 1'b1);
+    a_gap_percent = 90;
+    for (int n = 0; n < 2; n++) begin
+      make_pair(vector, matrix, 256, 96, EPSILON_SMALL, 8'h13, 120 + 10 * n, 5, 2);
+      submit(vector, matrix);
+    end
+    wait_traffic(20000, "late x, d 256");
+    a_gap_percent = 0;
+
+    progress("back-pressure on results");
+    configure(128, 256, EPSILON_RESET, 8'h14, 1'b1);
+    r_stall_percent = 70;
+    r_long_stall_percent = 2;
+    for (int n = 0; n < 3; n++) begin
+      make_pair(vector, matrix, 128, 256, EPSILON_RESET, 8'h14, 127, 10, 5);
+      submit(vector, matrix);
+    end
+    wait_traffic(60000, "back-pressure");
+    r_stall_percent = 0;
+    r_long_stall_percent = 0;
+
+    progress("back-pressure with d 32 strips and stalls everywhere");
+    configure(32, 512, EPSILON_RESET, 8'h15, 1'b1);
+    r_stall_percent = 50;
+    a_gap_percent = 30;
+    w_gap_percent = 20;
+    for (int n = 0; n < 3; n++) begin
+      make_pair(vector, matrix, 32, 512, EPSILON_RESET, 8'h15, 110 + 10 * n, 4, 3);
+      submit(vector, matrix);
+    end
+    wait_traffic(40000, "back-pressure at d 32");
+    r_stall_percent = 0;
+    a_gap_percent = 0;
+    w_gap_percent = 0;
+
+    progress("260 short pairs with stalls: COUNTS wraps");
+    configure(32, 32, EPSILON_RESET, 8'h16, 1'b1);
+    a_gap_percent = 10;
+    w_gap_percent = 10;
+    r_stall_percent = 10;
+    for (int n = 0; n < 260; n++) begin
+      make_pair(vector, matrix, 32, 32, EPSILON_RESET, 8'h16, random_range(60, 190), random_range(0, 10), 5);
+      submit(vector, matrix);
+    end
+    wait_traffic(40000, "short pairs");
+    a_gap_percent = 0;
+    w_gap_percent = 0;
+    r_stall_percent = 0;
+
+    check_idle("strips");
+    $display("FIGURE latency_max %0d", latency_max);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // special values
+  task automatic run_special(string what, vector_job vector, matrix_job matrix);
+    progress(what);
+    submit(vector, matrix);
+    if (trace_latency) begin
+      progress($sformatf("r %h, rows 0 to 7: %h %h %h %h %h %h %h %h", vector.norm, matrix.expected[0],
+                         matrix.expected[1], matrix.expected[2], matrix.expected[3], matrix.expected[4],
+                         matrix.expected[5], matrix.expected[6], matrix.expected[7]));
+    end
+    wait_traffic(20000, what);
+  endtask
+
+  task automatic test_specials();
+    vector_job vector;
+    matrix_job matrix;
+
+    configure(64, 32, EPSILON_RESET, 8'h21, 1'b1);
+
+    make_pair(vector, matrix, 64, 32, EPSILON_RESET, 8'h21, 127, 4, 40);
+    run_special("zero and subnormal elements", vector, matrix);
+
+    make_pair(vector, matrix, 64, 32, EPSILON_RESET, 8'h21);
+    vector.x[40] = 16'h7F80;
+    run_special("infinity in block 1", vector, matrix);
+
+    make_pair(vector, matrix, 64, 32, EPSILON_RESET, 8'h21);
+    vector.x[3] = 16'hFFC1;
+    run_special("NaN in block 0", vector, matrix);
+
+    make_pair(vector, matrix, 64, 32, EPSILON_RESET, 8'h21);
+    vector.x[63] = 16'hFF80;
+    vector.x[0] = 16'h7FC0;
+    run_special("NaN and negative infinity", vector, matrix);
+
+    make_pair(vector, matrix, 64, 32, EPSILON_RESET, 8'h21);
+    for (int k = 0; k < 64; k++) begin
+      vector.x[k] = k % 2 ? 16'h8000 : 16'h0000;
+    end
+    run_special("all-zero x with epsilon 1e-5", vector, matrix);
+
+    configure(64, 32, 32'h0000_0000, 8'h22, 1'b1);
+    make_pair(vector, matrix, 64, 32, 32'h0000_0000, 8'h22);
+    for (int k = 0; k < 64; k++) begin
+      vector.x[k] = 16'h0000;
+    end
+    run_special("all-zero x with epsilon 0, r is infinity", vector, matrix);
+
+    configure(64, 32, 32'h0000_0001, 8'h23, 1'b1);
+    make_pair(vector, matrix, 64, 32, 32'h0000_0001, 8'h23);
+    for (int k = 0; k < 64; k++) begin
+      vector.x[k] = k == 9 ? 16'h0001 : 16'h0000;
+    end
+    run_special("subnormal epsilon and subnormal x", vector, matrix);
+
+    configure(64, 32, EPSILON_RESET, 8'h24, 1'b1);
+    make_pair(vector, matrix, 64, 32, EPSILON_RESET, 8'h24, 127, 2, 0);
+    vector.x[0] = 16'h3FFF;
+    vector.x[1] = 16'hBFF0;
+    vector.x[2] = 16'h3FE0;
+    vector.x[33] = 16'h3FF8;
+    vector.x[34] = 16'h3F88;
+    vector.x[35] = 16'h3F98;
+    run_special("saturation at 448 and rounding ties", vector, matrix);
+
+    make_pair(vector, matrix, 64, 32, EPSILON_RESET, 8'h24, 127, 40, 5);
+    run_special("exponents spread over 80 binades, subnormal E4M3 elements", vector, matrix);
+
+    make_pair(vector, matrix, 64, 32, EPSILON_RESET, 8'h24);
+    matrix.weights[0 * 64 + 5] = 8'h7F;
+    matrix.weights[7 * 64 + 63] = 8'hFF;
+    matrix.weights[31 * 64 + 32] = 8'h7F;
+    matrix.weights[31 * 64 + 33] = 8'hFF;
+    run_special("NaN weights in rows 0, 7 and 31", vector, matrix);
+
+    make_pair(vector, matrix, 64, 32, EPSILON_RESET, 8'h24);
+    matrix.row_scales[0] = 16'h7F80;
+    matrix.row_scales[1] = 16'hFF80;
+    matrix.row_scales[2] = 16'h7FC0;
+    matrix.row_scales[3] = 16'h0001;
+    matrix.row_scales[4] = 16'h8000;
+    matrix.row_scales[5] = 16'h7F7F;
+    matrix.row_scales[6] = 16'h0080;
+    matrix.row_scales[7] = 16'hFFFF;
+    run_special("special row scales", vector, matrix);
+
+    make_pair(vector, matrix, 64, 32, EPSILON_RESET, 8'h24, 250, 4, 0);
+    run_special("huge x: square sum overflows, r is +0", vector, matrix);
+
+    make_pair(vector, matrix, 64, 32, EPSILON_RESET, 8'h24, 4, 3, 0);
+    run_special("tiny x: block scale 0, square sum flushes", vector, matrix);
+
+    make_pair(vector, matrix, 64, 32, EPSILON_RESET, 8'h24, 8, 0, 0);
+    vector.x[0] = 16'h047F;
+    run_special("largest exponent 8", vector, matrix);
+
+    make_pair(vector, matrix, 64, 32, EPSILON_RESET, 8'h24, 200, 6, 0);
+    for (int k = 0; k < 64 * 32; k++) begin
+      matrix.weights[k] = k % 3 == 0 ? 8'h7E : 8'hFE;
+    end
+    run_special("largest weights with large x: block values overflow", vector, matrix);
+
+    make_pair(vector, matrix, 64, 32, EPSILON_RESET, 8'h24);
+    for (int k = 0; k < 64 * 32; k++) begin
+      matrix.weights[k] = 8'(random_range(0, 7)) | (random_percent(50) ? 8'h80 : 8'h00);
+    end
+    run_special("subnormal weights", vector, matrix);
+
+    configure(64, 32, 32'hBF80_0000, 8'h25, 1'b1);
+    make_pair(vector, matrix, 64, 32, 32'hBF80_0000, 8'h25, 120, 2, 0);
+    run_special("negative epsilon: t below zero gives NaN", vector, matrix);
+
+    configure(64, 32, 32'h7F80_0000, 8'h26, 1'b1);
+    make_pair(vector, matrix, 64, 32, 32'h7F80_0000, 8'h26);
+    run_special("infinite epsilon: r is +0", vector, matrix);
+
+    // Make r exactly 1 and put an FP32 rounding tie onto a BF16 tie, so a
+    // wrong tie rule in the partial add or the block conversion shows.
+    configure(64, 32, 32'h3F00_0000, 8'h28, 1'b1);
+    make_pair(vector, matrix, 64, 32, 32'h3F00_0000, 8'h28);
+    for (int k = 0; k < 64; k++) begin
+      vector.x[k] = k < 32 ? 16'h3F80 : 16'h3800;
+    end
+    for (int row = 0; row < 8; row++) begin
+      for (int k = 0; k < 64; k++) begin
+        matrix.weights[row * 64 + k] = 8'h00;
+      end
+      matrix.row_scales[row] = row % 4 == 3 ? 16'h4000 : 16'h3F80;
+      matrix.weights[row * 64 + 0] = 8'h38;
+      matrix.weights[row * 64 + 1] = 8'h02;
+      matrix.weights[row * 64 + 2] = row % 2 ? 8'h04 : 8'h00;
+      matrix.weights[row * 64 + 32] = row < 4 ? 8'h01 : 8'h03;
+      if (row >= 6) begin
+        for (int k = 0; k < 64; k++) begin
+          matrix.weights[row * 64 + k] = matrix.weights[row * 64 + k] ^ (matrix.weights[row * 64 + k] != 0 ? 8'h80 : 8'h00);
+        end
+      end
+    end
+    vector.quantize();
+    if (vector.norm != 32'h3F80_0000) begin
+      fail($sformatf("tie vector: r is %h, not 1.0", vector.norm));
+    end
+    run_special("rounding ties in the partial add", vector, matrix);
+
+    make_pair(vector, matrix, 32, 32, EPSILON_RESET, 8'h29);
+    for (int k = 0; k < 32; k++) begin
+      vector.x[k] = 16'h0000;
+    end
+    vector.x[0] = 16'h4080;
+    vector.x[1] = 16'h3E00;
+    vector.x[2] = 16'h3C00;
+    vector.x[3] = 16'h3800;
+    vector.quantize();
+    vector.epsilon = fp32_add(32'h3F80_0000, fp32_div(vector.sum, fp32_from_int(32)) ^ 32'h8000_0000);
+    vector.quantize();
+    if (vector.norm != 32'h3F80_0000) begin
+      fail($sformatf("conversion tie vector: r is %h, not 1.0", vector.norm));
+    end
+    for (int row = 0; row < 8; row++) begin
+      for (int k = 0; k < 32; k++) begin
+        matrix.weights[row * 32 + k] = 8'h00;
+      end
+      matrix.row_scales[row] = 16'h3F80;
+      matrix.weights[row * 32 + 1] = 8'h50;
+      matrix.weights[row * 32 + 2] = 8'h30;
+      matrix.weights[row * 32 + 3] = row % 2 ? 8'h03 : 8'h01;
+      if (row >= 4) begin
+        for (int k = 1; k < 4; k++) begin
+          matrix.weights[row * 32 + k] = matrix.weights[row * 32 + k] | 8'h80;
+        end
+      end
+    end
+    configure(32, 32, vector.epsilon, 8'h29, 1'b1);
+    run_special("rounding ties in the block conversion", vector, matrix);
+
+    configure(4096, 32, EPSILON_RESET, 8'h27, 1'b1);
+    make_pair(vector, matrix, 4096, 32, EPSILON_RESET, 8'h27, 127, 3, 1);
+    run_special("longest vector, d 4096", vector, matrix);
+
+    check_idle("specials");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // tlast in the wrong place
+  task automatic run_framing(string what, vector_job vector, matrix_job matrix, logic [3:0] flags);
+    progress(what);
+    submit(vector, matrix);
+    wait_traffic(20000, what);
+    poll_register(ADDR_ERROR, 32'hFFFF_FFFF, {28'd0, expected_errors}, 20, {what, ", ERROR"});
+    if ((expected_errors & flags) != flags) begin
+      fail($sformatf("%s: bench expected flags %b, not %b", what, expected_errors, flags));
+    end
+  endtask
+
+  task automatic test_framing();
+    vector_job vector;
+    matrix_job matrix;
+
+    configure(64, 64, EPSILON_RESET, 8'h31, 1'b1);
+
+    make_pair(vector, matrix, 64, 64, EPSILON_RESET, 8'h31);
+    vector.early_beats.push_back(3);
+    run_framing("a_tlast early", vector, matrix, 4'b0001);
+    clear_errors(4'b0001, "a_tlast early");
+
+    make_pair(vector, matrix, 64, 64, EPSILON_RESET, 8'h31);
+    vector.missing_last = 1;
+    run_framing("a_tlast missing", vector, matrix, 4'b0010);
+    clear_errors(4'b0010, "a_tlast missing");
+
+    make_pair(vector, matrix, 64, 64, EPSILON_RESET, 8'h31);
+    vector.early_beats.push_back(0);
+    vector.early_beats.push_back(7);
+    vector.missing_last = 1;
+    run_framing("a_tlast twice early and missing", vector, matrix, 4'b0011);
+    clear_errors(4'b0001, "clear A_TLAST_EARLY alone");
+    clear_errors(4'b0010, "clear A_TLAST_MISSING");
+
+    make_pair(vector, matrix, 64, 64, EPSILON_RESET, 8'h31);
+    matrix.early_beats.push_back(0);
+    run_framing("w_tlast on a header beat", vector, matrix, 4'b0100);
+    clear_errors(4'b0100, "w_tlast on a header beat");
+
+    make_pair(vector, matrix, 64, 64, EPSILON_RESET, 8'h31);
+    matrix.early_beats.push_back(matrix.strip_beats() + 20);
+    run_framing("w_tlast on a column beat of the last strip", vector, matrix, 4'b0100);
+    clear_errors(4'b0100, "w_tlast mid strip");
+
+    make_pair(vector, matrix, 64, 64, EPSILON_RESET, 8'h31);
+    matrix.early_beats.push_back(matrix.strip_beats() - 1);
+    run_framing("w_tlast at the end of the first strip", vector, matrix, 4'b0100);
+    clear_errors(4'b0100, "w_tlast at strip end");
+
+    make_pair(vector, matrix, 64, 64, EPSILON_RESET, 8'h31);
+    matrix.missing_last = 1;
+    run_framing("w_tlast missing", vector, matrix, 4'b1000);
+    clear_errors(4'b1000, "w_tlast missing");
+
+    make_pair(vector, matrix, 64, 64, EPSILON_RESET, 8'h31);
+    matrix.early_beats.push_back(1);
+    matrix.missing_last = 1;
+    vector.early_beats.push_back(14);
+    run_framing("three flags in one pair", vector, matrix, 4'b1101);
+
+    progress("clears written back to back merge and none is lost");
+    apb_write(ADDR_ERROR, 32'h0000_0001);
+    apb_write(ADDR_ERROR, 32'h0000_0008);
+    expected_errors &= 4'b0110;
+    poll_register(ADDR_ERROR, 32'hFFFF_FFFF, {28'd0, expected_errors}, 20, "ERROR after merged clears");
+
+    progress("writes of 0 and of unused ERROR bits clear nothing");
+    apb_write(ADDR_ERROR, 32'h0000_0000);
+    apb_write(ADDR_ERROR, 32'hFFFF_FFF0);
+    repeat (30) @(posedge pclk);
+    apb_check(ADDR_ERROR, {28'd0, expected_errors}, "ERROR after clearing nothing");
+    clear_errors(4'b1111, "clear all");
+
+    progress("clean pairs back to back with stalls after the errors");
+    a_gap_percent = 20;
+    w_gap_percent = 20;
+    r_stall_percent = 20;
+    for (int n = 0; n < 3; n++) begin
+      make_pair(vector, matrix, 64, 64, EPSILON_RESET, 8'h31);
+      if (n == 1) begin
+        vector.early_beats.push_back(15 - 1);
+        matrix.early_beats.push_back(matrix.beats() - 2);
+      end
+      submit(vector, matrix);
+    end
+    wait_traffic(20000, "pairs after errors");
+    a_gap_percent = 0;
+    w_gap_percent = 0;
+    r_stall_percent = 0;
+    check_idle("framing");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // registers and descriptors
+  task automatic test_registers();
+    vector_job vector;
+    matrix_job matrix;
+    logic [31:0] data;
+    int started_before;
+    logic [11:0] unmapped[4] = '{12'h020, 12'h024, 12'h100, 12'hFFC};
+    logic [31:0] bad_lengths[5] = '{32'd0, 32'd16, 32'd40, 32'd4128, 32'h0000_1FE0};
+    logic [31:0] bad_rows[5] = '{32'd0, 32'd16, 32'd48, 32'd65535, 32'h0001_0000};
+
+    progress("reset values");
+    apb_check(ADDR_CONTROL, 32'd0, "CONTROL reset");
+    apb_check(ADDR_LENGTH, 32'd1024, "LENGTH reset");
+    apb_check(ADDR_ROWS_TOTAL, 32'd1024, "ROWS_TOTAL reset");
+    apb_check(ADDR_EPSILON, 32'h3727_C5AC, "EPSILON reset");
+    apb_check(ADDR_TAG, 32'd0, "TAG reset");
+    apb_check(ADDR_ERROR, 32'd0, "ERROR reset");
+    apb_check(ADDR_STATUS, STATUS_VALID | STATUS_CONFIGURED, "STATUS after reset");
+    apb_check(ADDR_COUNTS, 32'd0, "COUNTS reset");
+
+    progress("unmapped addresses, read-only registers, ranges and unused bits");
+    foreach (unmapped[i]) begin
+      apb_read(unmapped[i], data, 1'b1);
+      apb_write(unmapped[i], 32'hFFFF_FFFF, 1'b1);
+    end
+    apb_write(ADDR_STATUS, 32'hFFFF_FFFF, 1'b1);
+    apb_write(ADDR_COUNTS, 32'hFFFF_FFFF, 1'b1);
+    apb_check(ADDR_STATUS, STATUS_VALID | STATUS_CONFIGURED, "STATUS after a write");
+    apb_check(ADDR_COUNTS, 32'd0, "COUNTS after a write");
+    foreach (bad_lengths[i]) begin
+      apb_write(ADDR_LENGTH, bad_lengths[i], 1'b1);
+    end
+    foreach (bad_rows[i]) begin
+      apb_write(ADDR_ROWS_TOTAL, bad_rows[i], 1'b1);
+    end
+    check_configuration("after refused writes");
+    apb_write(ADDR_LENGTH, 32'd4096);
+    apb_write(ADDR_ROWS_TOTAL, 32'd65504);
+    apb_write(ADDR_LENGTH, 32'hFFFF_E020);
+    apb_write(ADDR_ROWS_TOTAL, 32'hABCD_0040);
+    apb_write(ADDR_TAG, 32'h1234_5678);
+    apb_write(ADDR_EPSILON, 32'h8000_0001);
+    apb_write(ADDR_CONTROL, 32'hFFFF_FFFE);
+    check_configuration("after writes with unused bits");
+    apb_check(ADDR_LENGTH | 12'h003, 32'h0000_0020, "LENGTH through byte address 0x007");
+    apb_check(ADDR_TAG | 12'h001, 32'h0000_0078, "TAG through byte address 0x011");
+    apb_write(ADDR_CONTROL, 32'hFFFF_FFFF);
+    apb_check(ADDR_CONTROL, 32'd1, "CONTROL ENABLE");
+    apb_write(ADDR_CONTROL, 32'd0);
+
+    progress("configure while idle, then poll STATUS to idle");
+    repeat (3000) @(negedge clk);
+    configure(64, 64, EPSILON_SMALL, 8'h41, 1'b1);
+    make_pair(vector, matrix, 64, 64, EPSILON_SMALL, 8'h41);
+    submit(vector, matrix);
+    wait_traffic(5000, "vector after idle");
+    check_idle("after idle");
+
+    progress("register writes between vectors while a matrix runs");
+    configure(2048, 64, EPSILON_RESET, 8'h42, 1'b1);
+    make_pair(vector, matrix, 2048, 64, EPSILON_RESET, 8'h42);
+    submit(vector, matrix);
+    make_pair(vector, matrix, 256, 96, EPSILON_SMALL, 8'h43);
+    submit(vector, matrix);
+    make_pair(vector, matrix, 128, 32, 32'h3C23_D70A, 8'h44, 110, 4, 2);
+    submit(vector, matrix);
+    make_pair(vector, matrix, 1024, 64, EPSILON_RESET, 8'h45);
+    submit(vector, matrix);
+    fork
+      begin
+        while (traffic_pending()) begin
+          repeat (random_range(3, 40)) @(posedge pclk);
+          apb_read(ADDR_STATUS, data);
+          apb_read(ADDR_COUNTS, data);
+        end
+      end
+      wait_traffic(60000, "writes between vectors");
+    join
+    check_idle("writes between vectors");
+
+    progress("the same buffer refilled with another LENGTH while its matrix finishes");
+    w_gap_percent = 0;
+    make_pair(vector, matrix, 1024, 32, EPSILON_RESET, 8'h46);
+    submit(vector, matrix);
+    make_pair(vector, matrix, 32, 32, EPSILON_RESET, 8'h47);
+    submit(vector, matrix);
+    make_pair(vector, matrix, 96, 64, EPSILON_SMALL, 8'h48, 140, 3, 0);
+    submit(vector, matrix);
+    make_pair(vector, matrix, 32, 32, 32'h0000_0000, 8'h49, 100, 3, 0);
+    submit(vector, matrix);
+    wait_traffic(20000, "same buffer");
+    check_idle("same buffer");
+
+    progress("writes merged while a word is in flight");
+    apb_write(ADDR_TAG, 32'h0000_0050);
+    apb_write(ADDR_TAG, 32'h0000_0051);
+    apb_write(ADDR_EPSILON, 32'h3F80_0000);
+    apb_write(ADDR_EPSILON, EPSILON_SMALL);
+    apb_write(ADDR_LENGTH, 32'd64);
+    apb_write(ADDR_ROWS_TOTAL, 32'd32);
+    repeat (CONFIG_GUARD_PCLK) @(posedge pclk);
+    make_pair(vector, matrix, 64, 32, EPSILON_SMALL, 8'h51);
+    submit(vector, matrix);
+    wait_traffic(5000, "merged writes");
+    check_idle("merged writes");
+
+    progress("ENABLE 0 holds a new vector; a started vector completes");
+    configure(1024, 32, EPSILON_RESET, 8'h52, 1'b1);
+    make_pair(vector, matrix, 1024, 32, EPSILON_RESET, 8'h52);
+    submit(vector, matrix);
+    while (!vector.started) begin
+      @(negedge clk);
+    end
+    repeat (20) @(negedge clk);
+    apb_write(ADDR_CONTROL, 32'd0);
+    wait_traffic(20000, "vector started before ENABLE 0");
+    repeat (CONFIG_GUARD_PCLK) @(posedge pclk);
+    check_idle("after ENABLE 0");
+    started_before = vectors_started;
+    make_pair(vector, matrix, 1024, 32, EPSILON_RESET, 8'h52);
+    submit(vector, matrix, 1'b0, 1'b1);
+    repeat (60) @(posedge pclk);
+    apb_check(ADDR_COUNTS, {16'd0, 8'(matrices_finished), 8'(started_before)}, "COUNTS with ENABLE 0");
+    poll_register(ADDR_STATUS, 32'h0000_FF03, 32'h0000_5203, 1, "STATUS with ENABLE 0");
+    apb_write(ADDR_CONTROL, 32'd1);
+    wait_traffic(20000, "vector after ENABLE 1");
+    check_idle("after ENABLE 1");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // core reset alone
+
+  // Queue a pair whose first beat meets the first cycle after rst_n.
+  task automatic queue_for_release(int length, int rows);
+    vector_job vector;
+    matrix_job matrix;
+    make_pair(vector, matrix, length, rows, prog_epsilon, prog_tag);
+    vector.quantize();
+    matrix.predict(vector);
+    a_queue.push_back(vector);
+    a_watch.push_back(vector);
+    r_watch.push_back(matrix);
+    w_queue.push_back(matrix);
+    w_watch.push_back(matrix);
+    last_released = vector;
+  endtask
+
+  task automatic core_reset_now(string what, realtime extra_ns = 0.0);
+    logic [31:0] status_before;
+    logic [31:0] counts_before;
+    logic [31:0] errors_before;
+    progress({"rst_n ", what});
+    status_before = {16'd0, last_started_tag, 8'h03};
+    counts_before = {16'd0, 8'(matrices_finished), 8'(vectors_started)};
+    errors_before = {28'd0, expected_errors};
+    fork
+      pulse_resets(1'b1, 1'b0, extra_ns);
+      begin
+        // The flush happens at assertion; queue the next pair before release.
+        #1;
+        queue_for_release(prog_length, prog_rows);
+      end
+      begin
+        // A long reset from idle leaves time to read the last status word.
+        if (extra_ns >= 200.0) begin
+          @(posedge pclk);
+          apb_check(ADDR_STATUS, status_before, {what, ", STATUS during rst_n"});
+          apb_check(ADDR_COUNTS, counts_before, {what, ", COUNTS during rst_n"});
+          apb_check(ADDR_ERROR, errors_before, {what, ", ERROR during rst_n"});
+          if (rst_n) begin
+            fail({what, ": rst_n ended before the status reads"});
+          end
+        end
+      end
+    join
+    poll_register(ADDR_STATUS, STATUS_VALID | STATUS_CONFIGURED, STATUS_VALID | STATUS_CONFIGURED, 40,
+                  {what, ", STATUS CONFIGURED"});
+    wait_traffic(30000, {what, ", pair after rst_n"});
+    check_idle({what, ", after rst_n"});
+  endtask
+
+  task automatic test_core_reset();
+    vector_job vector;
+    matrix_job matrix;
+
+    configure(128, 64, EPSILON_SMALL, 8'h61, 1'b1);
+    make_pair(vector, matrix, 128, 64, EPSILON_SMALL, 8'h61);
+    vector.missing_last = 1;
+    submit(vector, matrix);
+    wait_traffic(5000, "pair before the first core reset");
+    check_idle("flag before rst_n");
+
+    // mid-vector
+    make_pair(vector, matrix, 128, 64, EPSILON_SMALL, 8'h61);
+    submit(vector, matrix);
+    while (!vector.started) begin
+      @(negedge clk);
+    end
+    repeat (5) @(negedge clk);
+    #(0.3);
+    core_reset_now("while x loads");
+
+    // mid-matrix, stalls on every stream
+    a_gap_percent = 30;
+    w_gap_percent = 30;
+    r_stall_percent = 30;
+    for (int n = 0; n < 3; n++) begin
+      make_pair(vector, matrix, 128, 64, EPSILON_SMALL, 8'h61);
+      submit(vector, matrix);
+    end
+    repeat (150) @(negedge clk);
+    #(0.17);
+    core_reset_now("while weights stream and x loads");
+    a_gap_percent = 0;
+    w_gap_percent = 0;
+    r_stall_percent = 0;
+
+    // results waiting
+    r_long_stall_percent = 100;
+    make_pair(vector, matrix, 128, 64, EPSILON_SMALL, 8'h61);
+    submit(vector, matrix);
+    repeat (120) @(negedge clk);
+    r_long_stall_percent = 0;
+    core_reset_now("with results waiting behind r_tready");
+    r_long_stall = 0;
+
+    // idle with the root gate closed, a flag set
+    make_pair(vector, matrix, 128, 64, EPSILON_SMALL, 8'h61);
+    matrix.early_beats.push_back(5);
+    submit(vector, matrix);
+    wait_traffic(5000, "pair with a flag before the idle reset");
+    check_idle("flag before the idle reset");
+    repeat (2000) @(negedge clk);
+    core_reset_now("while idle", 300.0);
+
+    // programmed settings survive
+    configure(96, 32, 32'h3F00_0000, 8'h62, 1'b1);
+    make_pair(vector, matrix, 96, 32, 32'h3F00_0000, 8'h62);
+    submit(vector, matrix);
+    repeat (30) @(negedge clk);
+    core_reset_now("after a configuration change");
+    check_configuration("after rst_n");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // APB reset alone
+  task automatic apb_reset_now(string what, realtime extra_ns = 0.0);
+    logic [31:0] data;
+    progress({"presetn ", what});
+    pulse_resets(1'b0, 1'b1, extra_ns);
+    apb_check(ADDR_CONTROL, 32'd0, "CONTROL after presetn");
+    apb_check(ADDR_TAG, 32'd0, "TAG after presetn");
+    apb_check(ADDR_ROWS_TOTAL, 32'd1024, "ROWS_TOTAL after presetn");
+    poll_register(ADDR_STATUS, STATUS_VALID | STATUS_CONFIGURED, STATUS_VALID | STATUS_CONFIGURED, 40,
+                  {what, ", STATUS after presetn"});
+  endtask
+
+  task automatic test_apb_reset();
+    vector_job vector;
+    matrix_job matrix;
+    logic [31:0] data;
+    int started_before;
+
+    configure(256, 96, EPSILON_SMALL, 8'h71, 1'b1);
+    make_pair(vector, matrix, 256, 96, EPSILON_SMALL, 8'h71);
+    vector.missing_last = 1;
+    matrix.missing_last = 1;
+    submit(vector, matrix);
+    wait_traffic(5000, "pair before presetn");
+    check_idle("flags before presetn");
+
+    progress("presetn while weights stream and the next vector waits");
+    a_gap_percent = 20;
+    w_gap_percent = 20;
+    for (int n = 0; n < 3; n++) begin
+      make_pair(vector, matrix, 256, 96, EPSILON_SMALL, 8'h71);
+      submit(vector, matrix);
+    end
+    repeat (200) @(negedge clk);
+    #(0.4);
+    apb_reset_now("during traffic");
+    poll_register(ADDR_ERROR, 32'hFFFF_FFFF, {28'd0, expected_errors}, 20, "ERROR kept by the core");
+    repeat (CONFIG_GUARD_PCLK) @(posedge pclk);
+    configure(256, 96, EPSILON_SMALL, 8'h71, 1'b1, 1'b1);
+    wait_traffic(30000, "traffic across presetn");
+    a_gap_percent = 0;
+    w_gap_percent = 0;
+    check_idle("after presetn during traffic");
+
+    progress("presetn while idle: ENABLE 0 holds the next vector");
+    repeat (500) @(negedge clk);
+    apb_reset_now("while idle", 200.0);
+    check_configuration("after presetn while idle");
+    started_before = vectors_started;
+    make_pair(vector, matrix, 256, 96, EPSILON_SMALL, 8'h71);
+    submit(vector, matrix, 1'b0, 1'b1);
+    repeat (60) @(posedge pclk);
+    apb_check(ADDR_COUNTS, {16'd0, 8'(matrices_finished), 8'(started_before)}, "COUNTS with ENABLE 0");
+    configure(256, 96, EPSILON_SMALL, 8'h71, 1'b1, 1'b1);
+    wait_traffic(20000, "vector after re-enable");
+    check_idle("after presetn while idle");
+    clear_errors(4'b1010, "clear after presetn");
+
+    progress("presetn during an APB transfer");
+    fork
+      begin
+        apb_read(ADDR_LENGTH, data);
+        if (data !== 32'd256 && data !== 32'd1024) begin
+          fail($sformatf("LENGTH read across presetn returned %h", data));
+        end
+      end
+      begin
+        @(posedge pclk);
+        #(3.0);
+        apb_reset_now("during a read");
+      end
+    join
+    configure(64, 32, EPSILON_RESET, 8'h72, 1'b1, 1'b1);
+    make_pair(vector, matrix, 64, 32, EPSILON_RESET, 8'h72);
+    submit(vector, matrix);
+    wait_traffic(20000, "pair after presetn during a read");
+    check_idle("after presetn during a read");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // resets at minimum length in every cycle of a configuration transfer
+  task automatic sweep_iteration(int kind, int offset, int index);
+    vector_job vector;
+    matrix_job matrix;
+    bit core;
+    bit apb;
+    int next_length;
+    logic [7:0] next_tag;
+    realtime assert_at;
+    realtime phase;
+    string what;
+
+    core = kind != 1;
+    apb = kind != 0;
+    next_length = prog_length;
+    if (index % 5 == 0) begin
+      next_length = prog_length == 32 ? 64 : 32;
+    end
+    next_tag = 8'(index + 1);
+    what = $sformatf("%s at %0d clk cycles from a write", kind == 0 ? "rst_n" : kind == 1 ? "presetn" : "both",
+                     offset);
+
+    // traffic in flight
+    a_gap_percent = random_range(0, 30);
+    w_gap_percent = random_range(0, 30);
+    r_stall_percent = random_range(0, 30);
+    make_pair(vector, matrix, prog_length, prog_rows, prog_epsilon, prog_tag, random_range(100, 150), 5, 5);
+    submit(vector, matrix);
+    wait_loaded(vector, 3000, what);
+    repeat (random_range(0, 20)) @(negedge clk);
+
+    // configuration transfer with the reset at its offset
+    if (next_length != prog_length) begin
+      apb_write(ADDR_LENGTH, 32'(next_length));
+      repeat (CONFIG_GUARD_PCLK) @(posedge pclk);
+    end
+    phase = real'(random_range(0, 900)) / 1000.0 * period_ns;
+    if (offset < 0) begin
+      fork
+        apb_write(ADDR_TAG, {24'd0, next_tag});
+        begin
+          @(posedge pclk);
+          #((20.0 + offset * period_ns > 0.0 ? 20.0 + offset * period_ns : 0.0) + phase);
+          pulse_resets(core, apb, 0.0, 1'b0);
+        end
+      join
+    end else begin
+      apb_write(ADDR_TAG, {24'd0, next_tag});
+      #(offset * period_ns + phase);
+      pulse_resets(core, apb, 0.0, 1'b0);
+    end
+    if (!apb) begin
+      prog_tag = next_tag;
+    end
+
+    // first accesses and recovery
+    if (core) begin
+      a_gap_percent = 0;
+    end
+    first_access_checks(core, apb);
+    if (apb) begin
+      poll_register(ADDR_STATUS, STATUS_VALID, STATUS_VALID, 40, {what, ", STATUS VALID"});
+      configure(next_length, 32, prog_epsilon, next_tag, 1'b1, 1'b1);
+    end else begin
+      check_configuration({what, ", registers"});
+      poll_register(ADDR_STATUS, STATUS_VALID | STATUS_CONFIGURED, STATUS_VALID | STATUS_CONFIGURED, 40,
+                    {what, ", STATUS CONFIGURED"});
+    end
+    if (core) begin
+      poll_register(ADDR_STATUS, 32'hFFFF_FFFF, STATUS_VALID | STATUS_CONFIGURED, 40, {what, ", STATUS idle"});
+      apb_check(ADDR_COUNTS, 32'd0, {what, ", COUNTS"});
+      apb_check(ADDR_ERROR, 32'd0, {what, ", ERROR"});
+    end
+
+    // the next vector takes the programmed settings
+    make_pair(vector, matrix, next_length, 32, prog_epsilon, next_tag, random_range(100, 150), 5, 5);
+    submit(vector, matrix);
+    wait_traffic(20000, what);
+    a_gap_percent = 0;
+    w_gap_percent = 0;
+    r_stall_percent = 0;
+    check_idle(what);
+  endtask
+
+  task automatic test_reset_sweep();
+    int step;
+    int first;
+    int last;
+    int index;
+    if (!$value$plusargs("step=%d", step)) begin
+      step = 2;
+    end
+    first = -16 + seed % step;
+    last = 140;
+    configure(32, 32, EPSILON_RESET, 8'd0, 1'b1);
+    index = 0;
+    for (int offset = first; offset <= last; offset += step) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        sweep_iteration(kind, offset, index);
+        index++;
+      end
+      if ((offset - first) % (10 * step) == 0) begin
+        progress($sformatf("reset sweep at offset %0d, %0d errors", offset, error_count));
+      end
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  initial begin
+    realtime limit_ns;
+    #0;
+    case (test_name)
+      "workload": limit_ns = 200_000.0;
+      "random": limit_ns = 400_000.0;
+      "reset_sweep": limit_ns = 2_000_000.0;
+      default: limit_ns = 600_000.0;
+    endcase
+    fork
+      begin
+        #(limit_ns);
+        fatal($sformatf("watchdog: run still going after %0d ns", longint'(limit_ns)));
+      end
+      configurator();
+    join_none
+
+    progress($sformatf("seed %0d, clk period %0.3f ns, pclk phase %0.3f ns", seed, period_ns, pclk_phase_ns));
+    initial_reset();
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "strips": test_strips();
+      "specials": test_specials();
+      "framing": test_framing();
+      "registers": test_registers();
+      "core_reset": test_core_reset();
+      "apb_reset": test_apb_reset();
+      "reset_sweep": test_reset_sweep();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    if (error_count == 0 && traffic_pending()) begin
+      fail("traffic still pending at the end");
+    end
+    progress($sformatf("%0d result beats checked; %0d strips checked for latency, longest %0d cycles; %0d APB wait states",
+                       results_checked, latency_checked, latency_max, apb_wait_total));
+    if (results_checked == 0) begin
+      fail("no result beat was checked");
+    end
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", error_count);
+    end
+    $finish;
+  end
+
+endmodule
