@@ -110,10 +110,13 @@ Register writes and vectors
 
 Every write to ``CONTROL``, ``LENGTH``, ``ROWS_TOTAL``, ``EPSILON``, ``TAG`` or ``ERROR``
 sends the whole configuration to the core. Writes that follow while a word is in flight
-are merged into one later word. A vector takes the core's copy at its first beat. Whether
+are merged into one later word; the later value of a register wins, and ``ERROR`` clear
+masks are merged by OR, so no clear is lost. A vector takes the core's copy at its first beat. Whether
 a write applies to a vector whose first beat arrives while the word is in flight is free:
 it depends on the clock ratio. Read ``STATUS.TAG`` to see which settings the last vector
-took. ``ENABLE`` = 0 stops the engine from accepting new vectors; a vector that has
+took. Settings written one after another can reach the core in two words, so a vector
+whose first beat falls between them takes a mix. To change several settings for the next
+vector, write them before its first beat is sent, or with ``ENABLE`` = 0. ``ENABLE`` = 0 stops the engine from accepting new vectors; a vector that has
 started, and its matrix, complete.
 
 APB timing
@@ -121,7 +124,9 @@ APB timing
 
 The engine inserts no wait state in normal operation. In any cycle in which ``apb_psel``
 is high and ``apb_pready`` is low, it loads ``apb_prdata`` and ``apb_pslverr`` for the
-addressed register, and it raises ``apb_pready`` in the next cycle. A write takes effect
+addressed register, and it raises ``apb_pready`` in the next cycle only (``apb_pready`` is the
+registered value of ``apb_psel`` and not ``apb_pready``), so each transfer has exactly one load
+cycle. A write takes effect
 in the cycle in which ``apb_psel``, ``apb_penable`` and ``apb_pready`` are high. An
 access whose setup phase falls inside the synchronized reset therefore completes one
 cycle later, with the right data.
@@ -140,11 +145,14 @@ event        outcome
              are lost; ``a_tready`` and ``w_tready`` are low and ``r_tvalid`` falls. After the
              reset the core sends a status word with ``CONFIGURED`` = 0, the APB side sends the
              configuration, and the streams open when it arrives. The APB registers keep
-             their values. Start every stream again at a vector or matrix boundary.
+             their values. During the reset, reads return the last status word received.
+             Start every stream again at a vector or matrix boundary: the engine frames by
+             counts and does not search for a boundary.
 ``presetn``  The APB registers return to their reset values and ``apb_pready`` is low. The
              core goes on with its vectors. After the reset the APB side sends the reset
-             configuration (``ENABLE`` = 0), which applies from the next vector, and the core
-             answers with its status.
+             configuration, which applies from the next vector, and the core answers with its
+             status. Because the reset configuration has ``ENABLE`` = 0, no vector starts with it
+             until software writes ``CONTROL``.
 both         Both sides start from reset values.
 ============ ===================================================================================
 

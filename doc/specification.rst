@@ -91,8 +91,9 @@ L+12   BF16 rounding into the result register of row 0
 L+15   row 3 completes the first result beat; ``r_tvalid`` rises
 ====== ==================================================================
 
-The engine holds ``w_tready`` low ahead of a strip's last column beat until the r of its
-vector is known, so that this latency holds when x arrives late.
+The engine holds ``w_tready`` low at the port ahead of a strip's last column beat until the
+r of its vector is known, so that this latency holds when x arrives late. The root gate
+stays open while a matrix is open, so no wake-up cycle falls inside the budget.
 
 Arithmetic
 ----------
@@ -273,7 +274,9 @@ While a domain is in reset its ports accept nothing: ``a_tready``, ``w_tready`` 
 
 The configuration crosses from ``pclk`` to ``clk`` as one word (enable, length, rows,
 epsilon, tag and an error-clear mask) by a four-phase request and acknowledge handshake
-with held data. The status word crosses back the same way. The APB side sends the
+with held data. The status word crosses back the same way. The holding registers of both
+crossings have no reset and load only when a new word starts, so a reset of the sending
+side during a transfer cannot change the data while the other side captures it. The APB side sends the
 configuration after every register write, after ``presetn`` ends, and whenever a status
 word shows that the core holds no configuration. The core sends its status whenever it
 differs from the last value sent, and once after each configuration word it receives.
