@@ -42,9 +42,12 @@ shows the tag of the last vector that started.
 Strips
 ~~~~~~
 
-The matrix is cut into strips of ``ROWS`` rows (32 in this implementation; the plan
-allowed 16). A strip is a header of ``ROWS``/16 beats of BF16 row scales, then d/(32/``ROWS``)
-column beats. A 1024 x 1024 matrix is 32 strips of 2 + 1024 beats, 32,832 beats in all.
+The matrix is cut into strips of ``ROWS`` rows. ``ROWS`` is 16 in this implementation.
+The first synthesis gave 58,830 cells at ``ROWS`` = 32 and 49,931 at 16 (both with every
+register kept), and 16 is the value nearest the planned 50,000. A strip is a header of
+``ROWS``/16 beats of BF16 row scales, then d/(32/``ROWS``) column beats. A 1024 x 1024
+matrix is 64 strips of 1 + 512 beats, 32,832 beats in all (32 strips of 2 + 1024 at
+``ROWS`` = 32).
 
 =============== ======================================================================
 beat            content

@@ -3,7 +3,7 @@
 package nqg_pkg;
 
   // strip geometry
-  localparam int ROWS = 32;
+  localparam int ROWS = 16;
   localparam int COLUMNS_PER_BEAT = 32 / ROWS;
   localparam int HEADER_BEATS = ROWS / 16;
   localparam int BEATS_PER_BLOCK = 32 / COLUMNS_PER_BEAT;
