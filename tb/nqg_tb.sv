@@ -994,8 +994,8 @@ module nqg_tb;
       fail($sformatf("1024 x 1024 matrix took %0d cycles from first to last weight beat, expected %0d",
                      matrix_cycles, WORKLOAD_MATRIX_CYCLES));
     end
-    if (latency_checked != 32) begin
-      fail($sformatf("latency checked on %0d strips, expected 32", latency_checked));
+    if (latency_checked != 1024 / ROWS) begin
+      fail($sformatf("latency checked on %0d strips, expected %0d", latency_checked, 1024 / ROWS));
     end
   endtask
 
@@ -1104,16 +1104,16 @@ module nqg_tb;
     matrix_job matrices[3];
     int centres[3] = '{100, 127, 150};
 
-    progress("d 32, 32 strips back to back, a row-scale set per strip");
+    progress($sformatf("d 32, %0d strips back to back, a row-scale set per strip", 1024 / ROWS));
     configure(32, 1024, EPSILON_RESET, 8'h11, 1'b1);
     make_pair(vector, matrix, 32, 1024, EPSILON_RESET, 8'h11);
     for (int row = 0; row < 1024; row++) begin
-      matrix.row_scales[row] = {1'(row / 32 % 2), 8'(120 + row / 32 % 16), 7'(random_word())};
+      matrix.row_scales[row] = {1'(row / ROWS % 2), 8'(120 + row / ROWS % 16), 7'(random_word())};
     end
     submit(vector, matrix);
     wait_traffic(5000, "strips");
-    if (latency_checked < 32) begin
-      fail($sformatf("latency checked on %0d of 32 strips", latency_checked));
+    if (latency_checked < 1024 / ROWS) begin
+      fail($sformatf("latency checked on %0d of %0d strips", latency_checked, 1024 / ROWS));
     end
 
     progress("d 32, M 32, three vectors queued back to back with different norms");

@@ -170,11 +170,13 @@ module ctl_top_tb;
 
   // a 32 x 32 matrix of ones with unit row scales
   task automatic send_matrix();
-    for (int beat = 0; beat < HEADER_BEATS + 32; beat++) begin
+    localparam int STRIP_BEATS = HEADER_BEATS + 32 / COLUMNS_PER_BEAT;
+    localparam int MATRIX_BEATS = (32 / ROWS) * STRIP_BEATS;
+    for (int beat = 0; beat < MATRIX_BEATS; beat++) begin
       @(negedge clk);
       w_tvalid = 1'b1;
-      w_tdata = (beat < HEADER_BEATS) ? {16{16'h3F80}} : {32{8'h38}};
-      w_tlast = beat == HEADER_BEATS + 31;
+      w_tdata = (beat % STRIP_BEATS < HEADER_BEATS) ? {16{16'h3F80}} : {32{8'h38}};
+      w_tlast = beat == MATRIX_BEATS - 1;
       while (!w_tready) begin
         @(negedge clk);
       end
