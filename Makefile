@@ -6,7 +6,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 8
+NUM_CORES := 8
 DESIGN_NAME := nqg
 
 # macros and synchronizer modules, as the layout settings name them
@@ -18,6 +18,7 @@ BUILD := build/flow
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
 include tools/tools.mk
+include tests/tests.mk
 
 # write_key: records the contents of a stage's inputs, and touches the key only when they change
 define write_key
@@ -63,10 +64,13 @@ FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,record_area.tcl pins.tcl sram_row
   taps.tcl pdn.tcl check_supply.tcl parasitics.tcl)
 PLACE_SCRIPTS := $(addprefix flow/scripts/,scan_stitch.tcl check_constraints.tcl check_modes.tcl write_views.tcl \
   parasitics.tcl)
-CTS_SCRIPTS := $(addprefix flow/scripts/,post_cts.tcl parasitics.tcl)
+CTS_SCRIPTS := $(addprefix flow/scripts/,pre_cts.tcl post_cts.tcl parasitics.tcl)
+STAGE_REPORT := flow/scripts/report_stage.tcl
 
+# Each key holds the common settings, the stage's own and its scripts, so that a change restarts
+# the flow at the first stage that reads it.
 $(KEYS)/floorplan.key: $(SYNTH_NETLIST) FORCE
-	$(call write_key,$@,$(SYNTH_NETLIST) $(FUNC_SDC) flow/config.mk $(FLOORPLAN_SCRIPTS),$(ORFS_DONT_USE) $(FLOW_SETTINGS))
+	$(call write_key,$@,$(SYNTH_NETLIST) $(FUNC_SDC) flow/config.mk flow/settings/floorplan.mk $(FLOORPLAN_SCRIPTS),$(ORFS_DONT_USE) $(FLOW_SETTINGS))
 
 $(RESULTS)/2_floorplan.odb: $(KEYS)/floorplan.key
 	rm -f $(RESULTS)/[1-6]_*
@@ -78,7 +82,7 @@ $(RESULTS)/2_floorplan.odb: $(KEYS)/floorplan.key
 floorplan: $(RESULTS)/2_floorplan.odb
 
 $(KEYS)/place.key: $(RESULTS)/2_floorplan.odb FORCE
-	$(call write_key,$@,$(RESULTS)/2_floorplan.odb $(SHIFT_SDC) flow/config.mk $(PLACE_SCRIPTS),$(ORFS_DONT_USE) $(FLOW_SETTINGS))
+	$(call write_key,$@,$(RESULTS)/2_floorplan.odb $(SHIFT_SDC) flow/config.mk flow/settings/place.mk $(PLACE_SCRIPTS),$(ORFS_DONT_USE) $(FLOW_SETTINGS))
 
 $(RESULTS)/3_place.odb: $(KEYS)/place.key
 	rm -f $(RESULTS)/[3-6]_*
@@ -92,36 +96,52 @@ $(RESULTS)/3_place.odb: $(KEYS)/place.key
 .PHONY: place
 place: $(RESULTS)/3_place.odb
 
-# later stages
+# clock tree
 $(KEYS)/cts.key: $(RESULTS)/3_place.odb FORCE
-	$(call write_key,$@,$(RESULTS)/3_place.odb flow/config.mk $(CTS_SCRIPTS),$(ORFS_DONT_USE) $(FLOW_SETTINGS))
+	$(call write_key,$@,$(RESULTS)/3_place.odb flow/config.mk flow/settings/cts.mk $(CTS_SCRIPTS),$(ORFS_DONT_USE) $(FLOW_SETTINGS))
 
 $(RESULTS)/4_cts.odb: $(KEYS)/cts.key
 	rm -f $(RESULTS)/[4-6]_*
 	$(ORFS) do-cts
+	$(ORFS) RUN_SCRIPT=$(abspath $(STAGE_REPORT)) RUN_LOG_NAME_STEM=4_cts_report REPORT_STAGE=4_cts run
 
 .PHONY: cts
 cts: $(RESULTS)/4_cts.odb
 
-$(KEYS)/route.key: $(RESULTS)/4_cts.odb FORCE
-	$(call write_key,$@,$(RESULTS)/4_cts.odb flow/config.mk flow/scripts/parasitics.tcl,$(ORFS_DONT_USE) $(FLOW_SETTINGS))
+# global route, where timing is judged before the detailed route starts
+$(KEYS)/grt.key: $(RESULTS)/4_cts.odb FORCE
+	$(call write_key,$@,$(RESULTS)/4_cts.odb flow/config.mk flow/settings/global_route.mk flow/scripts/parasitics.tcl,$(ORFS_DONT_USE) $(FLOW_SETTINGS))
+
+$(RESULTS)/5_1_grt.odb: $(KEYS)/grt.key
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	$(ORFS) do-5_1_grt
+	$(ORFS) RUN_SCRIPT=$(abspath $(STAGE_REPORT)) RUN_LOG_NAME_STEM=5_1_grt_report REPORT_STAGE=5_1_grt run
+
+.PHONY: grt
+grt: $(RESULTS)/5_1_grt.odb
+
+# detailed route and fill cells
+$(KEYS)/route.key: $(RESULTS)/5_1_grt.odb FORCE
+	$(call write_key,$@,$(RESULTS)/5_1_grt.odb flow/config.mk flow/settings/detail_route.mk flow/scripts/parasitics.tcl,$(ORFS_DONT_USE) $(FLOW_SETTINGS))
 
 $(RESULTS)/5_route.odb: $(KEYS)/route.key
-	rm -f $(RESULTS)/[5-6]_*
-	$(ORFS) do-route
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 .PHONY: route
 route: $(RESULTS)/5_route.odb
 
+# final database, its DEF and netlist, and the GDS streamed from that DEF
 $(KEYS)/final.key: $(RESULTS)/5_route.odb FORCE
-	$(call write_key,$@,$(RESULTS)/5_route.odb flow/config.mk flow/scripts/parasitics.tcl,$(ORFS_DONT_USE) $(FLOW_SETTINGS))
+	$(call write_key,$@,$(RESULTS)/5_route.odb flow/config.mk flow/settings/finish.mk flow/scripts/parasitics.tcl,$(ORFS_DONT_USE) $(FLOW_SETTINGS))
 
-$(RESULTS)/6_final.odb: $(KEYS)/final.key
+$(RESULTS)/6_final.gds: $(KEYS)/final.key
 	rm -f $(RESULTS)/6_*
 	$(ORFS) do-finish
+	$(ORFS) do-gds
 
 .PHONY: final
-final: $(RESULTS)/6_final.odb
+final: $(RESULTS)/6_final.gds
 
 # checks of the placed design
 .PHONY: check-floorplan check-floorplan-fails place-report picture equivalence early

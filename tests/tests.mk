@@ -1,0 +1,15 @@
+# Tests of the nqg engine
+
+.PHONY: unit function-checks bench
+
+# unit benches and the model check
+unit:
+	tests/run_units.sh $(abspath build/unit)
+
+# testbench, coverage and mutants on the RTL
+function-checks:
+	signoff run signoff/nqg.toml --only lock,design,bench,coverage,mutants --out build/signoff-function
+
+# testbench alone
+bench:
+	signoff run signoff/nqg.toml --only lock,design,bench --out build/signoff-bench
