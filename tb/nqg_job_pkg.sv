@@ -77,6 +77,8 @@ package nqg_job_pkg;
     logic [15:0] x[];
     int early_beats[$];
     bit missing_last;
+    int pause_beat;
+    int pause_cycles;
 
     logic [7:0] scales[];
     logic [7:0] elements[];
@@ -96,6 +98,8 @@ package nqg_job_pkg;
       this.tag = tag;
       this.x = new[length];
       this.missing_last = 0;
+      this.pause_beat = -1;
+      this.pause_cycles = 0;
       this.started = 0;
       this.loaded = 0;
       this.first_cycle = 0;

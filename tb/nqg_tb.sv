@@ -229,6 +229,7 @@ module nqg_tb;
   // activation driver
   vector_job a_current;
   int a_beat = 0;
+  int a_paused = 0;
 
   always @(posedge clk) begin
     if (stream_stop) begin
@@ -246,8 +247,14 @@ module nqg_tb;
         if (a_current == null && a_queue.size() != 0) begin
           a_current = a_queue.pop_front();
           a_beat = 0;
+          a_paused = 0;
         end
-        if (a_current != null && (a_gap_percent == 0 || !random_percent(a_gap_percent))) begin
+        if (a_current != null && a_beat == a_current.pause_beat && a_paused < a_current.pause_cycles) begin
+          a_paused++;
+          a_tvalid <= 1'b0;
+          a_tdata <= {random_word(), random_word()};
+          a_tlast <= random_word() % 2 == 0;
+        end else if (a_current != null && (a_gap_percent == 0 || !random_percent(a_gap_percent))) begin
           a_tvalid <= 1'b1;
           a_tdata <= a_current.beat_data(a_beat);
           a_tlast <= a_current.beat_last(a_beat);
@@ -1095,6 +1102,15 @@ module nqg_tb;
     $display("FIGURE latency_max %0d", latency_max);
   endtask
 
+  // Compare the cycles from the first to the last beat of a stream with a limit.
+  function automatic void check_full_rate(string what, longint first_cycle, longint last_cycle, int limit);
+    progress($sformatf("%s: %0d cycles, limit %0d", what, last_cycle - first_cycle + 1, limit));
+    if (last_cycle - first_cycle + 1 > limit) begin
+      fail($sformatf("%s: %0d cycles from the first to the last beat, limit %0d", what,
+                     last_cycle - first_cycle + 1, limit));
+    end
+  endfunction
+
   //--------------------------------------------------------------------------
   // short strips back to back, queued vectors, back-pressure, late x
   task automatic test_strips();
@@ -1170,6 +1186,61 @@ module nqg_tb;
     end
     wait_traffic(20000, "late x, d 256");
     a_gap_percent = 0;
+
+    // Pause x before its last beat, so that the vector ends with the status word
+    // already sent and the weights still held back. The next vector then starts from
+    // an idle engine and streams at the full rate after the one cycle in which the
+    // root gate reopens. Each matrix, sent once r is known, streams at the full rate.
+    progress("vectors from an idle engine and their matrices stream at the full rate");
+    for (int n = 0; n < 2; n++) begin
+      configure(96 + 160 * n, 2 * ROWS, EPSILON_RESET, 8'h17, 1'b1);
+      for (int k = 0; k < 2; k++) begin
+        make_pair(vectors[k], matrices[k], 96 + 160 * n, 2 * ROWS, EPSILON_RESET, 8'h17, 120 + 10 * k, 5, 2);
+      end
+      vectors[0].pause_beat = vectors[0].beats() - 1;
+      vectors[0].pause_cycles = 200;
+      submit(vectors[0], matrices[0], 1'b1);
+      wait_loaded(vectors[0], 2000, "paused x");
+      repeat (100) @(negedge clk);
+      submit(vectors[1], matrices[1], 1'b1);
+      wait_loaded(vectors[1], 2000, "x from idle");
+      check_full_rate("x from idle", vectors[1].first_cycle, vectors[1].last_cycle, vectors[1].beats() + 1);
+      repeat (100) @(negedge clk);
+      for (int k = 0; k < 2; k++) begin
+        release_matrix(matrices[k]);
+        while (matrices[k].weights_last_cycle == 0) begin
+          @(negedge clk);
+        end
+        check_full_rate("weights with x loaded", matrices[k].first_cycle, matrices[k].weights_last_cycle,
+                        matrices[k].beats());
+        repeat (50) @(negedge clk);
+      end
+      wait_traffic(4000, "matrices with x loaded");
+    end
+
+    // End a matrix while the next vector loads at the full rate, one cycle later each
+    // time over two block periods, so that the reads of that vector's first blocks meet
+    // the quantizer's writes of its later blocks in every phase and staging slot.
+    progress("a matrix ends while the next vector loads, in every phase");
+    for (int offset = 0; offset < 2 * BLOCK / 4; offset++) begin
+      configure(32, 16 * ROWS, EPSILON_RESET, 8'h18, 1'b1);
+      make_pair(vectors[0], matrices[0], 32, 16 * ROWS, EPSILON_RESET, 8'h18);
+      submit(vectors[0], matrices[0], 1'b1);
+      wait_loaded(vectors[0], 2000, "short vector");
+      configure(1024, 2 * ROWS, EPSILON_RESET, 8'h19, 1'b1);
+      make_pair(vectors[1], matrices[1], 1024, 2 * ROWS, EPSILON_RESET, 8'h19);
+      vectors[1].quantize();
+      matrices[1].predict(vectors[1]);
+      release_matrix(matrices[0]);
+      repeat (matrices[0].beats() - 120 + offset) @(negedge clk);
+      a_queue.push_back(vectors[1]);
+      a_watch.push_back(vectors[1]);
+      r_watch.push_back(matrices[1]);
+      last_released = vectors[1];
+      wait_loaded(vectors[1], 4000, "long vector");
+      release_matrix(matrices[1]);
+      wait_traffic(20000, "matrix end during x");
+    end
 
     progress("back-pressure on results");
     configure(128, 256, EPSILON_RESET, 8'h14, 1'b1);
@@ -1303,6 +1374,12 @@ module nqg_tb;
 
     make_pair(vector, matrix, 64, 32, EPSILON_RESET, 8'h24, 250, 4, 0);
     run_special("huge x: square sum overflows, r is +0", vector, matrix);
+
+    make_pair(vector, matrix, 64, 32, EPSILON_RESET, 8'h24, 127, 4, 0);
+    for (int k = 32; k < 64; k++) begin
+      vector.x[k] = {1'(random_word()), 8'(random_range(240, 254)), 7'(random_word())};
+    end
+    run_special("square sum overflows in the second block only", vector, matrix);
 
     make_pair(vector, matrix, 64, 32, EPSILON_RESET, 8'h24, 4, 3, 0);
     run_special("tiny x: block scale 0, square sum flushes", vector, matrix);
