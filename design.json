@@ -77,7 +77,7 @@
       "+test=strips",
       "+test=specials",
       "+test=framing",
-      "+test=registers",
+      "+test=registers +pclk_ns=0.6",
       "+test=core_reset",
       "+test=apb_reset",
       "+test=reset_sweep +seed=1",

@@ -10,7 +10,6 @@ module nqg_tb;
   localparam int LATENCY_LIMIT = 16;
   localparam int RESET_CLK_CYCLES = 64;
   localparam int RESET_PCLK_CYCLES = 4;
-  localparam real PCLK_PERIOD_NS = 10.0;
   localparam int CONFIG_GUARD_PCLK = 20;
   localparam int RESULT_BEATS_PER_STRIP = ROWS / 4;
   localparam int WORKLOAD_MATRIX_CYCLES = 32832;
@@ -25,6 +24,7 @@ module nqg_tb;
 
   // clocks and resets
   real period_ns = 0.909;
+  real pclk_ns = 10.0;
   real pclk_phase_ns = 0.0;
   logic clk = 1'b0;
   logic pclk = 1'b0;
@@ -199,9 +199,11 @@ module nqg_tb;
     end
     if ($value$plusargs("period_ns=%f", period_ns)) begin
     end
+    if ($value$plusargs("pclk_ns=%f", pclk_ns)) begin
+    end
     trace_latency = $test$plusargs("trace_latency");
     random_seed(seed);
-    pclk_phase_ns = real'(random_range(0, 9000)) / 1000.0;
+    pclk_phase_ns = real'(random_range(0, 9000)) / 1000.0 * pclk_ns / 10.0;
   end
 
   // clocks
@@ -221,8 +223,8 @@ module nqg_tb;
     #0;
     #(pclk_phase_ns + 1.0);
     forever begin
-      #(PCLK_PERIOD_NS / 2.0) pclk = 1'b1;
-      #(PCLK_PERIOD_NS / 2.0) pclk = 1'b0;
+      #(pclk_ns / 2.0) pclk = 1'b1;
+      #(pclk_ns / 2.0) pclk = 1'b0;
     end
   end
 
@@ -693,6 +695,15 @@ module nqg_tb;
                    limit, expected, mask));
   endtask
 
+  // Let a configuration word reach the core. A pclk faster than clk needs the
+  // guard in clk cycles as well.
+  task automatic config_guard();
+    repeat (CONFIG_GUARD_PCLK) @(posedge pclk);
+    if (pclk_ns < period_ns) begin
+      repeat (CONFIG_GUARD_PCLK) @(posedge clk);
+    end
+  endtask
+
   // Write the registers that differ, CONTROL last, and let the word reach the core.
   task automatic configure(int length, int rows, logic [31:0] epsilon, logic [7:0] tag, bit enable,
                            bit force_all = 1'b0);
@@ -719,7 +730,7 @@ module nqg_tb;
       changed = 1;
     end
     if (changed) begin
-      repeat (CONFIG_GUARD_PCLK) @(posedge pclk);
+      config_guard();
     end
   endtask
 
@@ -870,7 +881,7 @@ module nqg_tb;
     realtime core_ns;
     realtime apb_ns;
     core_ns = RESET_CLK_CYCLES * period_ns;
-    apb_ns = RESET_PCLK_CYCLES * PCLK_PERIOD_NS;
+    apb_ns = RESET_PCLK_CYCLES * pclk_ns;
     return core_ns > apb_ns ? core_ns : apb_ns;
   endfunction
 
@@ -1578,6 +1589,8 @@ module nqg_tb;
     logic [11:0] unmapped[4] = '{12'h020, 12'h024, 12'h100, 12'hFFC};
     logic [31:0] bad_lengths[5] = '{32'd0, 32'd16, 32'd40, 32'd4128, 32'h0000_1FE0};
     logic [31:0] bad_rows[5] = '{32'd0, 32'd16, 32'd48, 32'd65535, 32'h0001_0000};
+    int writes;
+    bit back_to_back;
 
     progress("reset values");
     apb_check(ADDR_CONTROL, 32'd0, "CONTROL reset");
@@ -1669,11 +1682,34 @@ module nqg_tb;
     apb_write(ADDR_EPSILON, EPSILON_SMALL);
     apb_write(ADDR_LENGTH, 32'd64);
     apb_write(ADDR_ROWS_TOTAL, 32'd32);
-    repeat (CONFIG_GUARD_PCLK) @(posedge pclk);
+    config_guard();
     make_pair(vector, matrix, 64, 32, EPSILON_SMALL, 8'h51);
     submit(vector, matrix);
     wait_traffic(5000, "merged writes");
     check_idle("merged writes");
+
+    // Every write of a burst changes a field that the next vector shows, so a word
+    // lost or torn between the clocks leaves that vector framed or scaled wrongly.
+    progress($sformatf("bursts of back-to-back writes, pclk %0.3f ns against clk %0.3f ns", pclk_ns, period_ns));
+    for (int burst = 0; burst < 24; burst++) begin
+      repeat (random_range(0, 7)) @(posedge pclk);
+      writes = random_range(2, 6);
+      for (int n = 0; n < writes; n++) begin
+        back_to_back = n != 0 && random_percent(50);
+        case (random_range(0, 2))
+          0: apb_write(ADDR_LENGTH, 32'(prog_length % 96 + 32), 1'b0, back_to_back);
+          1: apb_write(ADDR_EPSILON, prog_epsilon == EPSILON_SMALL ? EPSILON_RESET : EPSILON_SMALL, 1'b0,
+                       back_to_back);
+          default: apb_write(ADDR_TAG, {24'd0, prog_tag + 8'd1}, 1'b0, back_to_back);
+        endcase
+      end
+      apb_write(ADDR_TAG, {24'd0, 8'h80 + 8'(burst)}, 1'b0, random_percent(50));
+      config_guard();
+      make_pair(vector, matrix, prog_length, prog_rows, prog_epsilon, prog_tag, 120, 4, 0);
+      submit(vector, matrix);
+      wait_traffic(5000, "vector after a burst");
+      check_idle($sformatf("burst %0d", burst));
+    end
 
     progress("ENABLE 0 holds a new vector; a started vector completes");
     configure(1024, 32, EPSILON_RESET, 8'h52, 1'b1);
@@ -1685,7 +1721,7 @@ module nqg_tb;
     repeat (20) @(negedge clk);
     apb_write(ADDR_CONTROL, 32'd0);
     wait_traffic(20000, "vector started before ENABLE 0");
-    repeat (CONFIG_GUARD_PCLK) @(posedge pclk);
+    config_guard();
     check_idle("after ENABLE 0");
     started_before = vectors_started;
     make_pair(vector, matrix, 1024, 32, EPSILON_RESET, 8'h52);
@@ -1851,7 +1887,7 @@ module nqg_tb;
     #(0.4);
     apb_reset_now("during traffic");
     poll_register(ADDR_ERROR, 32'hFFFF_FFFF, {28'd0, expected_errors}, 20, "ERROR kept by the core");
-    repeat (CONFIG_GUARD_PCLK) @(posedge pclk);
+    config_guard();
     configure(256, 96, EPSILON_SMALL, 8'h71, 1'b1, 1'b1);
     wait_traffic(30000, "traffic across presetn");
     a_gap_percent = 0;
@@ -1928,7 +1964,7 @@ module nqg_tb;
     // configuration transfer with the reset at its offset
     if (next_length != prog_length) begin
       apb_write(ADDR_LENGTH, 32'(next_length));
-      repeat (CONFIG_GUARD_PCLK) @(posedge pclk);
+      config_guard();
     end
     phase = real'(random_range(0, 900)) / 1000.0 * period_ns;
     if (offset < 0) begin
@@ -2019,7 +2055,8 @@ module nqg_tb;
       configurator();
     join_none
 
-    progress($sformatf("seed %0d, clk period %0.3f ns, pclk phase %0.3f ns", seed, period_ns, pclk_phase_ns));
+    progress($sformatf("seed %0d, clk period %0.3f ns, pclk period %0.3f ns, pclk phase %0.3f ns", seed, period_ns,
+                       pclk_ns, pclk_phase_ns));
     initial_reset();
     case (test_name)
       "workload": test_workload();
