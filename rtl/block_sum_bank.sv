@@ -132,10 +132,12 @@ module block_sum_bank
   end
 
   // capture row scales
+  // The index wraps at ROWS: with one header beat a strip, header_index is a constant 0 bit
+  // and a plain sum would address past the array.
   always_ff @(posedge gclk) begin
     if (header_valid) begin
       for (int i = 0; i < 16; i++) begin
-        gain[16 * header_index + i] <= header_data[16*i +: 16];
+        gain[(16 * header_index + i) % ROWS] <= header_data[16*i +: 16];
       end
     end
   end
