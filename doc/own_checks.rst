@@ -1,0 +1,136 @@
+Own sign-off checks
+===================
+
+The nqg engine is signed off by the sign-off command and by five short checks of the project's
+own. These measure the targets that the command does not: the scan chains of the laid-out
+netlist, the state of the control outputs after reset from an unknown start, the Vt mix, the
+utilization and clock trees of the core, and idle against full-load power. Each check is a
+script under ``scripts/``, has a make target of its own, prints its progress, and ends with one
+line that starts with ``PASS`` or ``FAIL`` and gives its figures. A check that cannot run, or
+whose input is missing, fails.
+
+Running the checks
+------------------
+
+You run all five with ``make own-checks`` once the layout is finished, or one of them by its
+target. They read the final results of the layout in ``build/flow/results/`` and write their own
+files to ``build/own/``. To run a check on the placed design while the layout is still being
+built, add ``OWN_STAGE=3_place``.
+
+Each check also has a target that ends in ``-fails``. It feeds the check a wrong input and
+passes only when the check refuses it, so that you can see that the check still judges
+something. ``make own-checks-fails`` runs all five.
+
+================= ============================================= =========================================
+target            reads                                         limit
+================= ============================================= =========================================
+``scan-shift``    final netlist, ``scan_chains.txt``            every chain's length, parity and pattern
+``reset-x``       RTL, synthesized and final netlists           no control output unknown after reset
+``vt-mix``        final netlist                                 SLVT at most 35% of cells
+``core-clocks``   final DEF                                     utilization 70%, skew 10% and insertion
+                                                                delay 25% of each clock's period
+``power-idle``    sign-off power runs of two windows            idle at most 15% of full load
+================= ============================================= =========================================
+
+Scan shift
+----------
+
+The scan stitching writes each chain to ``scan_chains.txt`` in the order of its flops, one line
+a chain: its number, its clock, its length and the flop names. The check simulates the final
+netlist in shift mode with Verilator, with cell models made from the slow-corner Liberty files
+of the kit and the testbench's models of the clock gate and the SRAMs. Both clocks run at 10 ns,
+``scan_en`` is high, both resets are held and the functional inputs are still. Every flop starts
+from a random value.
+
+Each clock gate opens at a falling edge of its own input clock, so a flop behind two gates first
+moves on the second rising edge of the shift. The testbench therefore shifts four cycles before
+its pattern. A different pseudo-random pattern is then shifted into each of the 16 chains for
+the length of the longest chain plus 512 cycles, and each ``scan_out`` is sampled before every
+rising edge. The testbench (``tests/scan/scan_shift_tb.sv``) then looks for the lag and polarity
+under which the output repeats the input for every bit after the flush. The check passes when
+each chain has such a lag, and the lag equals the recorded length. Every SDFH flop has only QN,
+so a chain inverts once at each flop, and a chain of odd length must come out inverted.
+
+``make scan-shift-fails`` moves one flop from chain 0 to chain 1 in a copy of the record. The
+check must then fail on both chains.
+
+Reset from an unknown start
+---------------------------
+
+The simulator runs ``tests/reset/reset_x_tb.sv`` in four states, on the RTL, the synthesized
+netlist and the final netlist, with every register, latch and clock gate starting unknown. The
+netlists use the same cell models as the scan shift, and a clock gate model of the test's own
+(``tests/reset/icg_x_model.sv``) whose latch starts unknown. Both resets are asserted from time
+zero and held for 64 ``clk`` cycles after the root gate has opened (three cycles for the
+synchronizer and the gate's enable register), which is longer than the 4 ``pclk`` cycles of the
+minimum. Each is released on a falling edge of its own clock. The check passes when
+``w_tready``, ``a_tready``, ``r_tvalid``, ``r_tlast``, ``apb_pready`` and ``apb_pslverr`` are
+known at every edge of their clock from the end of the reset to 200 ``clk`` cycles after it,
+across two APB reads (one of them to an unmapped address).
+
+An assertion of the RTL that fails while the resets are still asserted is only reported, because
+the synchronized reset that disables it is itself unknown for the first cycles. An assertion
+that fails after the release fails the check. The simulator's command stands in
+``tools/sim.mk``, which the script runs through make.
+
+``make reset-x-fails`` runs the same simulation with neither reset asserted, and the check must
+fail because the outputs stay unknown.
+
+Vt mix
+------
+
+The check counts the standard cells of the final netlist by their Vt suffix. Taps, fill and
+decap cells and the SRAM macros are left out. It fails when SLVT is over 35% of the cells. RVT
+must reach 30% only after the leakage recovery, so the check reports the RVT share and fails on
+it only when you give a floor: ``make vt-mix RVT_MIN=30``.
+
+``make vt-mix-fails`` renames every RVT and LVT cell of a copy of the netlist to SLVT.
+
+Utilization and clock trees
+---------------------------
+
+The script reads the final DEF in OpenROAD with the kit's LEF and slow-corner Liberty files,
+then the functional constraints, and propagates the clocks. Routed wires are extracted with the
+platform's extraction rules, and a placed design gets the flow's estimate from placement.
+
+Utilization is the area of the standard cells, taps and macros over the core area, with fill and
+decap left out. It must stay at or under 70%. The floorplan starts at 53%, and scan, timing
+repair and the clock tree may add the rest. A larger growth means that the core must be sized
+again.
+
+For each clock the script reads the latency of its rising edge at every register and macro clock
+pin. The insertion delay is the largest latency, and the skew is the largest less the smallest.
+
+- The insertion delay must stay within 40% of the clock's period (364 ps on ``clk``). With 5%
+  derate on both clock paths, up to a tenth of the insertion delay is lost to slack where the
+  launch and capture branches part, and the specification (Clocks and resets) leaves about
+  36 ps of the timing budget for that.
+- The skew must stay within 10% of the period (91 ps on ``clk``), since it comes straight out
+  of the 700 ps that the same budget leaves for logic.
+
+``UTILIZATION_MAX``, ``SKEW_MAX_PCT`` and ``INSERTION_MAX_PCT`` change the limits.
+``make core-clocks-fails`` runs the check on the placed design, whose clocks have no tree yet,
+and the check must fail on insertion delay and skew.
+
+Slew at the clock pins is not measured by this project. The constraints set no
+``set_max_transition -clock_path``, so no limit on it stands beyond the one that the sign-off
+command applies to every clock pin. A check of its own is needed if such a limit is added.
+
+Idle and full-load power
+------------------------
+
+The testbench's workload run prints four figures that bound its two stretches: ``idle_start_ns``
+and ``idle_end_ns`` for 400 cycles with the clocks running and the streams empty, and
+``load_start_ns`` and ``load_end_ns`` for the 1024 x 1024 matrix at full rate. The sign-off
+configuration takes its power window from two entries of ``[vars]``, ``power_from`` and
+``power_to``, which name the full-load figures.
+
+``make power-idle`` runs the sign-off command's power check twice (about ten minutes each), once
+as configured and once with those entries set to the idle figures, each into its own folder
+under ``build/own/``. ``scripts/idle_power.py`` then reads both ``report.json`` files and takes
+the standard-cell power of each as the total less the macro and pad power. Idle must be at most
+15% of full load. The script fails when either power check did not pass, or both reports count
+the same window.
+
+``make power-idle-fails`` gives the script the two reports the wrong way round, so that idle
+reads as more than full load.
