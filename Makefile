@@ -6,6 +6,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 FLOW_HOME ?= /opt/orfs/flow
+# Layout steps and sign-off take eight threads, which leaves room for a second job on the machine.
 NUM_CORES := 8
 DESIGN_NAME := nqg
 
@@ -62,18 +63,19 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) $(FLOW_SETTINGS)
 FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,record_area.tcl pins.tcl sram_row.tcl scan_swap.tcl macros.tcl \
   taps.tcl pdn.tcl check_supply.tcl parasitics.tcl)
-PLACE_SCRIPTS := $(addprefix flow/scripts/,scan_stitch.tcl check_constraints.tcl check_modes.tcl write_views.tcl \
+PLACE_SCRIPTS := $(addprefix flow/scripts/,post_global_place.tcl scan_stitch.tcl port_buffers.tcl check_constraints.tcl check_modes.tcl write_views.tcl \
   parasitics.tcl)
 CTS_SCRIPTS := $(addprefix flow/scripts/,pre_cts.tcl post_cts.tcl parasitics.tcl)
 STAGE_REPORT := flow/scripts/report_stage.tcl
 
-# Each key holds the common settings, the stage's own and its scripts, so that a change restarts
-# the flow at the first stage that reads it.
+# Each key holds the database and constraints of the stage before, the common settings, the
+# stage's own and its scripts. A change restarts the flow at the first stage that reads it, and a
+# stage whose result comes out the same leaves the later ones as they are.
 $(KEYS)/floorplan.key: $(SYNTH_NETLIST) FORCE
 	$(call write_key,$@,$(SYNTH_NETLIST) $(FUNC_SDC) flow/config.mk flow/settings/floorplan.mk $(FLOORPLAN_SCRIPTS),$(ORFS_DONT_USE) $(FLOW_SETTINGS))
 
 $(RESULTS)/2_floorplan.odb: $(KEYS)/floorplan.key
-	rm -f $(RESULTS)/[1-6]_*
+	rm -f $(RESULTS)/[12]_*
 	$(ORFS) do-yosys do-1_synth
 	$(call sdc_unmatched,$(LOGS)/1_synth.log)
 	$(ORFS) do-floorplan
@@ -82,10 +84,10 @@ $(RESULTS)/2_floorplan.odb: $(KEYS)/floorplan.key
 floorplan: $(RESULTS)/2_floorplan.odb
 
 $(KEYS)/place.key: $(RESULTS)/2_floorplan.odb FORCE
-	$(call write_key,$@,$(RESULTS)/2_floorplan.odb $(SHIFT_SDC) flow/config.mk flow/settings/place.mk $(PLACE_SCRIPTS),$(ORFS_DONT_USE) $(FLOW_SETTINGS))
+	$(call write_key,$@,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(SHIFT_SDC) flow/config.mk flow/settings/place.mk $(PLACE_SCRIPTS),$(ORFS_DONT_USE) $(FLOW_SETTINGS))
 
 $(RESULTS)/3_place.odb: $(KEYS)/place.key
-	rm -f $(RESULTS)/[3-6]_*
+	rm -f $(RESULTS)/3_*
 	$(ORFS) do-place
 	$(ORFS) RUN_SCRIPT=$(abspath flow/scripts/write_views.tcl) RUN_LOG_NAME_STEM=3_views VIEW_STAGE=3_place run
 	$(ORFS) RUN_SCRIPT=$(abspath flow/scripts/check_modes.tcl) RUN_LOG_NAME_STEM=3_sdc_func MODE_SDC=$(abspath $(FUNC_SDC)) run
@@ -98,10 +100,10 @@ place: $(RESULTS)/3_place.odb
 
 # clock tree
 $(KEYS)/cts.key: $(RESULTS)/3_place.odb FORCE
-	$(call write_key,$@,$(RESULTS)/3_place.odb flow/config.mk flow/settings/cts.mk $(CTS_SCRIPTS),$(ORFS_DONT_USE) $(FLOW_SETTINGS))
+	$(call write_key,$@,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(FUNC_SDC) flow/config.mk flow/settings/cts.mk $(CTS_SCRIPTS),$(ORFS_DONT_USE) $(FLOW_SETTINGS))
 
 $(RESULTS)/4_cts.odb: $(KEYS)/cts.key
-	rm -f $(RESULTS)/[4-6]_*
+	rm -f $(RESULTS)/4_*
 	$(ORFS) do-cts
 	$(ORFS) RUN_SCRIPT=$(abspath $(STAGE_REPORT)) RUN_LOG_NAME_STEM=4_cts_report REPORT_STAGE=4_cts run
 
@@ -110,10 +112,10 @@ cts: $(RESULTS)/4_cts.odb
 
 # global route, where timing is judged before the detailed route starts
 $(KEYS)/grt.key: $(RESULTS)/4_cts.odb FORCE
-	$(call write_key,$@,$(RESULTS)/4_cts.odb flow/config.mk flow/settings/global_route.mk flow/scripts/parasitics.tcl,$(ORFS_DONT_USE) $(FLOW_SETTINGS))
+	$(call write_key,$@,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk flow/settings/global_route.mk flow/scripts/parasitics.tcl,$(ORFS_DONT_USE) $(FLOW_SETTINGS))
 
 $(RESULTS)/5_1_grt.odb: $(KEYS)/grt.key
-	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	rm -f $(RESULTS)/5_1_*
 	$(ORFS) do-5_1_grt
 	$(ORFS) RUN_SCRIPT=$(abspath $(STAGE_REPORT)) RUN_LOG_NAME_STEM=5_1_grt_report REPORT_STAGE=5_1_grt run
 
@@ -122,10 +124,10 @@ grt: $(RESULTS)/5_1_grt.odb
 
 # detailed route and fill cells
 $(KEYS)/route.key: $(RESULTS)/5_1_grt.odb FORCE
-	$(call write_key,$@,$(RESULTS)/5_1_grt.odb flow/config.mk flow/settings/detail_route.mk flow/scripts/parasitics.tcl,$(ORFS_DONT_USE) $(FLOW_SETTINGS))
+	$(call write_key,$@,$(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc flow/config.mk flow/settings/detail_route.mk flow/scripts/parasitics.tcl,$(ORFS_DONT_USE) $(FLOW_SETTINGS))
 
 $(RESULTS)/5_route.odb: $(KEYS)/route.key
-	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 .PHONY: route
@@ -133,7 +135,7 @@ route: $(RESULTS)/5_route.odb
 
 # final database, its DEF and netlist, and the GDS streamed from that DEF
 $(KEYS)/final.key: $(RESULTS)/5_route.odb FORCE
-	$(call write_key,$@,$(RESULTS)/5_route.odb flow/config.mk flow/settings/finish.mk flow/scripts/parasitics.tcl,$(ORFS_DONT_USE) $(FLOW_SETTINGS))
+	$(call write_key,$@,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/config.mk flow/settings/finish.mk flow/scripts/parasitics.tcl,$(ORFS_DONT_USE) $(FLOW_SETTINGS))
 
 $(RESULTS)/6_final.gds: $(KEYS)/final.key
 	rm -f $(RESULTS)/6_*
@@ -158,12 +160,112 @@ check-floorplan-fails: $(RESULTS)/3_place.odb
 	grep -q '^FAIL utilization: setting 60%' $(LOGS)/check_floorplan_fails.log
 	@echo "The floorplan check refused a utilization of 60%, as it must"
 
-picture: $(RESULTS)/3_place.odb
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_DEF=$(RESULTS)/3_place.def PICTURE_PNG=$(BUILD)/3_place.png \
-	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/picture.tcl
+# The picture of the final layout for the documents must stay under 300 KB, so its colours are cut to 32.
+picture: $(RESULTS)/6_final.gds
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_DEF=$(RESULTS)/6_final.def PICTURE_PNG=$(BUILD)/6_final.png \
+	  PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/picture.tcl
+	python3 flow/scripts/palette.py $(BUILD)/6_final.png doc/layout.png 32
+	@size=$$(stat -c %s doc/layout.png); test $$size -le 307200 || { echo "doc/layout.png has $$size bytes, over 300 KB"; exit 1; }
 
 equivalence: $(RESULTS)/3_place.odb
 	$(call equivalence_run,$(RESULTS)/3_place.v)
 
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/$(DESIGN_NAME).toml --early $(RESULTS)/3_place.def
+
+# sign-off of the final layout, then the project's own checks
+SIGNOFF_OUT := $(BUILD)/signoff
+OWN_CHECKS ?= scan-shift reset-x vt-mix core-clocks power-idle
+
+.PHONY: signoff own-checks
+signoff: $(SYNTH_NETLIST) $(RESULTS)/6_final.gds
+	status=0; \
+	signoff run signoff/$(DESIGN_NAME).toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) || status=$$?; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+own-checks: $(OWN_CHECKS)
+	@echo "Own checks: $(if $(strip $(OWN_CHECKS)),$(strip $(OWN_CHECKS)) passed,none listed)"
+
+# record the sign-off figures after a change that moves them; commit runs/signoff.csv
+.PHONY: record
+record: $(SYNTH_NETLIST) $(RESULTS)/6_final.gds
+	signoff run signoff/$(DESIGN_NAME).toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) --record
+
+# the project's own checks, on the final layout or, with OWN_STAGE=3_place, on the placed design
+OWN := build/own
+OWN_STAGE ?= 6_final
+OWN_NETLIST = $(RESULTS)/$(OWN_STAGE).v
+OWN_DEF = $(RESULTS)/$(OWN_STAGE).def
+OWN_THREADS := 4
+OWN_FAILS := scan-shift-fails reset-x-fails vt-mix-fails core-clocks-fails power-idle-fails
+
+.PHONY: scan-shift reset-x vt-mix core-clocks power-idle $(OWN_FAILS) own-checks-fails
+own-checks-fails: $(OWN_FAILS)
+	@echo "Own checks: each refused its wrong input"
+
+scan-shift:
+	python3 scripts/scan_shift.py --netlist $(OWN_NETLIST) --chains $(RESULTS)/scan_chains.txt \
+	  --build $(OWN)/scan --threads $(OWN_THREADS)
+
+# The check must refuse a chain record with one flop moved from chain 0 to chain 1.
+scan-shift-fails:
+	@mkdir -p $(OWN)/scan
+	python3 tests/scan/misrecord_chains.py $(RESULTS)/scan_chains.txt $(OWN)/scan/misrecorded_chains.txt
+	! python3 scripts/scan_shift.py --netlist $(OWN_NETLIST) --chains $(OWN)/scan/misrecorded_chains.txt \
+	  --build $(OWN)/scan --threads $(OWN_THREADS) | tee $(OWN)/scan/fails.log
+	grep -q '^chain 0: FAIL' $(OWN)/scan/fails.log
+	grep -q '^chain 1: FAIL' $(OWN)/scan/fails.log
+	@echo "The scan shift check refused a misrecorded chain, as it must"
+
+reset-x:
+	python3 scripts/reset_x.py --build $(OWN)/reset --netlist $(SYNTH_NETLIST) --netlist $(OWN_NETLIST) \
+	  --threads $(OWN_THREADS)
+
+# The check must fail when neither reset is asserted.
+reset-x-fails:
+	@mkdir -p $(OWN)/reset_fails
+	! python3 scripts/reset_x.py --build $(OWN)/reset_fails --reset-clk-cycles 0 --threads $(OWN_THREADS) \
+	  | tee $(OWN)/reset_fails/fails.log
+	grep -q 'samples of control outputs unknown' $(OWN)/reset_fails/fails.log
+	@echo "The reset check failed without a reset, as it must"
+
+vt-mix:
+	python3 scripts/vt_mix.py $(OWN_NETLIST) $(if $(RVT_MIN),--rvt-min $(RVT_MIN))
+
+# The check must refuse a netlist whose cells are all SLVT.
+vt-mix-fails:
+	@mkdir -p $(OWN)/vt
+	sed -E 's/_ASAP7_75t_(R|L) /_ASAP7_75t_SL /' $(OWN_NETLIST) > $(OWN)/vt/all_slvt.v
+	! python3 scripts/vt_mix.py $(OWN)/vt/all_slvt.v | tee $(OWN)/vt/fails.log
+	grep -q '^FAIL Vt mix: SLVT 100.0% is over 35%' $(OWN)/vt/fails.log
+	@echo "The Vt mix check refused an all-SLVT netlist, as it must"
+
+core-clocks:
+	@mkdir -p $(OWN)
+	CHECK_DEF=$(OWN_DEF) CHECK_SDC=$(FUNC_SDC) openroad -exit -no_init -threads $(OWN_THREADS) \
+	  scripts/core_clocks.tcl 2>&1 | tee $(OWN)/core_clocks.log | grep -v '^\[WARNING STA-1212\]'
+	grep -q '^PASS core and clocks' $(OWN)/core_clocks.log
+
+# The check must refuse the placed design, whose clocks have no tree.
+core-clocks-fails:
+	@mkdir -p $(OWN)
+	! CHECK_DEF=$(RESULTS)/3_place.def CHECK_SDC=$(FUNC_SDC) openroad -exit -no_init -threads $(OWN_THREADS) \
+	  scripts/core_clocks.tcl > $(OWN)/core_clocks_fails.log 2>&1
+	grep '^FAIL core and clocks: .*skew' $(OWN)/core_clocks_fails.log
+	@echo "The core and clocks check refused a design without a clock tree, as it must"
+
+power-idle:
+	signoff run signoff/$(DESIGN_NAME).toml --only power -j $(OWN_THREADS) --out $(OWN)/power_load
+	signoff run signoff/$(DESIGN_NAME).toml --only power -j $(OWN_THREADS) --out $(OWN)/power_idle \
+	  -D power_from=idle_start_ns -D power_to=idle_end_ns
+	python3 scripts/idle_power.py $(OWN)/power_load/report.json $(OWN)/power_idle/report.json
+
+# The script must refuse the two reports of power-idle the wrong way round.
+power-idle-fails:
+	test -f $(OWN)/power_load/report.json
+	test -f $(OWN)/power_idle/report.json
+	! python3 scripts/idle_power.py $(OWN)/power_idle/report.json $(OWN)/power_load/report.json \
+	  | tee $(OWN)/power_fails.log
+	grep -q '^FAIL idle power: idle .* of full load' $(OWN)/power_fails.log
+	@echo "The idle power check refused idle and full load swapped, as it must"

@@ -261,6 +261,12 @@ data, and while a vector or matrix is open. The enable register resets to open. 
 shift ``scan_en`` holds every clock gate open. The datapath accepts a beat from a skid
 buffer only in a cycle in which the gate passes the next edge.
 
+The clock tree is held to three limits that the project's own check measures on the final
+layout. Skew is at most 10% of the period. Insertion delay is at most 40% of the period,
+because the 5% derate on the launch and capture paths costs about a tenth of it and the
+timing budget leaves about 36 ps for that. Core utilization after the tree and repair is at
+most 70%, which leaves room for hold buffers and routing.
+
 Both resets are asynchronous at the pin and are synchronized by two flip-flops; every
 register resets synchronously.
 

@@ -134,16 +134,29 @@ foreach bterm [$block getBTerms] {
 dict for {side names} $sides {
   verdict pins 1 "[llength $names] pins on the $side edge"
 }
-set previous -1
-set ordered 1
-for {set bit 0} {$bit < 256} {incr bit} {
-  set x [[[$block findBTerm "w_tdata\[$bit\]"] getBBox] xMin]
-  if {$x <= $previous} {
-    set ordered 0
+
+# weight bytes in lane order: lane i's bytes i, i + rows and so on side by side, in bit order
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[regexp {lane\\?\[(\d+)\\?\]\.u_lane\.} [$inst getName] -> lane]} {
+    dict set lanes $lane 1
   }
-  set previous $x
 }
-verdict pins $ordered "w_tdata in bit order from west to east"
+set rows [dict size $lanes]
+set previous -1
+set ordered [expr {$rows > 0}]
+for {set lane 0} {$lane < $rows} {incr lane} {
+  for {set byte $lane} {$byte < 32} {incr byte $rows} {
+    for {set bit [expr {8 * $byte}]} {$bit < 8 * $byte + 8} {incr bit} {
+      set x [[[$block findBTerm "w_tdata\[$bit\]"] getBBox] xMin]
+      if {$x <= $previous} {
+        set ordered 0
+      }
+      set previous $x
+    }
+  }
+}
+verdict pins $ordered "w_tdata from west to east in the order of $rows lanes, each lane's bytes side by side"
 
 # routing layers: signal pins up to M7, supply pins on M9, the router limited to M1 to M7
 set top_signal [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]

@@ -23,27 +23,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/parasitics.tcl
 
-# floorplan: 53% of the core for cells and macros, 1.2 wide to 1 high
-export CORE_UTILIZATION = 53
-export CORE_ASPECT_RATIO = 0.8333
-export CORE_MARGIN = 2
-export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/record_area.tcl
-export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/pins.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
-export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macros.tcl
-export TAPCELL_TCL = $(FLOW_DIR)/scripts/taps.tcl
-export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
-export POST_PDN_TCL = $(FLOW_DIR)/scripts/check_supply.tcl
-
-# placement
-export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/check_constraints.tcl
-
-# clock tree: port budgets follow the tree, so the constraints are read again after it
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
-
 # routing: signals on M2 to M7, M8 and M9 for the grid alone
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# settings by stage
+include $(addprefix $(FLOW_DIR)/settings/,floorplan.mk place.mk cts.mk global_route.mk detail_route.mk finish.mk)

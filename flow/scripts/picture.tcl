@@ -10,8 +10,9 @@ foreach macro {fakeram_256x64 fakeram7_256x32} {
 }
 read_def $::env(PICTURE_DEF)
 
-# show cells, macros and pins without the supply grid
-save_image -resolution 0.1 \
+# show cells, macros, pins and signal wires, without fill cells or the supply grid
+save_image -width $::env(PICTURE_WIDTH) \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
+  -display_option {{Instances/Physical/Fill cell} false} \
   $::env(PICTURE_PNG)

@@ -41,10 +41,32 @@ set core_east [expr {[$core xMax] / double($dbu)}]
 set core_south [expr {[$core yMin] / double($dbu)}]
 set core_north [expr {[$core yMax] / double($dbu)}]
 
-# weights on the north edge in bit order, so that byte k lies over lane k; handshake mid-bus
-set weight_data [ports_like {w_tdata\[*}]
-set half [expr {[llength $weight_data] / 2}]
-set north [concat [lrange $weight_data 0 $half-1] {w_tvalid w_tlast w_tready} [lrange $weight_data $half end]]
+# count the lanes of the array, one a row of the strip
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[regexp {lane\\?\[(\d+)\\?\]\.u_lane\.} [$inst getName] -> lane]} {
+    dict set lanes $lane 1
+  }
+}
+set rows [dict size $lanes]
+set weight_bytes [expr {[llength [ports_like {w_tdata\[*}]] / 8}]
+if {$rows == 0 || $weight_bytes % $rows} {
+  error "Pins: $rows lanes do not divide $weight_bytes weight bytes"
+}
+
+# Weights on the north edge in lane order. Lane i takes bytes i, i + rows and so on, one a column
+# of the beat, so those bytes sit side by side above it. The handshake goes mid-bus.
+set north {}
+for {set lane 0} {$lane < $rows} {incr lane} {
+  if {$lane == $rows / 2} {
+    lappend north w_tvalid w_tlast w_tready
+  }
+  for {set byte $lane} {$byte < $weight_bytes} {incr byte $rows} {
+    for {set bit [expr {8 * $byte}]} {$bit < 8 * $byte + 8} {incr bit} {
+      lappend north "w_tdata\[$bit\]"
+    }
+  }
+}
 spread_pins $north top $core_west $core_east
 
 # activations south-west and results south-east, beside the SRAM row

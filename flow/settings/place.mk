@@ -1,0 +1,5 @@
+# Placement settings
+
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/check_constraints.tcl
