@@ -269,3 +269,6 @@ power-idle-fails:
 	  | tee $(OWN)/power_fails.log
 	grep -q '^FAIL idle power: idle .* of full load' $(OWN)/power_fails.log
 	@echo "The idle power check refused idle and full load swapped, as it must"
+
+# hand-off views
+include flow/views.mk
