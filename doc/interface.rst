@@ -60,14 +60,14 @@ The engine frames every stream by the descriptor's counts. A ``tlast`` in the wr
 sets a sticky flag in ``ERROR`` and is otherwise ignored: the vector or matrix goes on
 and ends where the counts say, with correct results.
 
-=========================== ====================================================
-case                        flag
-=========================== ====================================================
+================================= ==========================================
+case                              flag
+================================= ==========================================
 ``a_tlast`` before beat d/4 - 1   ``A_TLAST_EARLY``, once a vector at most
 no ``a_tlast`` on beat d/4 - 1    ``A_TLAST_MISSING``
 ``w_tlast`` on any other beat     ``W_TLAST_EARLY``, once a matrix at most
 no ``w_tlast`` on the last beat   ``W_TLAST_MISSING``
-=========================== ====================================================
+================================= ==========================================
 
 Registers
 ---------
@@ -76,20 +76,20 @@ Addresses are byte offsets. An access to an address that is not listed, or a wri
 read-only register, completes with ``apb_pslverr`` high, reads 0 and changes nothing.
 Unused bits read 0 and are ignored on write.
 
-============ ====== ===== ============ ========================================================
+============ ====== ====== ============ ========================================================
 register     offset access reset        fields
-============ ====== ===== ============ ========================================================
-CONTROL      0x000  RW    0            bit 0 ENABLE: the engine accepts new vectors
-LENGTH       0x004  RW    1024         bits 12:0 d, a multiple of 32 from 32 to 4096
-ROWS_TOTAL   0x008  RW    1024         bits 15:0 M, a multiple of 32 from 32 to 65504
-EPSILON      0x00C  RW    0x3727C5AC   FP32 epsilon (1e-5)
-TAG          0x010  RW    0            bits 7:0, travels with each vector's descriptor
-ERROR        0x014  RW1C  0            bit 0 A_TLAST_EARLY, 1 A_TLAST_MISSING,
-                                       2 W_TLAST_EARLY, 3 W_TLAST_MISSING
-STATUS       0x018  RO    0            bit 0 VALID, bit 1 CONFIGURED, bit 2 BUSY,
-                                       bits 15:8 TAG of the last vector started
-COUNTS       0x01C  RO    0            bits 7:0 vectors started, bits 15:8 matrices finished
-============ ====== ===== ============ ========================================================
+============ ====== ====== ============ ========================================================
+CONTROL      0x000  RW     0            bit 0 ENABLE: the engine accepts new vectors
+LENGTH       0x004  RW     1024         bits 12:0 d, a multiple of 32 from 32 to 4096
+ROWS_TOTAL   0x008  RW     1024         bits 15:0 M, a multiple of 32 from 32 to 65504
+EPSILON      0x00C  RW     0x3727C5AC   FP32 epsilon (1e-5)
+TAG          0x010  RW     0            bits 7:0, travels with each vector's descriptor
+ERROR        0x014  RW1C   0            bit 0 A_TLAST_EARLY, 1 A_TLAST_MISSING,
+                                        2 W_TLAST_EARLY, 3 W_TLAST_MISSING
+STATUS       0x018  RO     0            bit 0 VALID, bit 1 CONFIGURED, bit 2 BUSY,
+                                        bits 15:8 TAG of the last vector started
+COUNTS       0x01C  RO     0            bits 7:0 vectors started, bits 15:8 matrices finished
+============ ====== ====== ============ ========================================================
 
 A write of ``LENGTH`` or ``ROWS_TOTAL`` with a value outside its range completes with
 ``apb_pslverr`` high and leaves the register unchanged.
@@ -165,7 +165,7 @@ case                                            outcome
 SRAM read and quantizer write to one macro      the read goes first; the write waits a cycle
 register write while a vector loads             the loading vector keeps its descriptor
 header of strip s+1 while strip s finishes      each row carries its own row scale; no conflict
-new vector in a buffer whose matrix is finishing  it starts only after that matrix's last column
+new vector in a finishing matrix's buffer       it starts only after that matrix's last column
                                                 beat; its r waits until the last row has left
                                                 the bank
 ``rst_n`` in mid-traffic                        see Resets

@@ -79,20 +79,20 @@ The result latency is counted from the cycle in which the strip's last column be
 accepted on the pins (cycle L) to the first cycle in which ``r_tvalid`` is high with that
 strip's first beat, with ``r_tready`` high and the result FIFO empty. The stages are:
 
-====== ==================================================================
-cycle  stage
-====== ==================================================================
-L+1    north-edge register (weight skid buffer)
-L+2    lane input register, broadcast register
-L+3    product and alignment
-L+4    block accumulate; the block-sum bank loads with it
-L+5    row 0 leaves the bank with its block scale, row scale and r
-L+6/7  block sum to FP32 with the block scale
-L+8/9  FP32 add into the partial
+======= ==================================================================
+cycle   stage
+======= ==================================================================
+L+1     north-edge register (weight skid buffer)
+L+2     lane input register, broadcast register
+L+3     product and alignment
+L+4     block accumulate; the block-sum bank loads with it
+L+5     row 0 leaves the bank with its block scale, row scale and r
+L+6/7   block sum to FP32 with the block scale
+L+8/9   FP32 add into the partial
 L+10/11 partial x (r x row scale)
-L+12   BF16 rounding into the result register of row 0
-L+15   row 3 completes the first result beat; ``r_tvalid`` rises
-====== ==================================================================
+L+12    BF16 rounding into the result register of row 0
+L+15    row 3 completes the first result beat; ``r_tvalid`` rises
+======= ==================================================================
 
 The engine holds ``w_tready`` low at the port ahead of a strip's last column beat until the
 r of its vector is known, so that this latency holds when x arrives late. The root gate
@@ -378,9 +378,9 @@ Floorplan
 ---------
 
 The outline is about 1.2:1 with the long side north, sized from the first synthesis for 53%
-utilization (cells and macros over the core). Weights enter on the north edge, in byte
-order under the lanes. The five SRAMs stand in one row flush on the south edge, the scale
-SRAM at the west end and each activation pair mirrored about a shared pin channel. Activations
+utilization (cells and macros over the core). Weights enter on the north edge in lane
+order, each lane's two bytes (i and i+16) side by side above it. The five SRAMs stand in
+one row flush on the south edge, the scale SRAM at the west end and each activation pair mirrored about a shared pin channel. Activations
 enter on the south-west and results leave on the south-east. APB, clocks, resets and scan are
 on the west edge. Signals use M1 to M7; M8 and M9 carry power, with the supply pins on M9.
 
@@ -391,3 +391,10 @@ Full scan: 15 chains on ``clk`` and one on ``pclk``, from ``scan_in[i]`` to ``sc
 stitched by location after global placement. ``scan_en`` holds every clock gate open.
 No chain ends on a synchronizer's first stage. In the RTL ``scan_out`` is tied low and
 ``scan_in`` is unread; the flow connects them.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 101d95a, after the first routed sign-off runs. A later change to
+``rtl/`` needs a reason from a report, a review finding or a failing test, named in its
+commit message.

@@ -52,7 +52,7 @@ figure             placement  clock tree   global route  sign-off
 setup WNS (SS)     -8.1 ps    +23.0 ps     +15.0 ps      +22.8 ps
 setup TNS          -8.1 ps    0            0             0
 hold WNS (FF)      -9.9 ps    +10.0 ps     +11.4 ps      +9.9 ps
-overflow           1 edge                  1 edge, then 0
+overflow           1 edge                  1, then 0
 router violations                                        0
 DRC markers                                              178
 cell area (um2)    8,311      8,560        8,639         8,639
