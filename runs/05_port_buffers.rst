@@ -41,12 +41,12 @@ The run with the port buffers reached these figures before sign-off:
 ================== ============ ============ ============ ============ ============
 figure             placement    clock tree   global route final        check
 ================== ============ ============ ============ ============ ============
-setup WNS (SS)     -35.0 ps     +5.2 ps      +13.7 ps     +17.2 ps
-setup TNS          -64.8 ps     0            0            0
-hold WNS (FF)      +1.9 ps      +10.0 ps     +10.2 ps     +8.1 ps
+setup WNS (SS)     -35.0 ps     +5.2 ps      +13.7 ps     +17.2 ps     +20.5 ps
+setup TNS          -64.8 ps     0            0            0            0
+hold WNS (FF)      +1.9 ps      +10.0 ps     +10.2 ps     +8.1 ps      +7.9 ps
 overflow                                     0
-router violations                                         0
-cell area (um2)    8,294        8,524        8,678        8,614
+router violations                                         0            0
+cell area (um2)    8,294        8,524        8,678        8,614        8,614
 ================== ============ ============ ============ ============ ============
 
 Its worst placed path is the engine control's count of finished matrices, 3.9% of the period
@@ -56,5 +56,7 @@ What is left
 ------------
 
 The layout with the port buffers was checked again for slack, electrical rules, clocks,
-placement, routing, the grid, LVS, equivalence and structure; DRC, power and drop were last run
-on the layout before it, which differs by 34 buffers. The mutant score is the testbench's.
+placement, routing, the grid, LVS, equivalence and structure, and all nine passed (the last
+column above). Clock slew at TT was 41 ps, clock skew 15 ps and the port registers' skew 8 ps.
+DRC, power, drop, crossings and the simulations were last run on the layout before it, which
+differs by 34 buffers. The mutant score is the testbench's.
