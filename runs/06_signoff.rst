@@ -43,6 +43,8 @@ utilization                      60.4%
 
 Own checks in the same run: 16 chains of 10,535 flops shift intact; no control output is unknown
 after reset on the RTL, the synthesized and the final netlist; SLVT 4.4%, LVT 14.1%, RVT 81.6%;
-clk insertion 189 to 271 ps with 82 ps of skew over all register and SRAM clock pins. Power and
+clk insertion 189 to 271 ps with 82 ps of skew over all register and SRAM clock pins;
+standard-cell power 1.068 mW idle against 27.081 mW at full load (3.9%, limit 15%).
+``make signoff`` ended with every own check passed. Power and
 drop rest on the SRAMs' stated figures and typical-only SRAM views, so they are estimates. DRC
 ran on 45 of the die's 224 windows, as the command draws them.
