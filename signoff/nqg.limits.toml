@@ -76,3 +76,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_matrix_cycles"
 max = 32832
+
+# outline: 53% starting utilization of the first synthesis, about 1.2:1, long side north;
+# fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 20800
