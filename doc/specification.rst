@@ -259,7 +259,22 @@ while the synchronized core reset is asserted, while a crossing is busy or the s
 differs from the last value sent, while any skid buffer, pipeline stage or FIFO holds
 data, and while a vector or matrix is open. The enable register resets to open. During
 shift ``scan_en`` holds every clock gate open. The datapath accepts a beat from a skid
-buffer only in a cycle in which the gate passes the next edge.
+buffer only in a cycle in which the gate passes the next edge. The skid buffers sit on the
+ungated branch, so ``a_tready`` and ``w_tready`` can accept a beat while the gate is closed,
+and the beat then holds the gate open.
+
+The enable register samples these conditions at every ``clk`` edge, and the gate's latch
+passes an edge only when the register was 1 before it. The gate therefore passes exactly one
+more edge after the last cycle in which a condition holds, and no edge after that until a
+condition holds again. A beat at an idle port reaches the gated logic on the second edge
+after it is accepted.
+
+The last status transfer sets how long after the traffic the gate closes. One transfer
+takes at most 72 ``clk`` cycles with ``pclk`` at 100 MHz, two round trips through the
+two-flop synchronizers. Once the last result beat has been accepted, at most two transfers
+follow (the finished count, then ``BUSY`` falling), so with the streams empty and no APB
+write in flight the gated clock stops within 160 ``clk`` cycles of the last beat on any
+stream port or the last APB write.
 
 The clock tree is held to three limits that the project's own check measures on the final
 layout. Skew is at most 10% of the period. Insertion delay is at most 40% of the period,
