@@ -173,34 +173,55 @@ equivalence: $(RESULTS)/3_place.odb
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/$(DESIGN_NAME).toml --early $(RESULTS)/3_place.def
 
-# sign-off of the final layout, then the project's own checks
+# Sign-off of the closed block, then the leakage-recovery ECO on it and the views made from the ECO,
+# then the ECO's own sign-off and the project's own checks. Each run goes on after a failure of the
+# one before, and the target fails at the end if any did.
 SIGNOFF_OUT := $(BUILD)/signoff
-OWN_CHECKS ?= scan-shift reset-x vt-mix core-clocks power-idle
+ECO_SIGNOFF_OUT := build/eco/signoff
 
-.PHONY: signoff own-checks
+# leakage-recovery ECO on the closed database
+include eco/eco.mk
+OWN_CHECKS ?= scan-shift reset-x vt-mix vt-mix-block core-clocks power-idle power-idle-block leakage check-models
+
+.PHONY: signoff signoff-block signoff-eco own-checks
 signoff: $(SYNTH_NETLIST) $(RESULTS)/6_final.gds
 	status=0; \
-	signoff run signoff/$(DESIGN_NAME).toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) || status=$$?; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-block || status=1; \
+	$(MAKE) --no-print-directory eco views || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory -j 3 own-checks || status=1; \
 	exit $$status
+
+signoff-block: $(SYNTH_NETLIST) $(RESULTS)/6_final.gds
+	signoff run signoff/$(DESIGN_NAME).toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)
+
+signoff-eco: $(SYNTH_NETLIST) $(ECO_RESULTS)/6_final.gds
+	signoff run signoff/$(DESIGN_NAME)-eco.toml -j $(NUM_CORES) --out $(ECO_SIGNOFF_OUT)
 
 own-checks: $(OWN_CHECKS)
 	@echo "Own checks: $(if $(strip $(OWN_CHECKS)),$(strip $(OWN_CHECKS)) passed,none listed)"
 
-# record the sign-off figures after a change that moves them; commit runs/signoff.csv
+# record the sign-off figures of both configurations after a change that moves them; commit
+# runs/signoff.csv
 .PHONY: record
-record: $(SYNTH_NETLIST) $(RESULTS)/6_final.gds
+record: $(SYNTH_NETLIST) $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds
 	signoff run signoff/$(DESIGN_NAME).toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) --record
+	signoff run signoff/$(DESIGN_NAME)-eco.toml -j $(NUM_CORES) --out $(ECO_SIGNOFF_OUT) --record
 
-# the project's own checks, on the final layout or, with OWN_STAGE=3_place, on the placed design
+# The project's own checks, on the ECO's layout by default. OWN_RESULTS=build/flow/results takes the
+# block as the flow closed it, and OWN_RESULTS=build/flow/results OWN_STAGE=3_place the placed design.
 OWN := build/own
+OWN_RESULTS ?= $(ECO_RESULTS)
 OWN_STAGE ?= 6_final
-OWN_NETLIST = $(RESULTS)/$(OWN_STAGE).v
-OWN_DEF = $(RESULTS)/$(OWN_STAGE).def
+OWN_NETLIST = $(OWN_RESULTS)/$(OWN_STAGE).v
+OWN_DEF = $(OWN_RESULTS)/$(OWN_STAGE).def
 OWN_THREADS := 4
-OWN_FAILS := scan-shift-fails reset-x-fails vt-mix-fails core-clocks-fails power-idle-fails
+OWN_FAILS := scan-shift-fails reset-x-fails vt-mix-fails core-clocks-fails power-idle-fails leakage-fails \
+  check-models-fails
+CELL_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-.PHONY: scan-shift reset-x vt-mix core-clocks power-idle $(OWN_FAILS) own-checks-fails
+.PHONY: scan-shift reset-x vt-mix vt-mix-block core-clocks power-idle power-idle-block leakage \
+  $(OWN_FAILS) own-checks-fails
 own-checks-fails: $(OWN_FAILS)
 	@echo "Own checks: each refused its wrong input"
 
@@ -230,8 +251,12 @@ reset-x-fails:
 	grep -q 'samples of control outputs unknown' $(OWN)/reset_fails/fails.log
 	@echo "The reset check failed without a reset, as it must"
 
+# Vt mix of the ECO's netlist against both targets, and of the block as closed, for the record
 vt-mix:
-	python3 scripts/vt_mix.py $(OWN_NETLIST) $(if $(RVT_MIN),--rvt-min $(RVT_MIN))
+	python3 scripts/vt_mix.py $(OWN_NETLIST) --rvt-min $(or $(RVT_MIN),30) $(addprefix --lef ,$(CELL_LEFS))
+
+vt-mix-block:
+	python3 scripts/vt_mix.py $(RESULTS)/6_final.v $(addprefix --lef ,$(CELL_LEFS))
 
 # The check must refuse a netlist whose cells are all SLVT.
 vt-mix-fails:
@@ -255,17 +280,39 @@ core-clocks-fails:
 	grep '^FAIL core and clocks: .*skew' $(OWN)/core_clocks_fails.log
 	@echo "The core and clocks check refused a design without a clock tree, as it must"
 
+# Idle against full-load power of the ECO, and of the block as closed, for the record. The full load
+# comes from each configuration's whole run, and the idle window from a power run of its own.
 power-idle:
-	signoff run signoff/$(DESIGN_NAME).toml --only power -j $(OWN_THREADS) --out $(OWN)/power_load
-	signoff run signoff/$(DESIGN_NAME).toml --only power -j $(OWN_THREADS) --out $(OWN)/power_idle \
+	signoff run signoff/$(DESIGN_NAME)-eco.toml --only power -j $(OWN_THREADS) --out $(OWN)/power_idle \
 	  -D power_from=idle_start_ns -D power_to=idle_end_ns
-	python3 scripts/idle_power.py $(OWN)/power_load/report.json $(OWN)/power_idle/report.json
+	python3 scripts/idle_power.py $(ECO_SIGNOFF_OUT)/report.json $(OWN)/power_idle/report.json
+
+power-idle-block:
+	signoff run signoff/$(DESIGN_NAME).toml --only power -j $(OWN_THREADS) --out $(OWN)/power_idle_block \
+	  -D power_from=idle_start_ns -D power_to=idle_end_ns
+	python3 scripts/idle_power.py $(SIGNOFF_OUT)/report.json $(OWN)/power_idle_block/report.json
+
+# Leakage before and after recovery: TT from the two whole runs, SS from a power run of each.
+leakage:
+	signoff run signoff/$(DESIGN_NAME).toml --only power -j $(OWN_THREADS) --out $(OWN)/power_ss_block \
+	  -D power_corner=SS
+	signoff run signoff/$(DESIGN_NAME)-eco.toml --only power -j $(OWN_THREADS) --out $(OWN)/power_ss \
+	  -D power_corner=SS
+	python3 scripts/leakage.py $(SIGNOFF_OUT)/report.json $(ECO_SIGNOFF_OUT)/report.json \
+	  $(OWN)/power_ss_block/report.json $(OWN)/power_ss/report.json
+
+# The script must refuse the block and the ECO the wrong way round.
+leakage-fails:
+	! python3 scripts/leakage.py $(ECO_SIGNOFF_OUT)/report.json $(SIGNOFF_OUT)/report.json \
+	  | tee $(OWN)/leakage_fails.log
+	grep -q '^FAIL leakage: recovery raised leakage' $(OWN)/leakage_fails.log
+	@echo "The leakage check refused the block and the ECO swapped, as it must"
 
 # The script must refuse the two reports of power-idle the wrong way round.
 power-idle-fails:
-	test -f $(OWN)/power_load/report.json
+	test -f $(ECO_SIGNOFF_OUT)/report.json
 	test -f $(OWN)/power_idle/report.json
-	! python3 scripts/idle_power.py $(OWN)/power_idle/report.json $(OWN)/power_load/report.json \
+	! python3 scripts/idle_power.py $(OWN)/power_idle/report.json $(ECO_SIGNOFF_OUT)/report.json \
 	  | tee $(OWN)/power_fails.log
 	grep -q '^FAIL idle power: idle .* of full load' $(OWN)/power_fails.log
 	@echo "The idle power check refused idle and full load swapped, as it must"
