@@ -1,29 +1,38 @@
 Hand-off views
 ==============
 
-The nqg engine goes to the accelerator's top level as one hard block, placed 128 times. You
-build its views with ``make views`` once the layout is finished (``make final``). The target
-reads the final results of the layout in ``build/flow/results/`` and writes every view to
-``build/views/``. A view is made again whenever the final GDS is newer than it. The views are
-build results and are not kept in the repository.
+The nqg engine goes to the accelerator's top level as one hard block, placed 128 times. The
+block is handed off as the leakage-recovery ECO leaves it. You build its views with
+``make views`` once the ECO has run (``make eco``). The target reads the ECO's results in
+``build/eco/results/`` and writes every view to ``build/views/``. A view is made again whenever
+the source's GDS is newer than it. To build the views of the layout as the flow closed it, set
+``VIEWS_SOURCE=build/flow/results``.
+
+The abstract, the two timing models and the constraints are kept in ``views/``. After a change
+to the layout or the ECO, run ``make views-commit``, which builds the views and copies these four
+files there, and commit them. Sign-off holds each of them equal to a fresh build (Liberty within
+1% or 0.5 ps). The GDS, netlist and SPEF stay build results and are never committed.
 
 Views
 -----
 
-================= ============================================================= ==================================
-file              content                                                       made from
-================= ============================================================= ==================================
-``nqg.gds``       the whole layout, top cell ``nqg``                            the flow's final GDS
-``nqg.lef``       abstract of the block: outline, pins and obstructions         the routed database
-``nqg_ss.lib``    timing model at SS, 0.63 V, 100 C (library ``nqg_ss``)        the routed database, SPEF and SDC
-``nqg_ff.lib``    timing model at FF, 0.77 V, 0 C (library ``nqg_ff``)          the same, at the fast corner
-``nqg.v``         flat netlist with scan chains and clock tree, no fill or taps the flow's final netlist
-``nqg.spef``      parasitics of the routed wires                                the flow's extraction
-``nqg.sdc``       functional constraints as the layout was closed with them     the flow's final constraints
-================= ============================================================= ==================================
+================= ============================================================= ================================== =========
+file              content                                                       made from                          committed
+================= ============================================================= ================================== =========
+``nqg.gds``       the whole layout, top cell ``nqg``                            the source's GDS                   no
+``nqg.lef``       abstract of the block: outline, pins and obstructions         the routed database                yes
+``nqg_ss.lib``    timing model at SS, 0.63 V, 100 C (library ``nqg_ss``)        the routed database, SPEF and SDC  yes
+``nqg_ff.lib``    timing model at FF, 0.77 V, 0 C (library ``nqg_ff``)          the same, at the fast corner       yes
+``nqg.v``         flat netlist with scan chains and clock tree, no fill or taps the source's netlist                no
+``nqg.spef``      parasitics of the routed wires                                extraction of the routed database  no
+``nqg.sdc``       functional constraints as the layout was closed with them     the source's constraints           yes
+================= ============================================================= ================================== =========
 
 The logs of each step are in ``build/views/logs/``. Both timing models name their cell ``nqg``,
-and their units are ps and fF.
+and their units are ps and fF. The line that names the tool and its version is removed from the
+LEF, the models and the constraints. Sign-off compares the LEF and the constraints byte for byte,
+and the line would otherwise set a committed view apart from a rebuilt one after a tool update.
+Two builds from the same database give identical files.
 
 Abstract
 --------
@@ -90,8 +99,12 @@ Netlist, parasitics and constraints
 ``read_spef -path`` for each instance. ASAP7 has one set of extraction rules, so one SPEF serves
 both corners. ``nqg.sdc`` is the block's own set for standalone timing: it holds the driving cell
 and the output load, and its port delays name a register clock pin of this netlist as reference
-(the one nearest the tree's mean arrival). Where the flow has written no SPEF, the target extracts
-one from the routed database instead.
+(the one nearest the tree's mean arrival).
+
+The ECO writes no SPEF, so the target extracts one from the ECO's database. A Vt swap moves no
+wire, and the extraction gives every net the same resistances and capacitances as an extraction of
+the flow's final database. Where the source holds a ``6_final.spef``, as the flow's results do,
+the target copies it instead.
 
 Checking the views
 ------------------
@@ -104,13 +117,56 @@ range at a few outputs at both corners. The check ends with ``PASS views`` or ``
 fails where a LEF pin is missing from a model, an output has no clock-to-output arc, the two
 models end arcs on different pins, or the FF model is not faster than the SS model.
 
+Checking the models against flat timing
+---------------------------------------
+
+``make check-models`` times a sample of ports twice at each corner, each time in an OpenROAD
+session of its own with only that corner's libraries:
+
+1. The flat netlist ``nqg.v`` with ``nqg.spef``, under the constraints that the model was written
+   from (``build/views/model/nqg_func.sdc``).
+2. The model as the only cell of a wrapper netlist, under the same constraints at its pins.
+
+The sample covers setup and hold at five bits of ``w_tdata``, three of ``a_tdata``, ``w_tvalid``,
+``w_tlast``, ``a_tvalid``, ``a_tlast``, ``r_tready`` and seven APB inputs, and the early and
+late clock-to-output delay at three bits of ``r_tdata``, ``r_tvalid``, ``r_tlast``, ``w_tready``,
+``a_tready`` and four APB outputs. In flat timing the port budgets count from a register clock pin
+inside the block. The wrapper has no such pin, so each of its sampled inputs takes the arrival
+that the budget gave the port in flat timing, and the two setup and hold slacks are compared
+directly. Clock-to-output delays are compared as the arrival at the port. The logs and the
+port-by-port table are in ``build/views/check_models/``.
+
+A model may be optimistic (more slack, an earlier late or a later early clock-to-output) by at
+most 5 ps, which is less than the 8 ps hold uncertainty that the top level carries too. It may be
+pessimistic by at most 18 ps, 2% of the core period. The looser bound is needed because the
+router's timer, which writes the models, speeds up a gate whose inputs are tied to one net and
+switch together, and OpenSTA does not. Flat timing in the router gave the slacks of the SS model
+at the APB inputs within 0.1 ps. The check ends with ``PASS models`` or ``FAIL models`` for each
+corner.
+
+The largest differences on the ECO's views were:
+
+====== ====== ========================= ==========================
+corner figure optimistic                pessimistic
+====== ====== ========================= ==========================
+SS     setup  0.2 ps (``w_tdata[255]``) 8.5 ps (``apb_paddr[11]``)
+SS     hold   0.1 ps (``apb_psel``)     16.4 ps (``apb_penable``)
+SS     output 0.2 ps (``r_tdata[0]``)   1.0 ps (``a_tready``)
+FF     setup  none                      4.5 ps (``apb_paddr[11]``)
+FF     hold   none                      8.1 ps (``apb_penable``)
+FF     output 0.1 ps (``apb_pready``)   0.4 ps (``r_tvalid``)
+====== ====== ========================= ==========================
+
+On the streams every figure agreed within 1 ps. ``make check-models-fails`` adds 30 ps to the
+setup tables of ``w_tdata[0]`` and takes 10 ps off the hold tables of ``w_tdata[1]`` in a copy of
+the SS model, and fails unless the check refuses that copy for both arcs.
+
 What is not checked
 -------------------
 
-- The models are not compared arc by arc with flat timing of the netlist, and sign-off does not
-  judge them either.
+- The model check compares 31 of the 511 ports. Scan ports and resets are not compared.
 - Pin access of the top level's router to the abstract has not been tried.
 - The SRAMs are the kit's ``fakeram_256x64`` and ``fakeram7_256x32``, which have no layout. Their
   cells in ``nqg.gds`` are empty, so the GDS cannot be checked for DRC or LVS inside the macros.
-- ``nqg.gds`` and ``nqg.v`` are copies of the flow's results. Their DRC, LVS and equivalence are
-  those of the sign-off run on the same layout.
+- ``nqg.gds`` and ``nqg.v`` are copies of the ECO's results. Their DRC, LVS and equivalence are
+  those of the ECO's sign-off run.

@@ -2,39 +2,56 @@
 
 VIEWS := build/views
 VIEWS_THREADS := 4
-FINAL = $(RESULTS)/6_final
+
+# The views come from the leakage-recovery ECO. VIEWS_SOURCE=build/flow/results takes the flow's final
+# layout instead.
+VIEWS_SOURCE ?= build/eco/results
+FINAL = $(VIEWS_SOURCE)/6_final
 VIEW := $(VIEWS)/$(DESIGN_NAME)
 VIEW_FILES := $(addprefix $(VIEW),.gds .lef _ss.lib _ff.lib .v .spef .sdc)
 MODEL_SDC := $(VIEWS)/model/$(DESIGN_NAME)_func.sdc
-VIEWS_ORFS = $(ORFS) NUM_CORES=$(VIEWS_THREADS) LOG_DIR=$(abspath $(VIEWS)/logs) VIEWS_DIR=$(abspath $(VIEWS))
+VIEWS_ORFS = $(ORFS) NUM_CORES=$(VIEWS_THREADS) LOG_DIR=$(abspath $(VIEWS)/logs) VIEWS_DIR=$(abspath $(VIEWS)) \
+  VIEWS_SOURCE=$(abspath $(VIEWS_SOURCE))
 
-# The Makefile may include this file before it sets RESULTS and FUNC_SDC, so prerequisites that name
-# them are expanded a second time, once every file has been read.
+# Drop the tool's version line from every view that is committed, because it names the tool and
+# would make a committed view differ from a rebuilt one after a tool update.
+STRIP_VERSION := sed -i '1{/generated-by:/d}'
+
+# The Makefile may include this file before it sets FUNC_SDC, so prerequisites that name it are
+# expanded a second time, once every file has been read.
 .SECONDEXPANSION:
 
 .PHONY: views views-check
 views: $(VIEW_FILES)
 	@$(MAKE) --no-print-directory views-check
 
-# layout, netlist and constraints as the flow closed them
-$(VIEW).gds: $$(FINAL).gds
+# record the source, so that every view is made again when it changes
+VIEWS_KEY := $(VIEWS)/source.key
+$(VIEWS_KEY): FORCE
+	@mkdir -p $(@D)
+	@echo $(abspath $(VIEWS_SOURCE)) | cmp -s - $@ || echo $(abspath $(VIEWS_SOURCE)) > $@
+
+# layout, netlist and constraints as the source holds them
+$(VIEW).gds: $$(FINAL).gds $(VIEWS_KEY)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEW).v: $$(FINAL).gds
+$(VIEW).v: $$(FINAL).gds $(VIEWS_KEY)
 	@mkdir -p $(@D)
 	cp $(FINAL).v $@
 
-$(VIEW).sdc: $$(FINAL).gds
+$(VIEW).sdc: $$(FINAL).gds $(VIEWS_KEY)
 	@mkdir -p $(@D)
 	cp $(FINAL).sdc $@
+	$(STRIP_VERSION) $@
 
 # abstract and parasitics of the routed database
-$(VIEW).lef $(VIEW).spef &: $$(FINAL).gds flow/scripts/write_abstract.tcl
+$(VIEW).lef $(VIEW).spef &: $$(FINAL).gds $(VIEWS_KEY) flow/scripts/write_abstract.tcl
 	@mkdir -p $(VIEWS)/logs
 	$(VIEWS_ORFS) RUN_SCRIPT=$(abspath flow/scripts/write_abstract.tcl) RUN_LOG_NAME_STEM=abstract run
 	test -s $(VIEW).lef
 	test -s $(VIEW).spef
+	$(STRIP_VERSION) $(VIEW).lef
 
 # Write the timing models from the functional constraints without their driving cells, because the
 # model would count the input driver into every arc.
@@ -52,6 +69,7 @@ $(VIEW)_%.lib: $$(FINAL).gds $(VIEW).spef $(MODEL_SDC) flow/scripts/write_timing
 	$(VIEWS_ORFS) CORNERS=$(MODEL_CORNER) MODEL_SDC=$(abspath $(MODEL_SDC)) MODEL_LIB=$(abspath $@) \
 	  RUN_SCRIPT=$(abspath flow/scripts/write_timing_model.tcl) RUN_LOG_NAME_STEM=$(DESIGN_NAME)_$* run
 	test -s $@
+	$(STRIP_VERSION) $@
 
 # read the views back in a fresh session and compare the two corners
 views-check:
@@ -59,3 +77,56 @@ views-check:
 	VIEWS_DIR=$(VIEWS) DESIGN_NAME=$(DESIGN_NAME) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  openroad -exit -no_init -threads $(VIEWS_THREADS) flow/scripts/check_views.tcl 2>&1 | tee $(VIEWS)/logs/check.log
 	grep -q '^PASS views' $(VIEWS)/logs/check.log
+
+# commit the abstract, the models and the constraints
+COMMITTED_VIEWS := $(addprefix $(VIEW),.lef _ss.lib _ff.lib .sdc)
+
+.PHONY: views-commit
+views-commit: views
+	@mkdir -p views
+	cp $(COMMITTED_VIEWS) views/
+	@echo "Copied $(notdir $(COMMITTED_VIEWS)) from $(VIEWS_SOURCE) into views/"
+
+# timing models against flat timing of the netlist, each corner and each side in a session of its own
+MODEL_CHECK := $(VIEWS)/check_models
+MODEL_CHECK_ORFS = $(ORFS) NUM_CORES=$(VIEWS_THREADS) OPENROAD_EXE=$(shell command -v openroad) \
+  LOG_DIR=$(abspath $(MODEL_CHECK)) VIEWS_DIR=$(abspath $(VIEWS)) MODEL_SDC=$(abspath $(MODEL_SDC)) \
+  RUN_SCRIPT=$(abspath scripts/check_models.tcl)
+
+# model_check: step, corner, model, log name
+define model_check
+	$(MODEL_CHECK_ORFS) CHECK_STEP=$(1) CHECK_CORNER=$(2) CHECK_MODEL=$(abspath $(3)) \
+	  CHECK_FIGURES=$(abspath $(MODEL_CHECK)/$(2)_flat.tcl) RUN_LOG_NAME_STEM=$(4) run
+endef
+
+$(MODEL_CHECK)/%_flat.tcl: $(VIEW).v $(VIEW).spef $(MODEL_SDC) scripts/check_models.tcl
+	@mkdir -p $(@D)
+	$(call model_check,flat,$*,$(VIEW)_$*.lib,$*_flat)
+	test -s $@
+
+.PHONY: check-models check-models-fails
+check-models: $(MODEL_CHECK)/ss_flat.tcl $(MODEL_CHECK)/ff_flat.tcl $(VIEW).lef $(VIEW)_ss.lib $(VIEW)_ff.lib
+	status=0; \
+	$(call model_check,model,ss,$(VIEW)_ss.lib,ss_model) || status=1; \
+	$(call model_check,model,ff,$(VIEW)_ff.lib,ff_model) || status=1; \
+	exit $$status
+	grep -q '^PASS models ss' $(MODEL_CHECK)/ss_model.log
+	grep -q '^PASS models ff' $(MODEL_CHECK)/ff_model.log
+
+# damage_model: pin, constraint type, ps added to each of its tables
+damage_model = perl -s -pe '$$in = /"\Q$$port\E"/ if /^\s*pin\(/; $$on = 0 if /^\s*(pin|timing)\(/; \
+  $$on = $$in if /timing_type : \Q$$type\E;/; s/-?\d+(\.\d+)?/$$&+$$add/ge if $$on && /^\s*(values\()?"/' \
+  -- -port='$(1)' -type=$(2) -add=$(3)
+
+# The check must refuse an SS model with 30 ps more setup at w_tdata[0], which is pessimistic, and
+# 10 ps less hold at w_tdata[1], which is optimistic.
+DAMAGED_MODEL := $(MODEL_CHECK)/$(DESIGN_NAME)_ss_damaged.lib
+
+check-models-fails: $(MODEL_CHECK)/ss_flat.tcl $(VIEW).lef $(VIEW)_ss.lib
+	$(call damage_model,w_tdata[0],setup_rising,30) $(VIEW)_ss.lib \
+	  | $(call damage_model,w_tdata[1],hold_rising,-10) > $(DAMAGED_MODEL)
+	test $$(diff $(VIEW)_ss.lib $(DAMAGED_MODEL) | grep -c '^>') -eq 32
+	! $(call model_check,model,ss,$(DAMAGED_MODEL),ss_damaged)
+	grep '^FAIL models ss: .*setup at w_tdata\[0\] is .* ps pessimistic' $(MODEL_CHECK)/ss_damaged.log
+	grep '^FAIL models ss: .*hold at w_tdata\[1\] is .* ps optimistic' $(MODEL_CHECK)/ss_damaged.log
+	@echo "The model check refused an SS model with a setup arc 30 ps too high and a hold arc 10 ps too low, as it must"

@@ -2,15 +2,16 @@
 
 set views $::env(VIEWS_DIR)
 set design $::env(DESIGN_NAME)
-puts "Reading the final layout"
-read_db $::env(RESULTS_DIR)/6_final.odb
+set source $::env(VIEWS_SOURCE)
+puts "Reading $source/6_final.odb"
+read_db $source/6_final.odb
 
 # block every layer that the layout uses, leaving the pins open
 puts "Writing $views/$design.lef"
 write_abstract_lef -bloat_occupied_layers $views/$design.lef
 
-# take the flow's extraction where there is one, else extract afresh
-set spef $::env(RESULTS_DIR)/6_final.spef
+# take the source's extraction where there is one, else extract afresh
+set spef $source/6_final.spef
 if {[file exists $spef]} {
   puts "Copying $spef"
   file copy -force $spef $views/$design.spef

@@ -10,8 +10,8 @@ if {[llength $model_corner] != 1} {
 
 # load the corner's libraries alone, then the final layout
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-puts "Reading the final layout"
-read_db $::env(RESULTS_DIR)/6_final.odb
+puts "Reading $::env(VIEWS_SOURCE)/6_final.odb"
+read_db $::env(VIEWS_SOURCE)/6_final.odb
 read_spef $views/$design.spef
 
 # Read the constraints with the clock tree marked as built, so that the port budgets count from
