@@ -98,7 +98,7 @@ A write of ``LENGTH`` or ``ROWS_TOTAL`` with a value outside its range completes
 status word has arrived after ``presetn``, ``STATUS.VALID`` is 0 and all three read 0.
 ``CONFIGURED`` is 1 once the core holds a configuration after ``rst_n``. ``BUSY`` is 1
 while a vector or matrix is open or any stage holds data. A matrix is finished when its
-last result beat is accepted. The engine's clock stops within 160 ``clk`` cycles of the last
+last result beat is accepted. The engine's clock stops within 220 ``clk`` cycles of the last
 stream beat or APB write, and by then ``STATUS`` shows ``BUSY`` = 0. Every later beat or
 write starts the clock again, with no loss of data.
 

@@ -269,12 +269,18 @@ more edge after the last cycle in which a condition holds, and no edge after tha
 condition holds again. A beat at an idle port reaches the gated logic on the second edge
 after it is accepted.
 
-The last status transfer sets how long after the traffic the gate closes. One transfer
-takes at most 72 ``clk`` cycles with ``pclk`` at 100 MHz, two round trips through the
-two-flop synchronizers. Once the last result beat has been accepted, at most two transfers
-follow (the finished count, then ``BUSY`` falling), so with the streams empty and no APB
-write in flight the gated clock stops within 160 ``clk`` cycles of the last beat on any
-stream port or the last APB write.
+The crossings set how long after the traffic the gate closes. One transfer takes at most 72
+``clk`` cycles with ``pclk`` at 100 MHz, two round trips through the two-flop synchronizers.
+After the last beat on any stream port or the last APB write, at most three transfers follow: a
+configuration word already in flight, the word that carries the last write, and the status
+that answers it (after traffic, the finished count and then ``BUSY`` falling). With the streams
+empty the gated clock therefore stops within 220 ``clk`` cycles of the last stream beat or APB
+write, and within 220 cycles of the end of a core reset.
+
+Assertions in the RTL hold the gate to this rule in every simulation of the design: the gate
+passes an edge exactly when its enable register was set before it, and the register is set
+after every cycle in which a condition holds and clear after every cycle in which none does.
+The testbench cannot check the gate itself, because the gated clock is not seen at the ports.
 
 The clock tree is held to three limits that the project's own check measures on the final
 layout. Skew is at most 10% of the period. Insertion delay is at most 40% of the period,

@@ -290,6 +290,15 @@ module engine_control
     end
   end
 
+  // Check the gate enable: any open work, crossing or status change sets it for the next
+  // edge, and with none left it clears, so the gate passes one more edge and then stops.
+  gate_open_for_work: assert property (@(posedge clk) disable iff (rst)
+    config_busy || status_busy || status_pending || status_differs || front_end_wake || front_end_busy
+    || gemv_wake || gemv_busy || vector_open || matrices_open != 2'd0 |=> clock_on);
+  gate_closed_when_idle: assert property (@(posedge clk) disable iff (rst)
+    !(config_busy || status_busy || status_pending || status_differs || front_end_wake || front_end_busy
+    || gemv_wake || gemv_busy || vector_open || matrices_open != 2'd0) |=> !clock_on);
+
   // Check the sequencing on clk, in cycles that pass a gated edge.
   buffer_free_at_start: assert property (@(posedge clk) disable iff (rst)
     clock_on && vector_start |-> !loaded[vector_buffer]);

@@ -209,6 +209,12 @@ module nqg
     .gclk       (gclk)
   );
 
+  // Check the gate against its enable register: the gate passes a rising edge exactly when
+  // the register was set before that edge. At the falling edge, gclk still shows whether the
+  // rising edge passed.
+  root_gate_follows_enable: assert property (@(negedge clk) disable iff (rst || scan_en)
+    gclk == $past(clock_on));
+
   // activations
   front_end u_front_end (
     .clk            (clk),
