@@ -4,6 +4,9 @@ package nqg_job_pkg;
   import nqg_pkg::*;
   import nqg_model_pkg::*;
 
+  // Both packages define BLOCK, so name one for a strict elaborator.
+  import nqg_pkg::BLOCK;
+
   localparam int COLUMN_BEATS_PER_BLOCK = BLOCK / COLUMNS_PER_BEAT;
 
   // Use a private generator, so the stimulus depends on +seed alone.

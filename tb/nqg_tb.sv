@@ -6,6 +6,7 @@ module nqg_tb;
   import nqg_pkg::*;
   import nqg_model_pkg::*;
   import nqg_job_pkg::*;
+  import nqg_pkg::BLOCK;
 
   localparam int LATENCY_LIMIT = 16;
   localparam int RESET_CLK_CYCLES = 64;
@@ -1292,8 +1293,10 @@ module nqg_tb;
     a_gap_percent = 0;
     w_gap_percent = 0;
     r_stall_percent = 0;
-
     check_idle("strips");
+
+    // matrices that read the buffer that their vector is still loading
+    test_staging();
     $display("FIGURE latency_max %0d", latency_max);
   endtask
 
@@ -1847,6 +1850,9 @@ module nqg_tb;
     repeat (30) @(negedge clk);
     core_reset_now("after a configuration change");
     check_configuration("after rst_n");
+
+    // resets and arrivals around the end of a matrix
+    test_gate_corners();
   endtask
 
   //--------------------------------------------------------------------------
@@ -2035,6 +2041,128 @@ module nqg_tb;
         progress($sformatf("reset sweep at offset %0d, %0d errors", offset, error_count));
       end
     end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // corners of the root gate enable: matrices closing, vectors arriving, resets between
+  task automatic wait_matrix_columns(matrix_job matrix, int limit, string what);
+    int count;
+    count = 0;
+    while (matrix.weights_last_cycle == 0) begin
+      @(negedge clk);
+      count++;
+      if (count > limit) begin
+        fatal($sformatf("%s: matrix %0d columns not in after %0d cycles", what, matrix.id, limit));
+      end
+    end
+  endtask
+
+  task automatic test_gate_corners();
+    vector_job vector;
+    matrix_job matrix;
+    vector_job vectors[4];
+    matrix_job matrices[4];
+    int open_count;
+    int reset_offsets[4] = '{1, 5, 12, 30};
+
+    configure(32, 32, EPSILON_RESET, 8'h81, 1'b1);
+
+    // Short matrices fit the result FIFO, so more of them open while r_tready is low.
+    progress("short matrices open behind a stalled result stream");
+    r_long_stall = 1_000_000;
+    for (int n = 0; n < 4; n++) begin
+      make_pair(vectors[n], matrices[n], 32, 32, EPSILON_RESET, 8'h81, 110 + 10 * n, 4, 2);
+      submit(vectors[n], matrices[n]);
+    end
+    repeat (600) @(negedge clk);
+    open_count = 0;
+    foreach (r_watch[i]) begin
+      open_count += r_watch[i].started;
+    end
+    progress($sformatf("%0d matrices open with their results held", open_count));
+    r_long_stall = 0;
+    wait_traffic(5000, "matrices behind stalled results");
+
+    // Hold the results of one matrix, then let them go and send the next vector at the
+    // full rate so that its first beat meets the last result beat, one cycle later each time.
+    progress("a vector arrives at the full rate as a matrix closes");
+    for (int offset = 0; offset < 16; offset++) begin
+      make_pair(vectors[0], matrices[0], 32, 32, EPSILON_RESET, 8'h81, 120, 4, 2);
+      make_pair(vectors[1], matrices[1], 32, 32, EPSILON_RESET, 8'h81, 130, 4, 2);
+      r_long_stall = 1_000_000;
+      submit(vectors[0], matrices[0]);
+      wait_matrix_columns(matrices[0], 2000, "held results");
+      repeat (40) @(negedge clk);
+      r_long_stall = 0;
+      repeat (offset) @(negedge clk);
+      submit(vectors[1], matrices[1], 1'b0, 1'b1);
+      wait_traffic(5000, "vector as a matrix closes");
+    end
+
+    // core reset between a matrix's last column and its last result beat
+    foreach (reset_offsets[k]) begin
+      make_pair(vector, matrix, 64, 64, EPSILON_RESET, 8'h81);
+      configure(64, 64, EPSILON_RESET, 8'h81, 1'b1);
+      r_long_stall = 1_000_000;
+      submit(vector, matrix);
+      wait_matrix_columns(matrix, 3000, "reset after the last column");
+      repeat (reset_offsets[k]) @(negedge clk);
+      core_reset_now($sformatf("%0d cycles after the last column beat, results held", reset_offsets[k]));
+    end
+
+    // core reset as the last result beat leaves, with the next vector arriving
+    for (int offset = 6; offset < 12; offset++) begin
+      configure(32, 32, EPSILON_RESET, 8'h82, 1'b1);
+      make_pair(vectors[0], matrices[0], 32, 32, EPSILON_RESET, 8'h82, 120, 4, 2);
+      make_pair(vectors[1], matrices[1], 32, 32, EPSILON_RESET, 8'h82, 130, 4, 2);
+      r_long_stall = 1_000_000;
+      submit(vectors[0], matrices[0]);
+      wait_matrix_columns(matrices[0], 2000, "results before a reset");
+      repeat (40) @(negedge clk);
+      r_long_stall = 0;
+      submit(vectors[1], matrices[1], 1'b1, 1'b1);
+      repeat (offset) @(negedge clk);
+      core_reset_now($sformatf("%0d cycles after the results were let go", offset));
+    end
+    check_idle("gate corners");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // A matrix reads its own vector's buffer while that vector loads at the full rate, so
+  // the reads hold back the quantizer's writes. The weights start one cycle later each
+  // time, from ahead of x to well after it.
+  task automatic test_staging();
+    vector_job vector;
+    matrix_job matrix;
+
+    configure(256, 32, EPSILON_RESET, 8'h91, 1'b1);
+    for (int pass = 0; pass < 2; pass++) begin
+      progress($sformatf("weights start from 8 cycles ahead of x to 40 after it, weight gaps %0d%%", 20 * pass));
+      w_gap_percent = 20 * pass;
+      for (int offset = -8; offset <= 40; offset++) begin
+        make_pair(vector, matrix, 256, 32, EPSILON_RESET, 8'h91, random_range(100, 150), random_range(0, 12), 3);
+        vector.quantize();
+        matrix.predict(vector);
+        @(negedge clk);
+        r_watch.push_back(matrix);
+        if (offset < 0) begin
+          w_queue.push_back(matrix);
+          w_watch.push_back(matrix);
+          repeat (-offset) @(negedge clk);
+        end
+        a_queue.push_back(vector);
+        a_watch.push_back(vector);
+        last_released = vector;
+        if (offset >= 0) begin
+          repeat (offset) @(negedge clk);
+          w_queue.push_back(matrix);
+          w_watch.push_back(matrix);
+        end
+        wait_traffic(5000, $sformatf("weights at offset %0d", offset));
+      end
+    end
+    w_gap_percent = 0;
+    check_idle("staging");
   endtask
 
   //--------------------------------------------------------------------------
