@@ -5,3 +5,12 @@ include = ["signoff/nqg.limits.toml", "signoff/nqg.common.toml"]
 synth = "build/flow/synth/nqg.v"
 def = "build/flow/results/6_final.def"
 gds = "build/flow/results/6_final.gds"
+
+# The root gate's rule, seen to fail on a gate held open and on one that closes a cycle early
+[[fault]]
+patch = "tests/faults/gate_held_open.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/gate_closes_early.patch"
+fails = "bench"
