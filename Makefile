@@ -145,6 +145,11 @@ $(RESULTS)/6_final.gds: $(KEYS)/final.key
 .PHONY: final
 final: $(RESULTS)/6_final.gds
 
+# leakage-recovery ECO on the closed database, from the parasitics of the block's sign-off
+SIGNOFF_OUT := $(BUILD)/signoff
+ECO_SIGNOFF_OUT := build/eco/signoff
+include eco/eco.mk
+
 # checks of the placed design
 .PHONY: check-floorplan check-floorplan-fails place-report picture equivalence early
 place-report: $(RESULTS)/3_place.odb
@@ -161,8 +166,9 @@ check-floorplan-fails: $(RESULTS)/3_place.odb
 	@echo "The floorplan check refused a utilization of 60%, as it must"
 
 # The picture of the final layout for the documents must stay under 300 KB, so its colours are cut to 32.
-picture: $(RESULTS)/6_final.gds
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_DEF=$(RESULTS)/6_final.def PICTURE_PNG=$(BUILD)/6_final.png \
+PICTURE_SOURCE ?= $(ECO_RESULTS)
+picture: $(PICTURE_SOURCE)/6_final.gds
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_DEF=$(PICTURE_SOURCE)/6_final.def PICTURE_PNG=$(BUILD)/6_final.png \
 	  PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/picture.tcl
 	python3 flow/scripts/palette.py $(BUILD)/6_final.png doc/layout.png 32
 	@size=$$(stat -c %s doc/layout.png); test $$size -le 307200 || { echo "doc/layout.png has $$size bytes, over 300 KB"; exit 1; }
@@ -175,12 +181,8 @@ early: $(RESULTS)/3_place.odb
 
 # Sign-off of the closed block, then the leakage-recovery ECO on it and the views made from the ECO,
 # then the ECO's own sign-off and the project's own checks. Each run goes on after a failure of the
-# one before, and the target fails at the end if any did.
-SIGNOFF_OUT := $(BUILD)/signoff
-ECO_SIGNOFF_OUT := build/eco/signoff
-
-# leakage-recovery ECO on the closed database
-include eco/eco.mk
+# one before, and the target fails at the end if any did. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv from both whole runs, and SIGNOFF_FLAGS=--release judges the release bars.
 OWN_CHECKS ?= scan-shift reset-x vt-mix vt-mix-block core-clocks power-idle power-idle-block leakage check-models
 
 .PHONY: signoff signoff-block signoff-eco own-checks
@@ -193,10 +195,10 @@ signoff: $(SYNTH_NETLIST) $(RESULTS)/6_final.gds
 	exit $$status
 
 signoff-block: $(SYNTH_NETLIST) $(RESULTS)/6_final.gds
-	signoff run signoff/$(DESIGN_NAME).toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)
+	signoff run signoff/$(DESIGN_NAME).toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 signoff-eco: $(SYNTH_NETLIST) $(ECO_RESULTS)/6_final.gds
-	signoff run signoff/$(DESIGN_NAME)-eco.toml -j $(NUM_CORES) --out $(ECO_SIGNOFF_OUT)
+	signoff run signoff/$(DESIGN_NAME)-eco.toml -j $(NUM_CORES) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 own-checks: $(OWN_CHECKS)
 	@echo "Own checks: $(if $(strip $(OWN_CHECKS)),$(strip $(OWN_CHECKS)) passed,none listed)"

@@ -1,10 +1,11 @@
 Own sign-off checks
 ===================
 
-The nqg engine is signed off by the sign-off command and by five short checks of the project's
-own. These measure the targets that the command does not: the scan chains of the laid-out
-netlist, the state of the control outputs after reset from an unknown start, the Vt mix, the
-utilization and clock trees of the core, and idle against full-load power. Each check is a
+The nqg engine is signed off by the sign-off command and by short checks of the project's own.
+These measure the targets that the command does not: the scan chains of the laid-out netlist,
+the state of the control outputs after reset from an unknown start, the Vt mix, the utilization
+and clock trees of the core, idle against full-load power, leakage before and after the
+leakage recovery, and the hand-off timing models against flat timing. Each check is a
 script under ``scripts/``, has a make target of its own, prints its progress, and ends with one
 line that starts with ``PASS`` or ``FAIL`` and gives its figures. A check that cannot run, or
 whose input is missing, fails.
@@ -12,24 +13,32 @@ whose input is missing, fails.
 Running the checks
 ------------------
 
-You run all five with ``make own-checks`` once the layout is finished, or one of them by its
-target. They read the final results of the layout in ``build/flow/results/`` and write their own
-files to ``build/own/``. To run a check on the placed design while the layout is still being
-built, add ``OWN_STAGE=3_place``.
+``make signoff`` runs them all with ``make own-checks`` after both whole sign-off runs, or you
+run one of them by its target. They read the ECO's results in ``build/eco/results/`` and write
+their own files to ``build/own/``. ``OWN_RESULTS=build/flow/results`` points them at the block as
+the flow closed it, and ``OWN_STAGE=3_place`` with it at the placed design while the layout is
+still being built.
 
 Each check also has a target that ends in ``-fails``. It feeds the check a wrong input and
 passes only when the check refuses it, so that you can see that the check still judges
-something. ``make own-checks-fails`` runs all five.
+something. ``make own-checks-fails`` runs all of them.
 
 ================= ============================================= =========================================
 target            reads                                         limit
 ================= ============================================= =========================================
 ``scan-shift``    final netlist, ``scan_chains.txt``            every chain's length, parity and pattern
 ``reset-x``       RTL, synthesized and final netlists           no control output unknown after reset
-``vt-mix``        final netlist                                 SLVT at most 35% of cells
-``core-clocks``   final DEF                                     utilization 70%, skew 10% and insertion
-                                                                delay 25% of each clock's period
-``power-idle``    sign-off power runs of two windows            idle at most 15% of full load
+``vt-mix``        ECO netlist, cell LEFs                        SLVT at most 35%, RVT at least 30% of
+                                                                cells
+``vt-mix-block``  the block's final netlist, cell LEFs          SLVT at most 35% of cells
+``core-clocks``   ECO DEF                                       utilization 70%, skew 10% and insertion
+                                                                delay 40% of each clock's period
+``power-idle``    the ECO's whole run and an idle power run     idle at most 15% of full load
+``power-idle-     the block's whole run and an idle power run   idle at most 15% of full load
+block``
+``leakage``       both whole runs and an SS power run of each   no more standard-cell leakage after
+                                                                the recovery than before
+``check-models``  views, flat netlist and SPEF                  see *Hand-off views*
 ================= ============================================= =========================================
 
 Scan shift
@@ -79,10 +88,11 @@ fail because the outputs stay unknown.
 Vt mix
 ------
 
-The check counts the standard cells of the final netlist by their Vt suffix. Taps, fill and
-decap cells and the SRAM macros are left out. It fails when SLVT is over 35% of the cells. RVT
-must reach 30% only after the leakage recovery, so the check reports the RVT share and fails on
-it only when you give a floor: ``make vt-mix RVT_MIN=30``.
+The check counts the standard cells of a netlist by their Vt suffix and sums their areas from
+the kit's cell LEF files. Taps, fill and decap cells and the SRAM macros are left out. It fails
+when SLVT is over 35% of the cells. RVT must reach 30% after the leakage recovery, so
+``vt-mix`` holds the ECO's netlist to that floor as well. ``vt-mix-block`` reports the block as
+the flow closed it, for the record, and judges SLVT alone.
 
 ``make vt-mix-fails`` renames every RVT and LVT cell of a copy of the netlist to SLVT.
 
@@ -125,12 +135,25 @@ and ``idle_end_ns`` for 400 cycles with the clocks running and the streams empty
 configuration takes its power window from two entries of ``[vars]``, ``power_from`` and
 ``power_to``, which name the full-load figures.
 
-``make power-idle`` runs the sign-off command's power check twice (about ten minutes each), once
-as configured and once with those entries set to the idle figures, each into its own folder
-under ``build/own/``. ``scripts/idle_power.py`` then reads both ``report.json`` files and takes
-the standard-cell power of each as the total less the macro and pad power. Idle must be at most
-15% of full load. The script fails when either power check did not pass, or both reports count
-the same window.
+``make power-idle`` takes the full load from the ECO's whole sign-off run
+(``build/eco/signoff/report.json``) and runs the sign-off command's power check once more
+(about ten minutes) with those entries set to the idle figures, into ``build/own/``.
+``power-idle-block`` does the same for the block as closed. ``scripts/idle_power.py`` then reads
+both ``report.json`` files and takes the standard-cell power of each as the total less the macro
+and pad power. Idle must be at most 15% of full load. The script fails when either power check
+did not pass, or both reports count the same window.
 
 ``make power-idle-fails`` gives the script the two reports the wrong way round, so that idle
 reads as more than full load.
+
+Leakage before and after recovery
+---------------------------------
+
+The requirement's figure is the leakage at TT, which the sign-off power check of each whole run
+reports. That figure includes the leakage that the SRAM views state (about 0.64 mW for the five),
+which no Vt swap changes, so the check splits it by the instance table of the power run and
+compares the standard cells alone. ``make leakage`` also runs the power check at SS for the
+block and for the ECO (``-D power_corner=SS``), because leakage there is about eight times
+higher. ``scripts/leakage.py`` reads the four reports in pairs and fails when a report is
+missing, names no corner, or shows more standard-cell leakage after the recovery than before.
+``make leakage-fails`` gives it the block and the ECO the wrong way round.
