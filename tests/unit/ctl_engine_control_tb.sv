@@ -215,13 +215,17 @@ module ctl_engine_control_tb;
   endtask
 
   // Let both crossings finish.
+  // Wait for both sides to settle. Stimulus that follows starts 1 ps after the clock edge, so
+  // that it never races the registers or the assertions that sample at that edge.
   task automatic settle();
     repeat (16) @(posedge pclk);
     repeat (24) @(posedge clk);
+    #1;
   endtask
 
   // pulse events for one gated clock cycle, with the stub busy meanwhile
   task automatic fire(input logic [10:0] mask);
+    #1;
     front_end_busy = 1'b1;
     while (!clock_on) begin
       @(posedge clk);
@@ -252,6 +256,7 @@ module ctl_engine_control_tb;
 
   // Pulse an event in the last busy cycle, so the gate may close with it still high.
   task automatic fire_and_close(input logic [10:0] mask);
+    #1;
     front_end_busy = 1'b1;
     while (!clock_on) begin
       @(posedge clk);
@@ -473,6 +478,7 @@ module ctl_engine_control_tb;
     @(posedge clk);
     @(posedge clk);
     check(clock_on, "wake did not open the gate");
+    #1;
     gemv_wake = 1'b0;
     settle();
     check(!clock_on, "gate stayed open");
