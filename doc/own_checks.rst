@@ -23,23 +23,19 @@ Each check also has a target that ends in ``-fails``. It feeds the check a wrong
 passes only when the check refuses it, so that you can see that the check still judges
 something. ``make own-checks-fails`` runs all of them.
 
-================= ============================================= =========================================
-target            reads                                         limit
-================= ============================================= =========================================
-``scan-shift``    final netlist, ``scan_chains.txt``            every chain's length, parity and pattern
-``reset-x``       RTL, synthesized and final netlists           no control output unknown after reset
-``vt-mix``        ECO netlist, cell LEFs                        SLVT at most 35%, RVT at least 30% of
-                                                                cells
-``vt-mix-block``  the block's final netlist, cell LEFs          SLVT at most 35% of cells
-``core-clocks``   ECO DEF                                       utilization 70%, skew 10% and insertion
-                                                                delay 40% of each clock's period
-``power-idle``    the ECO's whole run and an idle power run     idle at most 15% of full load
-``power-idle-     the block's whole run and an idle power run   idle at most 15% of full load
-block``
-``leakage``       both whole runs and an SS power run of each   no more standard-cell leakage after
-                                                                the recovery than before
-``check-models``  views, flat netlist and SPEF                  see *Hand-off views*
-================= ============================================= =========================================
+==================== =========================================== ========================================================================
+target               reads                                       limit
+==================== =========================================== ========================================================================
+``scan-shift``       final netlist, ``scan_chains.txt``          every chain's length, parity and pattern
+``reset-x``          RTL, synthesized and final netlists         no control output unknown after reset
+``vt-mix``           ECO netlist, cell LEFs                      SLVT at most 35%, RVT at least 30% of cells
+``vt-mix-block``     the block's final netlist, cell LEFs        SLVT at most 35% of cells
+``core-clocks``      ECO DEF                                     utilization 70%, skew 10% and insertion delay 40% of each clock's period
+``power-idle``       the ECO's whole run and an idle power run   idle at most 15% of full load
+``power-idle-block`` the block's whole run and an idle power run idle at most 15% of full load
+``leakage``          both whole runs and an SS power run of each no more standard-cell leakage after the recovery
+``check-models``     views, flat netlist and SPEF                see *Hand-off views*
+==================== =========================================== ========================================================================
 
 Scan shift
 ----------

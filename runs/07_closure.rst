@@ -29,20 +29,18 @@ Worst paths
 
 Levels count the cells between the launch register (or the input port) and the endpoint.
 
-====== ====== ===== ========= ====== ============================================= =================================================
-mode   corner check slack     levels start                                         end
-====== ====== ===== ========= ====== ============================================= =================================================
-func   SS     setup +20.5 ps  11     ``r_tready``                                  ``u_engine_control.matrices_finished[7]``
-func   SS     hold  +18.4 ps  0      ``u_gemv.u_accumulate.addend[27]``            ``u_gemv.u_accumulate.addend[30]`` (scan input)
-func   FF     setup +195.7 ps 11     ``r_tready``                                  ``u_engine_control.matrices_finished[7]``
-func   FF     hold  +7.9 ps   0      ``u_front_end.u_square_sum.product_nonfinite`` ``u_front_end.u_quantizer.decode_fraction[45]``
-                                                                                   (scan input)
-shift  SS     setup +654.9 ps 2      ``u_register_file.u_config_source.word[48]``  ``u_engine_control.cfg_rows_total[4]``
-shift  SS     hold  +18.4 ps  0      ``u_gemv.u_accumulate.addend[27]``            ``u_gemv.u_accumulate.addend[30]`` (scan input)
-shift  FF     setup +791.5 ps 2      ``u_register_file.u_config_source.word[48]``  ``u_engine_control.cfg_rows_total[4]``
-shift  FF     hold  +7.9 ps   0      ``u_front_end.u_square_sum.product_nonfinite`` ``u_front_end.u_quantizer.decode_fraction[45]``
-                                                                                   (scan input)
-====== ====== ===== ========= ====== ============================================= =================================================
+===== ====== ===== ========= ====== ============================================== ===========================================================
+mode  corner check slack     levels start                                          end
+===== ====== ===== ========= ====== ============================================== ===========================================================
+func  SS     setup +20.5 ps  11     ``r_tready``                                   ``u_engine_control.matrices_finished[7]``
+func  SS     hold  +18.4 ps  0      ``u_gemv.u_accumulate.addend[27]``             ``u_gemv.u_accumulate.addend[30]``, scan input
+func  FF     setup +195.7 ps 11     ``r_tready``                                   ``u_engine_control.matrices_finished[7]``
+func  FF     hold  +7.9 ps   0      ``u_front_end.u_square_sum.product_nonfinite`` ``u_front_end.u_quantizer.decode_fraction[45]``, scan input
+shift SS     setup +654.9 ps 2      ``u_register_file.u_config_source.word[48]``   ``u_engine_control.cfg_rows_total[4]``
+shift SS     hold  +18.4 ps  0      ``u_gemv.u_accumulate.addend[27]``             ``u_gemv.u_accumulate.addend[30]``, scan input
+shift FF     setup +791.5 ps 2      ``u_register_file.u_config_source.word[48]``   ``u_engine_control.cfg_rows_total[4]``
+shift FF     hold  +7.9 ps   0      ``u_front_end.u_square_sum.product_nonfinite`` ``u_front_end.u_quantizer.decode_fraction[45]``, scan input
+===== ====== ===== ========= ====== ============================================== ===========================================================
 
 The worst setup path in shift is the configuration word crossing from ``pclk``, bounded by its
 909 ps maximum delay. The worst hold paths are scan connections from one flop's ``QN`` to the

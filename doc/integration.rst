@@ -1,0 +1,388 @@
+Integration of the nqg engine
+=============================
+
+The nqg engine is one hard block in ASAP7, closed at 1.1 GHz with about 56,000 placed cells and
+five SRAMs. The accelerator's top level places it 128 times, one instance per HBM3E
+pseudo-channel. The views that you place are described in *Hand-off views*, and the ports and
+registers in *Interface of the nqg engine*.
+
+Each figure names the run it comes from. Run 08 is the whole sign-off of the database after leakage
+recovery, which is the released block (its record is *08 Leakage recovery and its sign-off*), and
+run 07 is the block's sign-off before the recovery (*07 Whole sign-off from a clean checkout*).
+The recovery swapped Vt flavours in place, so the outline, pins, grid, clock tree and scan chains
+are the same in both. The pin, strap and model figures come from the views written from the
+run 08 database. Both runs end in SIGNOFF OPEN, with the testbench's mutant score as the only open
+item, and the block is not signed off.
+
+Outline and pins
+----------------
+
+=============================== ============================ ======
+figure                          value                        run
+=============================== ============================ ======
+die (LEF ``SIZE``)              157.562 x 131.963 um         08
+die area                        20,792 um2                   08
+core                            153.468 x 127.710 um         08
+core area                       19,599 um2                   08
+standard cells, placed          56,340 cells, 8,614 um2      08
+SRAMs                           five, 3,160 um2              08
+utilization of the core         60.4%                        08
+128 outlines                    2.66 mm2                     08
+=============================== ============================ ======
+
+The core stands about 2 um inside the outline on each side. Each signal pin is a shape of 0.024
+by 0.084 um that touches the outline, with the following sides and layers. Positions are in the
+block's coordinates, with the origin at its south-west corner.
+
+========================== ====== ===== ====== ===================== ===============
+ports                      edge   layer pins   span along the edge   pin spacing
+========================== ====== ===== ====== ===================== ===============
+``w_*``                    north  M5    259    x 2.36 to 155.24 um   0.58 to 0.62 um
+``a_*``                    south  M5    67     x 2.22 to 27.04 um    0.34 to 0.38 um
+``r_*``                    south  M5    67     x 130.52 to 155.34 um 0.34 to 0.38 um
+APB, clocks, resets, scan  west   M4    118    y 2.70 to 129.32 um   1.06 to 1.10 um
+``VDD``, ``VSS``           core   M9    2      29 straps             5.4 um
+========================== ====== ===== ====== ===================== ===============
+
+The weight pins follow the lanes from west to east, each lane's bytes side by side, with
+``w_tvalid``, ``w_tlast`` and ``w_tready`` at mid-bus (x 78.2 to 79.4 um). On the west edge
+``rst_n`` (y 2.70 um) and ``clk`` (y 3.80 um) are at the south end, ``pclk`` (y 123.90 um) and
+``presetn`` (y 127.16 um) near the north end. The pins of scan chain i sit level with the band of
+flops that the chain stitches.
+
+The block's M4 and M5 tracks start 0.012 um from its origin at a pitch of 0.048 um, and each
+signal pin lies on one of them. If your tracks follow the same rule, an instance origin on a
+multiple of 0.048 um in x and y keeps the pins on your tracks.
+
+Orientation
+~~~~~~~~~~~
+
+The block has been laid out, timed and checked in R0 (N) only, and its LEF carries no ``SYMMETRY``
+statement. You must not turn it by 90 degrees, because its north and south pins (M5) and its
+supply straps (M9) are on vertical layers of the kit and its west pins on a horizontal one (M4).
+
+A mirrored placement keeps each layer in its direction, and the timing models, netlist and SPEF
+apply to it unchanged. It moves the pin edges as shown below. Because the outline is not a whole
+number of track pitches, the mirrored pins fall off the 0.048 um grid of the last paragraph, and
+you must offset the origin to bring them back. No mirrored placement has been through DRC or pin
+access.
+
+=========== =========== ============================ ============================
+orientation weights     activations and results      APB, clocks, resets, scan
+=========== =========== ============================ ============================
+R0 (N)      north       south, activations at the    west
+                        west end
+MY (FN)     north       south, activations at the    east
+                        east end
+MX (FS)     south       north, activations at the    west
+                        west end
+R180 (S)    south       north, activations at the    east
+                        east end
+=========== =========== ============================ ============================
+
+The floorplan of the specification (weights on the north edge, streams on the south) assumes R0.
+
+Halo and abutment
+~~~~~~~~~~~~~~~~~
+
+The abstract has one obstruction over the whole outline on each layer from M1 to M9 and on the Vt
+implant layers. Your router therefore takes no wire across the block on M1 to M9, and signals must
+go around the 128 instances. The Pad layer above M9 is not obstructed.
+
+The block itself needs no halo, since its cells and SRAMs lie in the core. Size the halo for the
+router of the top level. The north and south edges carry pins at about 0.6 um and 0.35 um spacing,
+and the west edge at about 1.1 um. The east edge carries no pins. Two engines can therefore stand
+back to back on their east edges, one of them mirrored (MY). No such pair has been through DRC.
+
+Power grid and IR drop
+----------------------
+
+The supply pins are vertical straps on M9 that run from y 2.151 to 129.879 um. Below them the
+block has M8 straps of the same width and pitch, M7 straps under the M9 straps, M5 and M6 straps
+at 5.4 um and the M1 and M2 rails.
+
+=============== ======== ========= ======== ===================================
+net             straps   width     pitch    strap centres
+=============== ======== ========= ======== ===================================
+``VDD``         14       1.6 um    10.8 um  x = 9.452 + 10.8 k um, k = 0 to 13
+``VSS``         15       1.6 um    10.8 um  x = 4.052 + 10.8 k um, k = 0 to 14
+=============== ======== ========= ======== ===================================
+
+VDD and VSS straps alternate 5.4 um apart. The static IR analysis of sign-off takes ideal supplies
+at five points along each strap, at y = 14.924, 40.469, 66.015, 91.561 and 117.106 um (25.5 um
+apart, 70 points on VDD and 75 on VSS). A horizontal strap on the layer above M9 across each
+engine at each of these heights, with vias onto each M9 strap that it crosses, feeds the block as
+that analysis assumed. A sparser feed raises the block's drop. If your grid meets the straps
+elsewhere, give its points to the power sources of the block's sign-off configuration and run the
+drop again.
+
+==================================== ============================= ======
+figure                               value                         run
+==================================== ============================= ======
+supply                               0.70 V (TT)                   08
+power in the analysis                51.4 mW, full load            08
+worst static drop, VDD               1.03% (7.18 mV), estimate     08
+worst static drop, VSS               0.86% (6.05 mV), estimate     08
+place of the worst drop              scale SRAM, (33.99, 23.33) um 08
+==================================== ============================= ======
+
+The limit of the specification, a static drop of at most 3% per rail, holds for the sum of the
+block's drop and the top level's, because the two add. The drop in the top level's grid, from its
+supply to the feed points above, must therefore stay within what the block leaves at full load.
+
+=========== ============== ============== ============================
+rail        limit          block (run 08) left for the top level
+=========== ============== ============== ============================
+``VDD``     3% (21 mV)     1.03%          1.97% (13.8 mV), estimate
+``VSS``     3% (21 mV)     0.86%          2.14% (14.9 mV), estimate
+=========== ============== ============== ============================
+
+At full load one engine draws about 74 mA at 0.70 V, and 128 engines about 9.4 A (run 08,
+estimate). The gated clock of an idle engine restarts on the second edge after a beat at its ports
+(see Clocks). Its current can then step from the idle to the full-load figure within a few cycles,
+and many engines can wake together. Dynamic drop has been analysed at neither level.
+
+Clocks
+------
+
+``clk`` (909 ps) and ``pclk`` (10 ns) are asynchronous to each other. Each has a tree in the
+block, built and closed with the clock pin driven by ``BUFx2_ASAP7_75t_R``.
+
+=========================================== ============== ======== ============== ======
+figure                                      SS             TT       FF             run
+=========================================== ============== ======== ============== ======
+``clk`` mean arrival at the port registers  333.5 ps       237.2 ps 182.9 ps       08
+``pclk`` mean arrival at the port registers 141.8 ps       100.6 ps 77.2 ps        08
+``clk`` port registers, furthest from mean  8.3 ps         4.5 ps   6.0 ps         08
+``clk`` skew (sign-off figure)              15.5 ps                                08
+``clk`` transition at the pin, as closed    17 to 19 ps             8.5 to 9.4 ps  08
+=========================================== ============== ======== ============== ======
+
+The timing models carry the insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs on ``clk`` and ``pclk``. For a sharp input edge they give 302 to 336 ps on ``clk`` at SS and
+161 to 186 ps at FF, and 128 to 138 ps and 70 to 76 ps on ``pclk``. The arcs grow with the input
+transition (on ``clk`` at SS, the largest rises from 336 ps at 0 ps to 395 ps at 319 ps). A slow
+edge at the pin therefore costs insertion and hold margin.
+
+The project's check of the core and clocks reads, at SS, a ``clk`` latency of 188.8 to 271.2 ps
+over all register and SRAM clock pins (82.4 ps of spread against a limit of 91 ps) and 89.8 to
+111.6 ps on ``pclk`` (run 08). These latencies read 60 ps or more lower than the sign-off arrivals
+and the timing reports, for reasons that have not been traced. Use them for the spread inside the
+block, and balance to the sign-off figures and the timing models.
+
+Your tree must balance the engine's clock pin against the registers of the top level that talk to
+it, allowing for the block's insertion at each corner. That insertion shrinks from 333.5 ps at SS
+to 182.9 ps at FF. A branch balanced at one corner is then off at the other by the difference in
+how your buffers scale. Whatever is left comes out of the port budgets, and you must check it at
+SS and FF. Give the model arcs to your clock-tree tool as the insertion delay of the ``clk`` and
+``pclk`` pins, and propagate the clocks as *Hand-off views* describes. Drive each clock pin with
+an edge no slower than the one the block was closed with.
+
+Root clock gate
+~~~~~~~~~~~~~~~
+
+``clk`` reaches the root clock gate (``u_root_gate``) behind two buffers, about 0.12 ns into the
+tree at SS and 0.06 ns at FF (run 08 timing reports), and the gate drives the whole datapath. The
+stream skid buffers, the reset synchronizer, the core halves of the crossings, the core copy of
+the configuration and the gate's enable register stay on the ungated branch.
+
+The gate closes by itself (*Specification of the nqg engine*, section Clocks and resets). It
+passes one more edge after the last cycle in which a busy condition holds. With the streams empty
+and no APB write in flight, the gated clock stops within 220 ``clk`` cycles of the last beat on
+any stream port or the last APB write, and ``STATUS.BUSY`` then reads 0. A beat at an idle port
+reaches the gated logic on the second edge after it is accepted. ``scan_en`` holds all clock gates
+open.
+
+Keep ``clk`` running to an idle engine, since the idle figure of the specification assumes it and
+the gate already stops the datapath. A register write reaches the core only while ``clk`` runs.
+
+Port budgets
+------------
+
+The stream and APB budgets are the specification's targets, and the scan budgets were set for the
+layout. The constraints of the two modes hold them all. Each budget counts from the mean arrival
+of the block's clock at its port registers, that is from the edge at the clock pin plus the
+block's insertion delay. An input budget is the time after that edge by which your signal must be
+stable at the pin. An output budget is the time that the block leaves to you after the pin, for
+your wire, logic and setup. The minimum delays are 0. An input must therefore not change before
+that edge, and your capture of an output must need no hold beyond it.
+
+=========================== ========================================= ====== ========= =========
+interface                   ports                                     clock  input     output
+=========================== ========================================= ====== ========= =========
+weight stream               ``w_tdata``, ``w_tvalid``, ``w_tlast``;   clk    364 ps    364 ps
+                            ``w_tready``
+activation stream           ``a_tdata``, ``a_tvalid``, ``a_tlast``;   clk    500 ps    500 ps
+                            ``a_tready``
+result stream               ``r_tready``; ``r_tdata``, ``r_tvalid``,  clk    455 ps    455 ps
+                            ``r_tlast``
+APB                         ``apb_*``                                 pclk   4.5 ns    4.5 ns
+scan chains 0 to 14, func   ``scan_in``, ``scan_out`` [0] to [14]     clk    454 ps    454 ps
+scan chain 15, func         ``scan_in[15]``, ``scan_out[15]``         pclk   5 ns      5 ns
+scan chains, shift          all ``scan_in``, ``scan_out``             chain  4 ns      4 ns
+=========================== ========================================= ====== ========= =========
+
+The block was closed with ``BUFx2_ASAP7_75t_R`` driving each input and a load of 4 fF on each
+output. The clock uncertainty (27 ps setup, 8 ps hold) and the 5% derate apply on your side of the
+pin as well, and the uncertainty is not in the models. ``rst_n`` and ``presetn`` have no budget.
+Only the wire from each pin to its synchronizer is bounded, to 909 ps, with no hold check.
+
+========================================= ============================================ ======
+figure at the ports, SS                   value                                        run
+========================================= ============================================ ======
+worst input path                          +9.7 ps, ``r_tready`` into the count of      08
+                                          finished matrices (+20.5 ps in run 07)      
+worst output path                         +176.3 ps, ``a_tready``                      08
+========================================= ============================================ ======
+
+The ``r_tready`` path is within 0.3 ps of the worst setup path of the whole block (+9.4 ps, inside
+the accumulator). Its 455 ps budget leaves no room for a late arrival.
+
+Hold inside the block
+~~~~~~~~~~~~~~~~~~~~~
+
+================================== ====================== ======
+figure                             value                  run
+================================== ====================== ======
+worst hold, func and shift, FF     +7.9 ps                08
+worst hold, func and shift, TT     +13.5 ps               08
+worst hold, func and shift, SS     +18.4 ps               08
+================================== ====================== ======
+
+The worst ``clk`` hold paths at FF are scan connections, from a flop's ``QN`` to the ``SI`` of the
+next flop in its chain. The worst ``pclk`` paths end on APB registers, at 10 to 12 ps. Flat timing
+at a top level usually reads hold inside a hard block a few ps worse than the block's sign-off,
+because the clock driver, derates and pessimism removal differ. The worst path above takes 12 ps
+of credit from clock reconvergence pessimism removal, for example, and reads negative without it.
+
+You must time hold inside each instance flat at FF (netlist and SPEF, with removal of clock
+reconvergence pessimism), with the top level's clock driver at the pin. Inside the block, hold was
+closed with 8 ps of uncertainty. Each ps that your flat timing adds to paths inside the block
+comes out of the 7.9 ps. A hold path inside the block that fails at the top level must be mended
+in the block by an ECO, not in the top level. The core has room for hold buffers (60.4% used
+against a limit of 70%, run 08).
+
+Resets
+------
+
+Both resets are asynchronous at the pins. Each enters a two-flop synchronizer, and the registers
+behind it reset synchronously. You can therefore assert and release them at any time, but each
+must stay low for its minimum length with both clocks running.
+
+============ ========================================= ==================================
+reset        minimum length                            clears
+============ ========================================= ==================================
+``rst_n``    64 ``clk`` cycles and 4 ``pclk`` cycles   the core
+``presetn``  4 ``pclk`` cycles and 64 ``clk`` cycles   the APB registers
+============ ========================================= ==================================
+
+While ``rst_n`` is low, ``a_tready``, ``w_tready`` and ``r_tvalid`` are low. After it, the core
+keeps ``a_tready`` and ``w_tready`` low until a configuration word has arrived from the APB side.
+While ``presetn`` is low, ``apb_pready`` is low. What a reset of one domain alone does is given in
+*Interface of the nqg engine*, section Resets.
+
+APB crossing
+------------
+
+``pclk`` runs at 100 MHz, asynchronous to ``clk``. The configuration crosses to the core as one
+word by a four-phase request and acknowledge handshake with held data, and the status word crosses
+back the same way. One transfer takes at most 72 ``clk`` cycles with ``pclk`` at 100 MHz. The APB
+slave inserts no wait state, and a write therefore completes on APB before it reaches the core. A
+vector takes the settings that have reached the core by its first beat (*Interface of the nqg
+engine*, section Register writes and vectors).
+
+At the top level, treat ``clk`` and ``pclk`` as asynchronous. Inside the block, the paths between
+them are bounded to 909 ps with no hold check. These bounds are in the block's constraints and
+must be applied to each instance when you time it flat, because the timing models leave out path
+exceptions that end with ``-to``.
+
+Scan
+----
+
+The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 shift on
+``clk`` and chain 15 on ``pclk``. ``scan_en`` selects the scan path of the flops and holds all
+clock gates open. In functional use it must be 0.
+
+==================================== ======== ======= ===================
+chains                               clock    flops   ``scan_out``
+==================================== ======== ======= ===================
+0, 2, 6, 8, 10, 12                   clk      687     inverted
+1, 3, 4, 7, 9, 11, 13, 14            clk      688     as shifted in
+5                                    clk      690     as shifted in
+15                                   pclk     219     inverted
+==================================== ======== ======= ===================
+
+The chains hold 10,535 flops (run 08, ``scan_chains.txt`` of the final layout). The scan flops
+have only ``QN``, and a chain of odd length therefore comes out inverted.
+
+Shift runs with both ``clk`` and ``pclk`` at 10 ns (100 MHz) from the tester, and ``scan_en`` held
+high. The longest chain needs 690 cycles a load, 6.9 us. Each clock gate opens on a falling edge
+of its input clock. A flop behind two gates therefore first moves on the second rising edge after
+``scan_en`` rises. The project's scan check shifts four cycles before its pattern, with both
+resets asserted and the functional inputs still, and found all 16 chains intact at their recorded
+lengths (run 08).
+
+In shift the scan ports have 4 ns in and 4 ns out of the 10 ns period. All shift paths met at the
+three corners in run 08 (worst setup +654.9 ps at SS, worst hold +7.9 ps at FF). The constraints
+have no capture mode. ``scan_en`` had no external delay and the whole ``clk`` period for its tree
+in the layout. Switch it with the clocks slow or stopped. Its arcs are in the timing models.
+
+Power
+-----
+
+The power check of sign-off runs the testbench's workload at TT in the functional mode. Full load
+is the 1024 x 1024 matrix at full rate (1,139 to 30,983 ns), and idle is 400 cycles with the
+clocks running and the streams empty (774 to 1,137 ns). The activity comes from a run without cell
+delays and leaves out glitch power. The SRAM figures rest on the stated 2 mW per 256x64 and 1 mW
+for the 256x32 and on typical-only views. They are estimates, as are the totals.
+
+======================================= =========== =========== ======
+figure                                  one engine  128 engines run
+======================================= =========== =========== ======
+full load, total (estimate)             51.4 mW     6.58 W      08
+full load, SRAMs (estimate)             24.5 mW     3.13 W      08
+full load, standard cells               26.9 mW     3.44 W      08
+idle, total (estimate)                  10.7 mW     1.37 W      08
+idle, SRAMs (estimate)                  9.6 mW      1.23 W      08
+idle, standard cells                    1.05 mW     0.134 W     08
+======================================= =========== =========== ======
+
+Leakage at TT is 0.670 mW a block, of which 0.645 mW is what the SRAM views state and 0.025 mW
+the standard cells (run 08; 0.041 mW before the recovery, run 07). At SS the standard cells leak
+0.218 mW. Idle standard-cell power is 3.9% of full load, against the limit of 15%. The totals for 128
+engines assume that all of them are in the same state.
+
+SRAM views
+----------
+
+The five SRAMs are the kit's ``fakeram_256x64`` and ``fakeram7_256x32``. Their limits carry into
+the figures that touch them.
+
+- Their timing views are typical only and serve all corners. Paths into and out of the SRAMs are
+  therefore estimates, and the constraints give those cells 10% derate instead of 5%.
+- Their power is the stated figure, which makes the power and the IR drop estimates.
+- Their layout is an empty stub. In ``nqg.gds`` the SRAM cells have no shapes, sign-off took them
+  as black boxes with their LEF pins, and DRC and LVS inside them have not been checked.
+
+When real SRAMs replace them, the timing, power, drop, DRC and LVS of the block must be run again.
+
+What you must still check
+-------------------------
+
+- Flat timing of each instance with ``nqg.v`` and ``nqg.spef``, at SS and FF, in the functional
+  and shift modes, with the block's exceptions applied. The project's model check compared 31 ports of each model
+  with flat timing of the block alone (data streams within 1 ps, APB arcs up to 16.4 ps
+  pessimistic, *Hand-off views*), which is no substitute for flat timing at the top.
+- The port budgets against your clock arrival at each engine, at SS and FF.
+- Hold at the top level, inside the block and at its ports, at FF.
+- The transition at each ``clk`` and ``pclk`` pin against the one the block was closed with.
+- Static IR drop of the combined grid with all engines at full load, with the block's drop and
+  yours within 3% per rail, and dynamic drop when many engines wake at once. Electromigration was
+  reported in the block's analysis but not judged.
+- DRC of the merged GDS over the whole of each instance. Sign-off ran the deck on 45 of the
+  block's 224 windows, and did not judge 30,853 markers in 13 rules that stock blocks also break
+  (run 08). Mirrored or abutting engines and the edges next to your cells have not been checked.
+- LVS of the top level with the block. The kit has no LVS deck. The block's LVS traced its metal
+  and vias to the cells' pins and extracted no device (run 08).
+- Pin access of your router to the abstract, which has not been tried.
+- Antennas, since the kit has no antenna rules and none were checked.
