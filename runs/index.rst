@@ -17,4 +17,6 @@ run                       commit    stage     setup WNS setup TNS hold WNS overf
 05_port_buffers (RTL fix) b1fbfe4 * sign-off  +30.4     0         +6.4     0         0   8,619
 05_port_buffers (buffers) b1fbfe4 * final     +20.5     0         +7.9     0         n/a 8,614
 06_signoff                c04271d   sign-off  +20.5     0         +7.9     0         0   8,614
+07_closure (clean build)  f614394   sign-off  +20.5     0         +7.9     0         0   8,614
+08_eco (Vt recovery)      7707cbd   sign-off  +9.4      0         +7.9     0         0   8,614
 ========================= ========= ========= ========= ========= ======== ========= === =====
