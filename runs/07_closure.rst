@@ -110,4 +110,16 @@ patience 3, and none of the six finished. Survivor 11 is of the kind that the co
 aside where ``[[inserted]]`` holds the test input at 0, which this configuration does. The row in
 ``signoff/pending`` starts with ``tool:`` for these two reasons and keeps the figure.
 
-Not run in this record: the release bars (``--release``), since the mutant row is open.
+Weaknesses seen
+---------------
+
+- The main testbench, run in the four-state simulator outside sign-off, prints BENCH PASS in every
+  run, but two RTL assertions (``scale_free`` in the block quantizer and ``adder_free`` in the
+  square sum) fire in the first 3 ns, before the synchronized reset has reached them, so the
+  simulator exits with 1. Sign-off runs the bench in two states and does not see this. The reset
+  check of the own checks only reports assertions that fail while the resets are asserted.
+- The own check of the core and clocks reads ``clk`` latencies of 189 to 271 ps, about 60 ps below
+  the sign-off's mean arrival at the port registers (333.5 ps). The cause has not been traced.
+- In the workload's second idle window, which starts at the last result beat, the gated clock
+  runs for about 134 of its 400 cycles while the status crossing settles. Idle power is taken
+  from the first window, with x loaded, where the gate passes no edge.
