@@ -9,8 +9,10 @@ checkout*.
 
 The release is not signed off. Both whole runs end in SIGNOFF OPEN, and the one open item is the
 mutant score of the testbench, 24 of 30 caught in the general draw against the bar of 26. The
-release bars of ``signoff run --release`` allow no open item, so that run was not made, and the
-bar that stays unmet is the mutant score. Every other check passed in both runs.
+release bars allow no open item. ``signoff run signoff/nqg-eco.toml --release`` was run on the
+build of run 08 at commit 0929827 and ended in SIGNOFF FAIL on that bar alone: 30 checks passed,
+among them the record (24 of 24 figures within their margins) and the committed views (4 of 4),
+and the mutant score failed at 24 of 30. Every other check passed in both runs.
 
 Runs
 ----

@@ -89,4 +89,6 @@ builds byte for byte. The model check compared 31 ports with flat timing: the da
 within 1 ps at both corners, and the largest difference is 16.4 ps pessimistic on the hold of
 ``apb_penable`` at SS, inside the check's bound of 5 ps optimistic and 18 ps pessimistic.
 
-Not run: ``signoff run --release``, whose bars allow no open item.
+``signoff run --release`` on the same build (commit 0929827) ended in SIGNOFF FAIL with 30 checks
+passed and only the mutant score failed, since the release bars allow no open item. Its record
+check compared 24 figures with ``runs/signoff.csv`` and passed.
