@@ -12,7 +12,10 @@ mutant score of the testbench, 24 of 30 caught in the general draw against the b
 release bars allow no open item. ``signoff run signoff/nqg-eco.toml --release`` was run on the
 build of run 08 at commit 0929827 and ended in SIGNOFF FAIL on that bar alone: 30 checks passed,
 among them the record (24 of 24 figures within their margins) and the committed views (4 of 4),
-and the mutant score failed at 24 of 30. Every other check passed in both runs.
+and the mutant score failed at 24 of 30. ``signoff run signoff/nqg.toml --release`` on the
+block's build of run 07 ended the same way: 29 checks passed, among them the planted faults (2 of
+2) and the record (24 of 24), and only the mutant score failed. Every other check passed in both
+runs.
 
 Runs
 ----
