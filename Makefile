@@ -218,8 +218,8 @@ OWN_STAGE ?= 6_final
 OWN_NETLIST = $(OWN_RESULTS)/$(OWN_STAGE).v
 OWN_DEF = $(OWN_RESULTS)/$(OWN_STAGE).def
 OWN_THREADS := 4
-OWN_FAILS := scan-shift-fails reset-x-fails vt-mix-fails core-clocks-fails power-idle-fails leakage-fails \
-  check-models-fails
+OWN_FAILS := scan-shift-fails reset-x-fails reset-x-assert-fails vt-mix-fails core-clocks-fails \
+  power-idle-fails leakage-fails check-models-fails
 CELL_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 .PHONY: scan-shift reset-x vt-mix vt-mix-block core-clocks power-idle power-idle-block leakage \
@@ -252,6 +252,16 @@ reset-x-fails:
 	  | tee $(OWN)/reset_fails/fails.log
 	grep -q 'samples of control outputs unknown' $(OWN)/reset_fails/fails.log
 	@echo "The reset check failed without a reset, as it must"
+
+# The check must fail on an assertion planted in a copy of the engine control that fails at every
+# clk edge once the reset is released.
+reset-x-assert-fails:
+	python3 tests/reset/plant_assertion.py rtl/engine_control.sv $(OWN)/reset_assert/engine_control.sv
+	! python3 scripts/reset_x.py --build $(OWN)/reset_assert --threads $(OWN_THREADS) \
+	  --replace rtl/engine_control.sv=$(OWN)/reset_assert/engine_control.sv | tee $(OWN)/reset_assert/fails.log
+	grep -q '^RTL: .* assertion failures, the first reset_x_tb.dut.u_engine_control.reset_x_planted at' \
+	  $(OWN)/reset_assert/fails.log
+	@echo "The reset check failed on an assertion that fires after reset, as it must"
 
 # Vt mix of the ECO's netlist against both targets, and of the block as closed, for the record
 vt-mix:

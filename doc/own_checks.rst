@@ -27,7 +27,7 @@ something. ``make own-checks-fails`` runs all of them.
 target               reads                                       limit
 ==================== =========================================== ========================================================================
 ``scan-shift``       final netlist, ``scan_chains.txt``          every chain's length, parity and pattern
-``reset-x``          RTL, synthesized and final netlists         no control output unknown after reset
+``reset-x``          RTL, synthesized and final netlists         no control output unknown after reset and no assertion failed
 ``vt-mix``           ECO netlist, cell LEFs                      SLVT at most 35%, RVT at least 30% of cells
 ``vt-mix-block``     the block's final netlist, cell LEFs        SLVT at most 35% of cells
 ``core-clocks``      ECO DEF                                     utilization 70%, skew 10% and insertion delay 40% of each clock's period
@@ -73,13 +73,20 @@ minimum. Each is released on a falling edge of its own clock. The check passes w
 known at every edge of their clock from the end of the reset to 200 ``clk`` cycles after it,
 across two APB reads (one of them to an unmapped address).
 
-An assertion of the RTL that fails while the resets are still asserted is only reported, because
-the synchronized reset that disables it is itself unknown for the first cycles. An assertion
-that fails after the release fails the check. The simulator's command stands in
-``tools/sim.mk``, which the script runs through make.
+The check also fails when the simulator exits with an error, and on every assertion of the RTL
+that fails. None is excused, because both resets are asserted from time zero. The synchronized
+reset is unknown for the first ``clk`` cycles, and ``disable iff`` takes an unknown reset
+as deasserted, so each assertion must hold through those cycles itself. It either waits for its
+reset to be known low (``disable iff (rst !== 1'b0)``) or is an implication whose unknown
+antecedent does not match. The script prints each failing assertion with its time and the
+release time of each reset. The simulator's command stands in ``tools/sim.mk``, which the
+script runs through make.
 
 ``make reset-x-fails`` runs the same simulation with neither reset asserted, and the check must
-fail because the outputs stay unknown.
+fail because the outputs stay unknown. ``make reset-x-assert-fails`` simulates a copy of
+``rtl/engine_control.sv`` in place of the original, with an assertion added that fails at every
+``clk`` edge once the core reset is low (``tests/reset/plant_assertion.py``). The check must
+fail and name that assertion.
 
 Vt mix
 ------

@@ -316,8 +316,9 @@ module block_quantizer
 
   assign busy = decode_valid || word_valid || scale_valid || block_done || vector_done;
 
-  // check that a block's scale has left before the next one loads
-  scale_free: assert property (@(posedge gclk)
-    rst || !(word_load && decode_group == 2'd0) || !scale_valid);
+  // Check that a block's scale has left before the next one loads. The check waits for rst to be
+  // known low, because from an unknown start rst is itself unknown for the first cycles.
+  scale_free: assert property (@(posedge gclk) disable iff (rst !== 1'b0)
+    word_load && decode_group == 2'd0 |-> !scale_valid);
 
 endmodule

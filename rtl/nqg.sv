@@ -211,8 +211,9 @@ module nqg
 
   // Check the gate against its enable register: the gate passes a rising edge exactly when
   // the register was set before that edge. At the falling edge, gclk still shows whether the
-  // rising edge passed.
-  root_gate_follows_enable: assert property (@(negedge clk) disable iff (rst || scan_en)
+  // rising edge passed. The check waits for rst to be known low, as rst is unknown until the
+  // synchronizer has taken the pin.
+  root_gate_follows_enable: assert property (@(negedge clk) disable iff (rst !== 1'b0 || scan_en)
     gclk == $past(clock_on));
 
   // activations

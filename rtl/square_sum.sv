@@ -244,8 +244,9 @@ module square_sum
 
   assign busy = product_valid || reduced_valid || convert_valid || (|converted_valid) || (|added_valid);
 
-  // check the block spacing at the adder
-  adder_free: assert property (@(posedge gclk)
-    rst || !converted_valid[1] || added_valid == 2'b00);
+  // Check the block spacing at the adder. The check waits for rst to be known low, because from
+  // an unknown start rst is itself unknown for the first cycles.
+  adder_free: assert property (@(posedge gclk) disable iff (rst !== 1'b0)
+    converted_valid[1] |-> added_valid == 2'b00);
 
 endmodule

@@ -152,10 +152,12 @@ module reset_x_tb;
       begin
         @(negedge clk);
         rst_n = 1'b1;
+        $display("rst_n released at %0d ps", longint'($realtime * 1000.0));
       end
       begin
         @(negedge pclk);
         presetn = 1'b1;
+        $display("presetn released at %0d ps", longint'($realtime * 1000.0));
       end
     join
     $display("Resets released at %0d ps", longint'($realtime * 1000.0));
