@@ -10,13 +10,26 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES := 8
 DESIGN_NAME := nqg
 
+# Speed grade: the 1.1 GHz block by default, or GRADE=1200 for the 1.2 GHz grade of the same RTL and
+# outline. A grade has its own design description, sign-off configuration, flow settings and build
+# folders, and its core period reaches the constraints as CLK_PERIOD_PS.
+GRADE ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+CONFIG_NAME := $(DESIGN_NAME)$(GRADE_SUFFIX)
+DESIGN_JSON := design$(GRADE_SUFFIX).json
+FLOW_CONFIG := flow/config$(GRADE_SUFFIX).mk
+FLOW_CONFIG_FILES := flow/config.mk $(if $(GRADE),$(FLOW_CONFIG))
+$(if $(wildcard $(DESIGN_JSON)),,$(error GRADE=$(GRADE) has no design description $(DESIGN_JSON)))
+CLK_PERIOD_PS := $(shell python3 -c 'import json; print(round(1000 * [c for c in json.load(open("$(DESIGN_JSON)"))["clocks"] if c["port"] == "clk"][0]["period_ns"]))')
+export CLK_PERIOD_PS
+
 # macros and synchronizer modules, as the layout settings name them
 SRAM_MASTERS := $(shell sed -n 's/^export SRAM_MASTERS = //p' flow/config.mk)
 SYNC_MODULES := $(shell sed -n 's/^export SYNC_MODULES = //p' flow/config.mk)
-BUILD := build/flow
+BUILD := build/flow$(GRADE_SUFFIX)
 
 # sources as the design description lists them
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 
 include tools/tools.mk
 include tests/tests.mk
@@ -40,7 +53,7 @@ SHIFT_SDC := flow/constraints/nqg_shift.sdc
 
 $(KEYS)/synth.key: FORCE
 	@test -n "$(RTL_FILES)" || { echo "No RTL files: design.json lists none"; exit 1; }
-	$(call write_key,$@,$(RTL_FILES) $(SYNTH_SCRIPT_FILE) tools/tools.mk $(FUNC_SDC),$(SYNTH_DONT_USE) $(SYNC_MODULES))
+	$(call write_key,$@,$(RTL_FILES) $(SYNTH_SCRIPT_FILE) tools/tools.mk $(FUNC_SDC),$(SYNTH_DONT_USE) $(SYNC_MODULES) clk $(CLK_PERIOD_PS) ps)
 
 $(SYNTH_NETLIST): $(KEYS)/synth.key
 	$(call synth_run,$(SYNTH_DIR),$(DESIGN_NAME),$(RTL_FILES),$(FUNC_SDC))
@@ -56,7 +69,7 @@ LOGS := $(BUILD)/logs
 ORFS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFASRHQN* DFFHQN* DFFL* SDFL* \
   SDFH*_ASAP7_75t_L SDFH*_ASAP7_75t_SL
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(BUILD)) \
+  DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(BUILD)) \
   RESULTS_DIR=$(abspath $(RESULTS)) LOG_DIR=$(abspath $(LOGS)) \
   REPORTS_DIR=$(abspath $(BUILD)/reports) OBJECTS_DIR=$(abspath $(BUILD)/objects) \
   NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(PNR_EXE) DONT_USE_CELLS='$(ORFS_DONT_USE)' \
@@ -72,7 +85,7 @@ STAGE_REPORT := flow/scripts/report_stage.tcl
 # stage's own and its scripts. A change restarts the flow at the first stage that reads it, and a
 # stage whose result comes out the same leaves the later ones as they are.
 $(KEYS)/floorplan.key: $(SYNTH_NETLIST) FORCE
-	$(call write_key,$@,$(SYNTH_NETLIST) $(FUNC_SDC) flow/config.mk flow/settings/floorplan.mk $(FLOORPLAN_SCRIPTS),$(ORFS_DONT_USE) $(FLOW_SETTINGS))
+	$(call write_key,$@,$(SYNTH_NETLIST) $(FUNC_SDC) $(FLOW_CONFIG_FILES) flow/settings/floorplan.mk $(FLOORPLAN_SCRIPTS),$(ORFS_DONT_USE) $(FLOW_SETTINGS) clk $(CLK_PERIOD_PS) ps)
 
 $(RESULTS)/2_floorplan.odb: $(KEYS)/floorplan.key
 	rm -f $(RESULTS)/[12]_*
@@ -84,7 +97,7 @@ $(RESULTS)/2_floorplan.odb: $(KEYS)/floorplan.key
 floorplan: $(RESULTS)/2_floorplan.odb
 
 $(KEYS)/place.key: $(RESULTS)/2_floorplan.odb FORCE
-	$(call write_key,$@,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(SHIFT_SDC) flow/config.mk flow/settings/place.mk $(PLACE_SCRIPTS),$(ORFS_DONT_USE) $(FLOW_SETTINGS))
+	$(call write_key,$@,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(SHIFT_SDC) $(FLOW_CONFIG_FILES) flow/settings/place.mk $(PLACE_SCRIPTS),$(ORFS_DONT_USE) $(FLOW_SETTINGS) clk $(CLK_PERIOD_PS) ps)
 
 $(RESULTS)/3_place.odb: $(KEYS)/place.key
 	rm -f $(RESULTS)/3_*
@@ -100,7 +113,7 @@ place: $(RESULTS)/3_place.odb
 
 # clock tree
 $(KEYS)/cts.key: $(RESULTS)/3_place.odb FORCE
-	$(call write_key,$@,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(FUNC_SDC) flow/config.mk flow/settings/cts.mk $(CTS_SCRIPTS),$(ORFS_DONT_USE) $(FLOW_SETTINGS))
+	$(call write_key,$@,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(FUNC_SDC) $(FLOW_CONFIG_FILES) flow/settings/cts.mk $(CTS_SCRIPTS),$(ORFS_DONT_USE) $(FLOW_SETTINGS) clk $(CLK_PERIOD_PS) ps)
 
 $(RESULTS)/4_cts.odb: $(KEYS)/cts.key
 	rm -f $(RESULTS)/4_*
@@ -112,7 +125,7 @@ cts: $(RESULTS)/4_cts.odb
 
 # global route, where timing is judged before the detailed route starts
 $(KEYS)/grt.key: $(RESULTS)/4_cts.odb FORCE
-	$(call write_key,$@,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk flow/settings/global_route.mk flow/scripts/parasitics.tcl,$(ORFS_DONT_USE) $(FLOW_SETTINGS))
+	$(call write_key,$@,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(FLOW_CONFIG_FILES) flow/settings/global_route.mk flow/scripts/parasitics.tcl,$(ORFS_DONT_USE) $(FLOW_SETTINGS) clk $(CLK_PERIOD_PS) ps)
 
 $(RESULTS)/5_1_grt.odb: $(KEYS)/grt.key
 	rm -f $(RESULTS)/5_1_*
@@ -124,7 +137,7 @@ grt: $(RESULTS)/5_1_grt.odb
 
 # detailed route and fill cells
 $(KEYS)/route.key: $(RESULTS)/5_1_grt.odb FORCE
-	$(call write_key,$@,$(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc flow/config.mk flow/settings/detail_route.mk flow/scripts/parasitics.tcl,$(ORFS_DONT_USE) $(FLOW_SETTINGS))
+	$(call write_key,$@,$(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(FLOW_CONFIG_FILES) flow/settings/detail_route.mk flow/scripts/parasitics.tcl,$(ORFS_DONT_USE) $(FLOW_SETTINGS) clk $(CLK_PERIOD_PS) ps)
 
 $(RESULTS)/5_route.odb: $(KEYS)/route.key
 	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*
@@ -135,7 +148,7 @@ route: $(RESULTS)/5_route.odb
 
 # final database, its DEF and netlist, and the GDS streamed from that DEF
 $(KEYS)/final.key: $(RESULTS)/5_route.odb FORCE
-	$(call write_key,$@,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/config.mk flow/settings/finish.mk flow/scripts/parasitics.tcl,$(ORFS_DONT_USE) $(FLOW_SETTINGS))
+	$(call write_key,$@,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(FLOW_CONFIG_FILES) flow/settings/finish.mk flow/scripts/parasitics.tcl,$(ORFS_DONT_USE) $(FLOW_SETTINGS) clk $(CLK_PERIOD_PS) ps)
 
 $(RESULTS)/6_final.gds: $(KEYS)/final.key
 	rm -f $(RESULTS)/6_*
@@ -147,7 +160,7 @@ final: $(RESULTS)/6_final.gds
 
 # leakage-recovery ECO on the closed database, from the parasitics of the block's sign-off
 SIGNOFF_OUT := $(BUILD)/signoff
-ECO_SIGNOFF_OUT := build/eco/signoff
+ECO_SIGNOFF_OUT := build/eco$(GRADE_SUFFIX)/signoff
 include eco/eco.mk
 
 # checks of the placed design
@@ -158,26 +171,36 @@ place-report: $(RESULTS)/3_place.odb
 check-floorplan: $(RESULTS)/3_place.odb
 	$(ORFS) RUN_SCRIPT=$(abspath flow/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan run
 
-# The check must refuse settings that ask for another utilization, and say why.
+# The check must refuse settings that ask for another utilization, or for a grade another core
+# outline, and say why.
+ifeq ($(GRADE),)
 check-floorplan-fails: $(RESULTS)/3_place.odb
 	! $(ORFS) RUN_SCRIPT=$(abspath flow/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan_fails \
 	  CORE_UTILIZATION=60 run
 	grep -q '^FAIL utilization: setting 60%' $(LOGS)/check_floorplan_fails.log
 	@echo "The floorplan check refused a utilization of 60%, as it must"
+else
+check-floorplan-fails: $(RESULTS)/3_place.odb
+	! $(ORFS) RUN_SCRIPT=$(abspath flow/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan_fails \
+	  CORE_AREA='2.052 2.160 155.520 129.600' run
+	grep -q '^FAIL outline: die .* fixed at' $(LOGS)/check_floorplan_fails.log
+	@echo "The floorplan check refused a core 0.27 um lower than the fixed outline, as it must"
+endif
 
 # The picture of the final layout for the documents must stay under 300 KB, so its colours are cut to 32.
 PICTURE_SOURCE ?= $(ECO_RESULTS)
+PICTURE := doc/layout$(GRADE_SUFFIX).png
 picture: $(PICTURE_SOURCE)/6_final.gds
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_DEF=$(PICTURE_SOURCE)/6_final.def PICTURE_PNG=$(BUILD)/6_final.png \
 	  PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/picture.tcl
-	python3 flow/scripts/palette.py $(BUILD)/6_final.png doc/layout.png 32
-	@size=$$(stat -c %s doc/layout.png); test $$size -le 307200 || { echo "doc/layout.png has $$size bytes, over 300 KB"; exit 1; }
+	python3 flow/scripts/palette.py $(BUILD)/6_final.png $(PICTURE) 32
+	@size=$$(stat -c %s $(PICTURE)); test $$size -le 307200 || { echo "$(PICTURE) has $$size bytes, over 300 KB"; exit 1; }
 
 equivalence: $(RESULTS)/3_place.odb
 	$(call equivalence_run,$(RESULTS)/3_place.v)
 
 early: $(RESULTS)/3_place.odb
-	signoff run signoff/$(DESIGN_NAME).toml --early $(RESULTS)/3_place.def
+	signoff run signoff/$(CONFIG_NAME).toml --early $(RESULTS)/3_place.def
 
 # Sign-off of the closed block, then the leakage-recovery ECO on it and the views made from the ECO,
 # then the ECO's own sign-off and the project's own checks. Each run goes on after a failure of the
@@ -195,10 +218,10 @@ signoff: $(SYNTH_NETLIST) $(RESULTS)/6_final.gds
 	exit $$status
 
 signoff-block: $(SYNTH_NETLIST) $(RESULTS)/6_final.gds
-	signoff run signoff/$(DESIGN_NAME).toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	signoff run signoff/$(CONFIG_NAME).toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 signoff-eco: $(SYNTH_NETLIST) $(ECO_RESULTS)/6_final.gds
-	signoff run signoff/$(DESIGN_NAME)-eco.toml -j $(NUM_CORES) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	signoff run signoff/$(CONFIG_NAME)-eco.toml -j $(NUM_CORES) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 own-checks: $(OWN_CHECKS)
 	@echo "Own checks: $(if $(strip $(OWN_CHECKS)),$(strip $(OWN_CHECKS)) passed,none listed)"
@@ -207,12 +230,12 @@ own-checks: $(OWN_CHECKS)
 # runs/signoff.csv
 .PHONY: record
 record: $(SYNTH_NETLIST) $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds
-	signoff run signoff/$(DESIGN_NAME).toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) --record
-	signoff run signoff/$(DESIGN_NAME)-eco.toml -j $(NUM_CORES) --out $(ECO_SIGNOFF_OUT) --record
+	signoff run signoff/$(CONFIG_NAME).toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) --record
+	signoff run signoff/$(CONFIG_NAME)-eco.toml -j $(NUM_CORES) --out $(ECO_SIGNOFF_OUT) --record
 
 # The project's own checks, on the ECO's layout by default. OWN_RESULTS=build/flow/results takes the
 # block as the flow closed it, and OWN_RESULTS=build/flow/results OWN_STAGE=3_place the placed design.
-OWN := build/own
+OWN := build/own$(GRADE_SUFFIX)
 OWN_RESULTS ?= $(ECO_RESULTS)
 OWN_STAGE ?= 6_final
 OWN_NETLIST = $(OWN_RESULTS)/$(OWN_STAGE).v
@@ -242,13 +265,13 @@ scan-shift-fails:
 	@echo "The scan shift check refused a misrecorded chain, as it must"
 
 reset-x:
-	python3 scripts/reset_x.py --build $(OWN)/reset --netlist $(SYNTH_NETLIST) --netlist $(OWN_NETLIST) \
+	python3 scripts/reset_x.py --design $(DESIGN_JSON) --build $(OWN)/reset --netlist $(SYNTH_NETLIST) --netlist $(OWN_NETLIST) \
 	  --threads $(OWN_THREADS)
 
 # The check must fail when neither reset is asserted.
 reset-x-fails:
 	@mkdir -p $(OWN)/reset_fails
-	! python3 scripts/reset_x.py --build $(OWN)/reset_fails --reset-clk-cycles 0 --threads $(OWN_THREADS) \
+	! python3 scripts/reset_x.py --design $(DESIGN_JSON) --build $(OWN)/reset_fails --reset-clk-cycles 0 --threads $(OWN_THREADS) \
 	  | tee $(OWN)/reset_fails/fails.log
 	grep -q 'samples of control outputs unknown' $(OWN)/reset_fails/fails.log
 	@echo "The reset check failed without a reset, as it must"
@@ -257,7 +280,7 @@ reset-x-fails:
 # clk edge once the reset is released.
 reset-x-assert-fails:
 	python3 tests/reset/plant_assertion.py rtl/engine_control.sv $(OWN)/reset_assert/engine_control.sv
-	! python3 scripts/reset_x.py --build $(OWN)/reset_assert --threads $(OWN_THREADS) \
+	! python3 scripts/reset_x.py --design $(DESIGN_JSON) --build $(OWN)/reset_assert --threads $(OWN_THREADS) \
 	  --replace rtl/engine_control.sv=$(OWN)/reset_assert/engine_control.sv | tee $(OWN)/reset_assert/fails.log
 	grep -q '^RTL: .* assertion failures, the first reset_x_tb.dut.u_engine_control.reset_x_planted at' \
 	  $(OWN)/reset_assert/fails.log
@@ -278,37 +301,46 @@ vt-mix-fails:
 	grep -q '^FAIL Vt mix: SLVT 100.0% is over 35%' $(OWN)/vt/fails.log
 	@echo "The Vt mix check refused an all-SLVT netlist, as it must"
 
+# The layout is timed with the parasitics and compared with the clock arrivals of its own whole
+# sign-off run: the ECO's, or the block's when OWN_RESULTS names the block. CHECK_SIGNOFF names another.
 core-clocks:
 	@mkdir -p $(OWN)
-	CHECK_DEF=$(OWN_DEF) CHECK_SDC=$(FUNC_SDC) openroad -exit -no_init -threads $(OWN_THREADS) \
+	CHECK_DEF=$(OWN_DEF) CHECK_SDC=$(FUNC_SDC) \
+	  CHECK_SIGNOFF=$(or $(CHECK_SIGNOFF),$(if $(filter $(RESULTS),$(OWN_RESULTS)),$(SIGNOFF_OUT),$(ECO_SIGNOFF_OUT))) \
+	  openroad -exit -no_init -threads $(OWN_THREADS) \
 	  scripts/core_clocks.tcl 2>&1 | tee $(OWN)/core_clocks.log | grep -v '^\[WARNING STA-1212\]'
 	grep -q '^PASS core and clocks' $(OWN)/core_clocks.log
 
-# The check must refuse the placed design, whose clocks have no tree.
+# The check must refuse the placed design, whose clocks have no tree, and the block's tree judged
+# against a period of 600 ps, whose insertion limit of 240 ps it is far over.
 core-clocks-fails:
 	@mkdir -p $(OWN)
-	! CHECK_DEF=$(RESULTS)/3_place.def CHECK_SDC=$(FUNC_SDC) openroad -exit -no_init -threads $(OWN_THREADS) \
-	  scripts/core_clocks.tcl > $(OWN)/core_clocks_fails.log 2>&1
+	! CHECK_DEF=$(RESULTS)/3_place.def CHECK_SDC=$(FUNC_SDC) CHECK_SIGNOFF=$(SIGNOFF_OUT) \
+	  openroad -exit -no_init -threads $(OWN_THREADS) scripts/core_clocks.tcl > $(OWN)/core_clocks_fails.log 2>&1
 	grep '^FAIL core and clocks: .*skew' $(OWN)/core_clocks_fails.log
 	@echo "The core and clocks check refused a design without a clock tree, as it must"
+	! CHECK_DEF=$(RESULTS)/6_final.def CHECK_SDC=$(FUNC_SDC) CHECK_SIGNOFF=$(SIGNOFF_OUT) CHECK_PERIOD=600 \
+	  openroad -exit -no_init -threads $(OWN_THREADS) scripts/core_clocks.tcl > $(OWN)/core_clocks_short.log 2>&1
+	grep '^FAIL core and clocks: .*clk insertion delay .* is over 40% of 600 ps' $(OWN)/core_clocks_short.log
+	@echo "The core and clocks check refused an insertion delay over 40% of 600 ps, as it must"
 
 # Idle against full-load power of the ECO, and of the block as closed, for the record. The full load
 # comes from each configuration's whole run, and the idle window from a power run of its own.
 power-idle:
-	signoff run signoff/$(DESIGN_NAME)-eco.toml --only power -j $(OWN_THREADS) --out $(OWN)/power_idle \
+	signoff run signoff/$(CONFIG_NAME)-eco.toml --only power -j $(OWN_THREADS) --out $(OWN)/power_idle \
 	  -D power_from=idle_start_ns -D power_to=idle_end_ns
 	python3 scripts/idle_power.py $(ECO_SIGNOFF_OUT)/report.json $(OWN)/power_idle/report.json
 
 power-idle-block:
-	signoff run signoff/$(DESIGN_NAME).toml --only power -j $(OWN_THREADS) --out $(OWN)/power_idle_block \
+	signoff run signoff/$(CONFIG_NAME).toml --only power -j $(OWN_THREADS) --out $(OWN)/power_idle_block \
 	  -D power_from=idle_start_ns -D power_to=idle_end_ns
 	python3 scripts/idle_power.py $(SIGNOFF_OUT)/report.json $(OWN)/power_idle_block/report.json
 
 # Leakage before and after recovery: TT from the two whole runs, SS from a power run of each.
 leakage:
-	signoff run signoff/$(DESIGN_NAME).toml --only power -j $(OWN_THREADS) --out $(OWN)/power_ss_block \
+	signoff run signoff/$(CONFIG_NAME).toml --only power -j $(OWN_THREADS) --out $(OWN)/power_ss_block \
 	  -D power_corner=SS
-	signoff run signoff/$(DESIGN_NAME)-eco.toml --only power -j $(OWN_THREADS) --out $(OWN)/power_ss \
+	signoff run signoff/$(CONFIG_NAME)-eco.toml --only power -j $(OWN_THREADS) --out $(OWN)/power_ss \
 	  -D power_corner=SS
 	python3 scripts/leakage.py $(SIGNOFF_OUT)/report.json $(ECO_SIGNOFF_OUT)/report.json \
 	  $(OWN)/power_ss_block/report.json $(OWN)/power_ss/report.json

@@ -1,7 +1,7 @@
 # Leakage recovery ECO
 
-ECO := build/eco
-ECO_WORK := build/eco_work
+ECO := build/eco$(GRADE_SUFFIX)
+ECO_WORK := build/eco_work$(GRADE_SUFFIX)
 ECO_RESULTS := $(ECO)/results
 ECO_LOGS := $(ECO)/logs
 ECO_LIBERTY := $(ECO_WORK)/liberty
@@ -24,7 +24,7 @@ ECO_CAPACITANCE_BAND := 0.1
 
 # the layout flow for the GDS merge, on the ECO's own folders
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(ECO_WORK)) \
+  DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(ECO_WORK)) \
   RESULTS_DIR=$(abspath $(ECO_RESULTS)) LOG_DIR=$(abspath $(ECO_LOGS)) \
   REPORTS_DIR=$(abspath $(ECO_WORK)/reports) OBJECTS_DIR=$(abspath $(ECO_WORK)/objects) \
   NUM_CORES=$(ECO_THREADS) OPENROAD_EXE=$(PNR_EXE) DONT_USE_CELLS='$(ORFS_DONT_USE)' $(FLOW_SETTINGS)

@@ -34,10 +34,29 @@ set target 53
 lassign [read [open $::env(RESULTS_DIR)/1_synth_area.txt]] - cells - macros
 set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
 set start [expr {100.0 * ($cells + $macros) / $core_area}]
-verdict utilization [expr {$::env(CORE_UTILIZATION) == $target}] "setting $::env(CORE_UTILIZATION)%, target $target%"
-verdict utilization [expr {abs($start - $target) < 0.5}] "netlist of the first synthesis at [format %.2f $start]% of the core"
 set aspect [expr {[$core dx] / double([$core dy])}]
-verdict outline [expr {abs($aspect - 1.2) < 0.02}] "core [um [$core dx]] by [um [$core dy]] um, [format %.3f $aspect]:1, long side north"
+set outline_text "core [um [$core dx]] by [um [$core dy]] um, [format %.3f $aspect]:1, long side north"
+
+# A speed grade takes the 1.1 GHz block's die and core as fixed coordinates, and its netlist may
+# start above 53% of that core. Utilization after the tree and repair stays at most 70%.
+if {$::env(CORE_UTILIZATION) eq ""} {
+  set outline {0 0 157.562 131.963 2.052 2.160 155.520 129.870}
+  set placed [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]] \
+    [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+  set settings [concat $::env(DIE_AREA) $::env(CORE_AREA)]
+  set same 1
+  foreach value $placed setting $settings fixed $outline {
+    if {$setting eq "" || abs($value - $setting) > 0.0005 || abs($value - $fixed) > 0.0005} {
+      set same 0
+    }
+  }
+  verdict outline $same "die [lrange $placed 0 3] and core [lrange $placed 4 7] um, set to [lrange $settings 0 3] and [lrange $settings 4 end], fixed at [lrange $outline 0 3] and [lrange $outline 4 7]"
+  verdict utilization [expr {$start <= 70.0}] "netlist of the first synthesis at [format %.2f $start]% of the fixed core (1.1 GHz block: $target%)"
+} else {
+  verdict utilization [expr {$::env(CORE_UTILIZATION) == $target}] "setting $::env(CORE_UTILIZATION)%, target $target%"
+  verdict utilization [expr {abs($start - $target) < 0.5}] "netlist of the first synthesis at [format %.2f $start]% of the core"
+}
+verdict outline [expr {abs($aspect - 1.2) < 0.02}] $outline_text
 
 # macros: where the row puts them, flush south, on the grid, never turned by 90 degrees
 set row [sram_row]

@@ -1,11 +1,11 @@
 # Hand-off views
 
-VIEWS := build/views
+VIEWS := build/views$(GRADE_SUFFIX)
 VIEWS_THREADS := 4
 
 # The views come from the leakage-recovery ECO. VIEWS_SOURCE=build/flow/results takes the flow's final
 # layout instead.
-VIEWS_SOURCE ?= build/eco/results
+VIEWS_SOURCE ?= $(ECO_RESULTS)
 FINAL = $(VIEWS_SOURCE)/6_final
 VIEW := $(VIEWS)/$(DESIGN_NAME)
 VIEW_FILES := $(addprefix $(VIEW),.gds .lef _ss.lib _ff.lib .v .spef .sdc)
@@ -32,9 +32,10 @@ $(VIEWS_KEY): FORCE
 	@echo $(abspath $(VIEWS_SOURCE)) | cmp -s - $@ || echo $(abspath $(VIEWS_SOURCE)) > $@
 
 # layout, netlist and constraints as the source holds them
-$(VIEW).gds: $$(FINAL).gds $(VIEWS_KEY)
+# The GDS takes a fixed time stamp in place of the build time, so that a rebuild gives the same sum.
+$(VIEW).gds: $$(FINAL).gds $(VIEWS_KEY) scripts/gds_fixed_time.py
 	@mkdir -p $(@D)
-	cp $< $@
+	python3 scripts/gds_fixed_time.py $< $@
 
 $(VIEW).v: $$(FINAL).gds $(VIEWS_KEY)
 	@mkdir -p $(@D)
@@ -78,14 +79,23 @@ views-check:
 	  openroad -exit -no_init -threads $(VIEWS_THREADS) flow/scripts/check_views.tcl 2>&1 | tee $(VIEWS)/logs/check.log
 	grep -q '^PASS views' $(VIEWS)/logs/check.log
 
-# commit the abstract, the models and the constraints
+# commit the abstract, the models and the constraints, a grade's in a folder of its own
 COMMITTED_VIEWS := $(addprefix $(VIEW),.lef _ss.lib _ff.lib .sdc)
+COMMITTED_DIR := views$(if $(GRADE),/$(GRADE))
 
 .PHONY: views-commit
 views-commit: views
-	@mkdir -p views
-	cp $(COMMITTED_VIEWS) views/
-	@echo "Copied $(notdir $(COMMITTED_VIEWS)) from $(VIEWS_SOURCE) into views/"
+	@mkdir -p $(COMMITTED_DIR)
+	cp $(COMMITTED_VIEWS) $(COMMITTED_DIR)/
+	@echo "Copied $(notdir $(COMMITTED_VIEWS)) from $(VIEWS_SOURCE) into $(COMMITTED_DIR)/"
+
+# The GDS stamp must refuse a file that is not a GDS stream.
+.PHONY: gds-time-fails
+gds-time-fails:
+	@mkdir -p $(VIEWS)
+	! python3 scripts/gds_fixed_time.py $(VIEW).lef $(VIEWS)/not_a_stream.gds | tee $(VIEWS)/gds_time_fails.log
+	grep -q '^FAIL GDS time: .*does not start with a HEADER record' $(VIEWS)/gds_time_fails.log
+	@echo "The GDS stamp refused a file that is not a GDS stream, as it must"
 
 # timing models against flat timing of the netlist, each corner and each side in a session of its own
 MODEL_CHECK := $(VIEWS)/check_models

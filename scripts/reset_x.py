@@ -23,7 +23,9 @@ def simulate(name, files, build, options):
     log = build / f"{stem}.log"
     listing.write_text("".join(f"{path}\n" for path in files))
     print(f"Simulating the {name} from an unknown start ({len(files)} files)", flush=True)
-    plusargs = f"+reset_clk_cycles={options.reset_clk_cycles}" if options.reset_clk_cycles is not None else ""
+    plusargs = f"+period_ns={options.period_ns}"
+    if options.reset_clk_cycles is not None:
+        plusargs += f" +reset_clk_cycles={options.reset_clk_cycles}"
     command = ["make", "--no-print-directory", "-f", str(ROOT / "tools/sim.mk"), "four-state-sim",
                f"SIM_FILES={listing}", "SIM_TOP=reset_x_tb", f"SIM_SEED={options.seed}", f"SIM_LOG={log}",
                f"SIM_THREADS={options.threads}", f"SIM_ARGS={plusargs}"]
@@ -87,6 +89,8 @@ def main():
     parser.add_argument("--build", type=Path, required=True)
     parser.add_argument("--netlist", type=Path, action="append", default=[])
     parser.add_argument("--reset-clk-cycles", type=int)
+    parser.add_argument("--design", type=Path, default=ROOT / "design.json",
+                        help="design description of the speed grade, which gives the sources and the clk period")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--replace", action="append", default=[], metavar="SOURCE=COPY",
@@ -96,7 +100,9 @@ def main():
     build.mkdir(parents=True, exist_ok=True)
 
     # the RTL as the design description lists it, with any copy in place of its source
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads(options.design.read_text())
+    options.period_ns = next(clock["period_ns"] for clock in design["clocks"] if clock["port"] == "clk")
+    print(f"clk period {options.period_ns} ns from {options.design.name}")
     sources = [ROOT / path for path in design["files"]]
     for pair in options.replace:
         source, _, copy = pair.partition("=")

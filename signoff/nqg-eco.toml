@@ -1,4 +1,4 @@
-include = ["signoff/nqg.limits.toml", "signoff/nqg.common.toml"]
+include = ["signoff/nqg.limits.toml", "signoff/grade_1100.toml", "signoff/nqg.common.toml"]
 
 # the block after leakage recovery: Vt swaps in place on the closed database
 [files]

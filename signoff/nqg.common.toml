@@ -1,5 +1,4 @@
-# nqg sign-off settings that the block and its leakage-recovery ECO share
-design = "design.json"
+# nqg sign-off settings that every speed grade, its block and its leakage-recovery ECO share
 patience = 3
 
 # power window and corner; the own idle and leakage checks set them with -D
@@ -7,14 +6,6 @@ patience = 3
 power_from = "load_start_ns"
 power_to = "load_end_ns"
 power_corner = "TT"
-
-[[mode]]
-name = "func"
-sdc = ["flow/constraints/nqg_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/constraints/nqg_shift.sdc"]
 
 # Budgets that the specification leaves to the implementation: the scan ports, which
 # case analysis holds off in func, every port during shift, and the drivers of the

@@ -1,7 +1,9 @@
 # nqg functional mode
 
 # clocks
-create_clock -name clk -period 909 [get_ports clk]
+# The core period comes from the speed grade: 909 ps for the 1.1 GHz block, 833 ps for grade 1200.
+set core_period $::env(CLK_PERIOD_PS)
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -84,14 +86,14 @@ set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[15]}]
 # core period, and it has no hold relation to either clock.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock pclk 0 [get_ports presetn]
-set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # clk and pclk crossings
 # Configuration and status cross by a four-phase handshake whose data is held until the request has
 # passed a two-flop synchronizer. Every path between the clocks is bounded to one core period, which
 # keeps the data ahead of the request, and none has a hold relation.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 909 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

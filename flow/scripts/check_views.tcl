@@ -105,7 +105,7 @@ link_design ${design}_wrapper
 
 # Time a few ports through the model, each against a zero external delay. The clocks are
 # propagated, so that the model's own tree delay counts as it would at the top.
-create_clock -name clk -period 909 [get_ports clk]
+create_clock -name clk -period $::env(CLK_PERIOD_PS) [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_propagated_clock [all_clocks]
 set inputs {w_tdata[0] clk a_tdata[0] clk r_tready clk apb_pwdata[0] pclk}

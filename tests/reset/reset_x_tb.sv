@@ -4,7 +4,7 @@
 
 module reset_x_tb;
 
-  localparam real CLK_PERIOD_NS = 0.909;
+  real clk_period_ns = 0.909;
   localparam real PCLK_PERIOD_NS = 10.0;
   localparam int RESET_PCLK_CYCLES = 4;
   localparam int WATCH_CLK_CYCLES = 200;
@@ -61,11 +61,12 @@ module reset_x_tb;
     .scan_out(scan_out)
   );
 
-  // clocks, pclk out of phase with clk
+  // clocks, pclk out of phase with clk, and the speed grade's clk period
   initial begin
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
     forever begin
-      #(CLK_PERIOD_NS / 2.0) clk = 1'b1;
-      #(CLK_PERIOD_NS / 2.0) clk = 1'b0;
+      #(clk_period_ns / 2.0) clk = 1'b1;
+      #(clk_period_ns / 2.0) clk = 1'b0;
     end
   end
 
@@ -133,7 +134,7 @@ module reset_x_tb;
     if (!$value$plusargs("reset_clk_cycles=%d", reset_clk_cycles)) begin
       reset_clk_cycles = 64 + 3;
     end
-    reset_ns = reset_clk_cycles * CLK_PERIOD_NS;
+    reset_ns = reset_clk_cycles * clk_period_ns;
     if (reset_clk_cycles > 0 && reset_ns < RESET_PCLK_CYCLES * PCLK_PERIOD_NS) begin
       reset_ns = RESET_PCLK_CYCLES * PCLK_PERIOD_NS;
     end
