@@ -14,6 +14,8 @@ DESIGN_NAME := nqg
 # outline. A grade has its own design description, sign-off configuration, flow settings and build
 # folders, and its core period reaches the constraints as CLK_PERIOD_PS.
 GRADE ?=
+GRADE_GIVEN := $(filter command line environment,$(origin GRADE))
+override GRADE := $(filter-out 1100,$(GRADE))
 GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
 CONFIG_NAME := $(DESIGN_NAME)$(GRADE_SUFFIX)
 DESIGN_JSON := design$(GRADE_SUFFIX).json
@@ -209,7 +211,19 @@ early: $(RESULTS)/3_place.odb
 OWN_CHECKS ?= scan-shift reset-x vt-mix vt-mix-block core-clocks power-idle power-idle-block leakage check-models
 
 .PHONY: signoff signoff-block signoff-eco own-checks
-signoff: $(SYNTH_NETLIST) $(RESULTS)/6_final.gds
+# make signoff takes every grade in turn, or the one that GRADE names.
+SIGNOFF_GRADES := $(if $(GRADE_GIVEN),$(or $(GRADE),1100),1100 1200)
+
+.PHONY: signoff-grade
+signoff:
+	status=0; \
+	for grade in $(SIGNOFF_GRADES); do \
+	  echo "Sign-off of grade $$grade"; \
+	  $(MAKE) --no-print-directory signoff-grade GRADE=$$grade || status=1; \
+	done; \
+	exit $$status
+
+signoff-grade: $(SYNTH_NETLIST) $(RESULTS)/6_final.gds
 	status=0; \
 	$(MAKE) --no-print-directory signoff-block || status=1; \
 	$(MAKE) --no-print-directory eco views || status=1; \
