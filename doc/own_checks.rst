@@ -30,7 +30,7 @@ target               reads                                       limit
 ``reset-x``          RTL, synthesized and final netlists         no control output unknown after reset and no assertion failed
 ``vt-mix``           ECO netlist, cell LEFs                      SLVT at most 35%, RVT at least 30% of cells
 ``vt-mix-block``     the block's final netlist, cell LEFs        SLVT at most 35% of cells
-``core-clocks``      ECO DEF                                     utilization 70%, skew 10% and insertion delay 40% of each clock's period
+``core-clocks``      ECO DEF, the ECO's whole run                utilization 70%, skew 10% and insertion delay 40% of each clock's period
 ``power-idle``       the ECO's whole run and an idle power run   idle at most 15% of full load
 ``power-idle-block`` the block's whole run and an idle power run idle at most 15% of full load
 ``leakage``          both whole runs and an SS power run of each no more standard-cell leakage after the recovery
@@ -103,16 +103,23 @@ Utilization and clock trees
 ---------------------------
 
 The script reads the final DEF in OpenROAD with the kit's LEF and slow-corner Liberty files,
-then the functional constraints, and propagates the clocks. Routed wires are extracted with the
-platform's extraction rules, and a placed design gets the flow's estimate from placement.
+then the functional constraints with their clock drivers and derates, and propagates the clocks.
+A routed layout is timed with the SS parasitics of its own whole sign-off run (``CHECK_SIGNOFF``,
+by default ``build/eco/signoff``, or the block's run when ``OWN_RESULTS`` names the block). A
+placed design gets the flow's estimate from placement and fails, because sign-off has no
+parasitics for it.
 
 Utilization is the area of the standard cells, taps and macros over the core area, with fill and
 decap left out. It must stay at or under 70%. The floorplan starts at 53%, and scan, timing
 repair and the clock tree may add the rest. A larger growth means that the core must be sized
 again.
 
-For each clock the script reads the latency of its rising edge at every register and macro clock
-pin. The insertion delay is the largest latency, and the skew is the largest less the smallest.
+For each clock the script first compares its arrivals with sign-off's, with the derates that the
+constraints set: the arrival midway between early and late at every register that sign-off
+lists, and the early or late arrival at every register clock pin in sign-off's setup and hold
+reports. It then removes the derates and reads the late arrival of the active edge at every
+register and SRAM clock pin. The insertion delay is the largest of these latencies, and the skew
+is the largest less the smallest. The largest difference from sign-off is added to both.
 
 - The insertion delay must stay within 40% of the clock's period (364 ps on ``clk``). With 5%
   derate on both clock paths, up to a tenth of the insertion delay is lost to slack where the
@@ -121,9 +128,11 @@ pin. The insertion delay is the largest latency, and the skew is the largest les
 - The skew must stay within 10% of the period (91 ps on ``clk``), since it comes straight out
   of the 700 ps that the same budget leaves for logic.
 
-``UTILIZATION_MAX``, ``SKEW_MAX_PCT`` and ``INSERTION_MAX_PCT`` change the limits.
-``make core-clocks-fails`` runs the check on the placed design, whose clocks have no tree yet,
-and the check must fail on insertion delay and skew.
+The period comes from the clock as the constraints create it. ``UTILIZATION_MAX``,
+``SKEW_MAX_PCT`` and ``INSERTION_MAX_PCT`` change the limits, and ``CHECK_PERIOD`` judges the
+``clk`` tree against another period in ps. ``make core-clocks-fails`` runs the check on the placed
+design, whose clocks have no tree yet, and on the block's final layout against 600 ps. The check
+must fail on skew in the first case and on insertion delay in the second.
 
 Slew at the clock pins is not measured by this project. The constraints set no
 ``set_max_transition -clock_path``, so no limit on it stands beyond the one that the sign-off
