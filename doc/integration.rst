@@ -164,11 +164,16 @@ arcs on ``clk`` and ``pclk``. For a sharp input edge they give 302 to 336 ps on 
 transition (on ``clk`` at SS, the largest rises from 336 ps at 0 ps to 395 ps at 319 ps). A slow
 edge at the pin therefore costs insertion and hold margin.
 
-The project's check of the core and clocks reads, at SS, a ``clk`` latency of 188.8 to 271.2 ps
-over all register and SRAM clock pins (82.4 ps of spread against a limit of 91 ps) and 89.8 to
-111.6 ps on ``pclk`` (run 08). These latencies read 60 ps or more lower than the sign-off arrivals
-and the timing reports, for reasons that have not been traced. Use them for the spread inside the
-block, and balance to the sign-off figures and the timing models.
+The project's check of the core and clocks times the release database at SS with sign-off's
+parasitics and with the clock pins driven by ``BUFx2_ASAP7_75t_R``. Without derates, the late
+``clk`` latency over all register and SRAM clock pins runs from 330.9 to 350.3 ps, and the
+``pclk`` latency from 143.3 to 146.7 ps. With the constraints' derates its arrivals agree with
+sign-off's to within 0.05 ps at all 10,535 register clock pins that sign-off lists, and the check
+adds that difference to its figures. It gives 350.4 ps of insertion and 19.4 ps of skew on
+``clk``, against limits of 363.6 ps and 90.9 ps (``make core-clocks`` on the database of run 08,
+with the parasitics of a sign-off timing run on it). Sign-off's mean arrival of 333.5 ps is taken
+midway between the early and the late arrival, each with its derate, and is therefore smaller than
+the largest late latency. Allow for 350.4 ps where you need the block's largest insertion.
 
 Your tree must balance the engine's clock pin against the registers of the top level that talk to
 it, allowing for the block's insertion at each corner. That insertion shrinks from 333.5 ps at SS
@@ -188,10 +193,10 @@ the configuration and the gate's enable register stay on the ungated branch.
 
 The gate closes by itself (*Specification of the nqg engine*, section Clocks and resets). It
 passes one more edge after the last cycle in which a busy condition holds. With the streams empty
-and no APB write in flight, the gated clock stops within 220 ``clk`` cycles of the last beat on
-any stream port or the last APB write, and ``STATUS.BUSY`` then reads 0. A beat at an idle port
-reaches the gated logic on the second edge after it is accepted. ``scan_en`` holds all clock gates
-open.
+and no APB write in flight, the gated clock stops within 18 ``pclk`` periods and 22 ``clk`` cycles
+of the last beat on any stream port or the last APB write (see *APB crossing* for the counts at
+each grade), and ``STATUS.BUSY`` then reads 0. A beat at an idle port reaches the gated logic on
+the second edge after it is accepted. ``scan_en`` holds all clock gates open.
 
 Keep ``clk`` running to an idle engine, since the idle figure of the specification assumes it and
 the gate already stops the datapath. A register write reaches the core only while ``clk`` runs.
@@ -286,10 +291,24 @@ APB crossing
 
 ``pclk`` runs at 100 MHz, asynchronous to ``clk``. The configuration crosses to the core as one
 word by a four-phase request and acknowledge handshake with held data, and the status word crosses
-back the same way. One transfer takes at most 72 ``clk`` cycles with ``pclk`` at 100 MHz. The APB
+back the same way. One transfer takes at most 6 ``pclk`` periods and 6 ``clk`` cycles. The APB
 slave inserts no wait state, and a write therefore completes on APB before it reaches the core. A
 vector takes the settings that have reached the core by its first beat (*Interface of the nqg
 engine*, section Register writes and vectors).
+
+With ``pclk`` at 100 MHz these times come to the following counts, which grow at the faster grade.
+
+================================================== ================ ================
+``clk`` cycles                                     1.1 GHz block    1.2 GHz grade
+                                                   (``clk`` 909 ps) (``clk`` 833 ps)
+================================================== ================ ================
+one transfer                                       72               78
+gated clock stops after the last beat or APB write 220              238
+================================================== ================ ================
+
+Probe runs of the testbench at 909 ps and 833 ps, recorded in *12 Cycle counts from pclk time at 909 ps and 833 ps*, saw
+transfers of at most 68 and 75 cycles and the gated clock stop at most 168 and 195 cycles after
+the last beat or write.
 
 At the top level, treat ``clk`` and ``pclk`` as asynchronous. Inside the block, the paths between
 them are bounded to 909 ps with no hold check. These bounds are in the block's constraints and

@@ -98,9 +98,12 @@ A write of ``LENGTH`` or ``ROWS_TOTAL`` with a value outside its range completes
 status word has arrived after ``presetn``, ``STATUS.VALID`` is 0 and all three read 0.
 ``CONFIGURED`` is 1 once the core holds a configuration after ``rst_n``. ``BUSY`` is 1
 while a vector or matrix is open or any stage holds data. A matrix is finished when its
-last result beat is accepted. The engine's clock stops within 220 ``clk`` cycles of the last
-stream beat or APB write, and by then ``STATUS`` shows ``BUSY`` = 0. Every later beat or
-write starts the clock again, with no loss of data.
+last result beat is accepted. The engine's clock stops within 18 ``pclk`` periods and 22
+``clk`` cycles of the last stream beat or APB write, and by then ``STATUS`` shows ``BUSY`` = 0.
+With ``pclk`` at 100 MHz that is 220 cycles on the 1.1 GHz block (``clk`` 909 ps) and 238 on the
+1.2 GHz grade (``clk`` 833 ps). Probe runs of the testbench at 909 ps and 833 ps, recorded in
+*12 Cycle counts from pclk time at 909 ps and 833 ps*, saw at most 168 and 195 cycles. Every later beat or write starts
+the clock again, with no loss of data.
 
 Writing 1 to an ``ERROR`` bit sends a clear request to the core with the configuration.
 The core clears the flag when the word arrives and reports it in its next status word,

@@ -269,13 +269,30 @@ more edge after the last cycle in which a condition holds, and no edge after tha
 condition holds again. A beat at an idle port reaches the gated logic on the second edge
 after it is accepted.
 
-The crossings set how long after the traffic the gate closes. One transfer takes at most 72
-``clk`` cycles with ``pclk`` at 100 MHz, two round trips through the two-flop synchronizers.
-After the last beat on any stream port or the last APB write, at most three transfers follow: a
-configuration word already in flight, the word that carries the last write, and the status
-that answers it (after traffic, the finished count and then ``BUSY`` falling). With the streams
-empty the gated clock therefore stops within 220 ``clk`` cycles of the last stream beat or APB
-write, and within 220 cycles of the end of a core reset.
+The crossings set how long after the traffic the gate closes. One transfer takes at most 6
+``pclk`` periods and 6 ``clk`` cycles from one load to the next, two round trips through the
+two-flop synchronizers. After the last beat on any stream port or the last APB write, at most
+three status transfers follow one another. The first can start as late as the third ``clk``
+edge after the write, where the core captures a configuration word that was in flight, and the
+other two answer that word and the word that carries the last write (after traffic, the
+finished count and then ``BUSY`` falling). With the streams empty the gated clock therefore
+stops within 18 ``pclk`` periods and 22 ``clk`` cycles of the last stream beat or APB write.
+The same holds after a core reset, counted from the first ``clk`` edge that samples ``rst_n``
+high. There the two synchronizers of the reset and of the status acknowledge take 4 cycles,
+and three status transfers follow. With ``pclk`` at 100 MHz the counts are:
+
+=========================================== ================ ================
+``clk`` cycles                              1.1 GHz block    1.2 GHz grade
+                                            (``clk`` 909 ps) (``clk`` 833 ps)
+=========================================== ================ ================
+one transfer                                72               78
+gate stops after the last beat or APB write 220              238
+gate stops after the end of a core reset    220              238
+=========================================== ================ ================
+
+In probe runs of the testbench at 909 ps and 833 ps, recorded in *12 Cycle counts from pclk time at 909 ps and 833 ps*,
+the gated clock stopped at most 168 and 195 cycles after a beat or write and 204 and 222 cycles
+after a core reset.
 
 Assertions in the RTL hold the gate to this rule in every simulation of the design: the gate
 passes an edge exactly when its enable register was set before it, and the register is set
@@ -283,10 +300,18 @@ after every cycle in which a condition holds and clear after every cycle in whic
 The testbench cannot check the gate itself, because the gated clock is not seen at the ports.
 
 The clock tree is held to three limits that the project's own check measures on the final
-layout. Skew is at most 10% of the period. Insertion delay is at most 40% of the period,
-because the 5% derate on the launch and capture paths costs about a tenth of it and the
-timing budget leaves about 36 ps for that. Core utilization after the tree and repair is at
-most 70%, which leaves room for hold buffers and routing.
+layout. Insertion delay is the largest latency at SS, without derates, at any register or
+SRAM clock pin, with the clock pin driven as sign-off drives it (``BUFx2_ASAP7_75t_R``). The
+latency is the late arrival of the pin's active edge, timed with sign-off's parasitics. Skew
+is the largest of these latencies less the smallest. The check compares its arrivals pin by
+pin with sign-off's, with the constraints' derates, and adds the largest difference to both
+figures. It never subtracts it.
+
+Skew is at most 10% of the period. Insertion delay is at most 40% of the period, because the
+5% derate on the launch and capture paths costs about a tenth of it and the timing budget
+leaves about 36 ps for that. At 909 ps (1.1 GHz) the limits are 363.6 ps and 90.9 ps, and at
+833 ps (1.2 GHz) they are 333.2 ps and 83.3 ps. Core utilization after the tree and repair is
+at most 70%, which leaves room for hold buffers and routing.
 
 Both resets are asynchronous at the pin and are synchronized by two flip-flops; every
 register resets synchronously.
