@@ -27,13 +27,20 @@ def make_models(path):
         return True
     path.parent.mkdir(parents=True, exist_ok=True)
     print(f"Making cell models from {len(liberty_files())} Liberty files", flush=True)
+
+    # Checks that run side by side may make the models at once, so each writes a copy of its own
+    # and moves it into place whole.
+    scratch = path.with_name(f"{path.name}.{os.getpid()}")
     script = " ".join(f"read_liberty -ignore_miss_func -ignore_miss_dir {file};" for file in liberty_files())
-    with open(path.with_suffix(".log"), "w") as log:
-        result = subprocess.run(["yosys", "-q", "-p", f"{script} write_verilog -noattr {path}.new"],
+    scratch_log = Path(f"{scratch}.log")
+    with open(scratch_log, "w") as log:
+        result = subprocess.run(["yosys", "-q", "-p", f"{script} write_verilog -noattr {scratch}"],
                                 stdout=log, stderr=subprocess.STDOUT, env=os.environ | {"TMPDIR": "/tmp"})
     if result.returncode != 0:
+        scratch_log.replace(path.with_suffix(".log"))
         return False
-    Path(f"{path}.new").rename(path)
+    scratch_log.replace(path.with_suffix(".log"))
+    scratch.replace(path)
     return True
 
 
