@@ -11,3 +11,12 @@ gds = "build/flow_1200/results/6_final.gds"
 start = "build/flow/results/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the grade drops into the top-level floorplan of the 1.1 GHz block"
+
+# The root gate's rule at 833 ps, seen to fail on a gate held open and on one that closes a cycle early
+[[fault]]
+patch = "tests/faults/gate_held_open.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/gate_closes_early.patch"
+fails = "bench"
