@@ -168,3 +168,80 @@ Second set of cases
        ``apb_pready`` follows one cycle later.
      - ``apb_reset`` (read of a non-zero register and an unmapped address in the first
        cycle after the reset)
+
+Review of the 1.2 GHz speed grade
+---------------------------------
+
+The grade runs the same RTL at 833 ps on the same outline and pins, with the port budgets kept in
+ps. Its cases were worked from the requirements and the grade's description alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix or outcome
+     - Covered by
+   * - The insertion limit at 833 ps is 333 ps and the 1.1 GHz tree was stated at about 318
+       ps without derates, which leaves 15 ps. With the derate it reads 334 ps. The
+       definition did not say per clock, which mode, or whether clock gates count as pins.
+     - medium
+     - The specification defines insertion as the largest late latency at SS without
+       derates at any register or SRAM clock pin, per clock, in functional mode, with the
+       clock pin driven as sign-off drives it. Clock gates are no sinks. Measured that way
+       the 1.1 GHz tree has 350.4 ps and fails 333 ps, so the grade builds its own tree.
+       The tree builder took the SLVT buffer family for it (insertion 253.7 ps, skew 22.3 ps).
+     - Own check ``core-clocks`` on each grade, runs 10 and 13
+   * - A port path into the root gate's enable would start at the mean arrival plus 500 ps
+       and end at the gate's clock pin near the root, short by 54 to 69 ps.
+     - medium
+     - No change. The gate's enable is a register on the free clock (``clock_on``), so
+       every port path ends at a register whose clock arrives with the others. The gate
+       takes only that register's output.
+     - Sign-off slack and clocks, run 10
+   * - Port budgets stay in ps, so the whole 76 ps cut falls inside the block. An input with
+       500 ps outside keeps about 217 ps, and ``r_tready`` through 11 levels misses by 55 ps
+       on the 1.1 GHz layout. The port-register window of 5% or 30 ps was ambiguous.
+     - medium
+     - No RTL change. Repair at 833 ps closed the ``r_tready`` cone. The window is the
+       larger of the two, as sign-off reads it (41.7 ps at 833 ps); the port registers lie
+       within 8.2 ps of the mean.
+     - Sign-off slack and clocks, run 10
+   * - The stated 91 ps miss of the FP32 product at 833 ps cannot come from a single-cycle
+       path that closed with +20.5 ps at 909 ps.
+     - medium
+     - The figure came from the project's own timing script, which reads up to 51 ps
+       pessimistic on that cone against sign-off. Sign-off's slack check on the 1.1 GHz
+       layout at 833 ps reads -49.7 ps there and -55.5 ps at worst. The closure plan uses
+       sign-off's figures only.
+     - Sign-off slack on the 1.1 GHz layout at 833 ps, run 09
+   * - The fixed core leaves headroom only if the grade's netlist starts near 53%; every 10%
+       more cell area adds about 3.7 points.
+     - low
+     - The grade's netlist starts at 53.6% and ends at 60.4% after the tree and repair,
+       against 70%. The floorplan check holds the fixed outline instead of 53%.
+     - Floorplan check and own ``core-clocks``, run 10
+   * - Scaling the gate's close bound of 220 cycles by 909 / 833 gives 241 cycles, not the
+       237 first stated, and only the ``pclk`` part of the bound grows.
+     - medium
+     - The bound is derived as 18 ``pclk`` periods and 22 ``clk`` cycles. Both ends fall on
+       ``clk`` edges, so it is 220 cycles at 909 ps and 238 at 833 ps.
+     - Probe runs of the testbench at both periods, run 12
+   * - Crossings bounded to one core period: a clock group between ``clk`` and ``pclk``
+       would drop the bound, and an input delay on a reset pin would count against it.
+     - low
+     - No clock groups are set, the bound is ``set_max_delay -ignore_clock_latency`` with
+       ``set_false_path -hold``, and the reset pins' input delay is 0. The worst crossing in
+       func keeps 555 ps of the 833 ps.
+     - Sign-off sdc, constrained and slack, run 10
+   * - Power rises with the clock, so the block's share of the 3% IR limit shrinks the top's.
+     - high
+     - The block's own drop at the grade's power is measured and the integration notes give
+       the share left to the top.
+     - Sign-off ir, run 10; integration notes
+   * - A Vt swap on a launching flop of a short path can cost up to 11 ps of hold at FF.
+     - low
+     - The ECO keeps flops and the clock network as they are, swaps only where hold at FF
+       does not get worse, and sign-off times the ECO database at FF.
+     - Sign-off slack of ``nqg_1200-eco``, run 11
