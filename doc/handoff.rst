@@ -32,7 +32,14 @@ The logs of each step are in ``build/views/logs/``. Both timing models name thei
 and their units are ps and fF. The line that names the tool and its version is removed from the
 LEF, the models and the constraints. Sign-off compares the LEF and the constraints byte for byte,
 and the line would otherwise set a committed view apart from a rebuilt one after a tool update.
-Two builds from the same database give identical files.
+The GDS takes a fixed time stamp (1 January 2000) in every library and structure header in place
+of its build time. Two builds from the same database then give identical files, the GDS
+included.
+
+``make views GRADE=1200`` builds the same views of grade 1200 in ``build/views_1200/`` from its
+ECO in ``build/eco_1200/results/``, and ``make views-commit GRADE=1200`` copies the four
+committed files to ``views/1200/``. The grade's cell and libraries have the same names as the
+1.1 GHz block's, so that either drops into the same place at the top level.
 
 Abstract
 --------

@@ -14,6 +14,43 @@ are the same in both. The pin, strap and model figures come from the views writt
 run 08 database. Both runs end in SIGNOFF OPEN, with the testbench's mutant score as the only open
 item, and the block is not signed off.
 
+Speed grade 1200
+----------------
+
+The 1.2 GHz grade (``clk`` at 833 ps) is the same RTL laid out again on the same die and core,
+with the same pins in the same places and order. Its LEF is byte for byte the LEF of release
+1.0, so either grade drops into the same place of your floorplan. Everything else in this
+document describes release 1.0 unless a figure names the grade. Where the grade differs, the
+table gives both. The grade's figures come from runs 10 and 11 (*10 Speed grade 1200: first
+closure attempt and its whole sign-off*, *11 Speed grade 1200: leakage recovery, views and
+model check*) and from the whole runs of run 13.
+
+========================================= ======================= =======================
+figure                                    release 1.0, 909 ps     grade 1200, 833 ps
+========================================= ======================= =======================
+``clk`` insertion, largest underated      350.4 ps                253.7 ps
+latency at SS (own check)
+``clk`` mean arrival, SS / FF (sign-off)  333.5 / 182.9 ps        235.4 / 147.0 ps
+clock buffers                             RVT                     SLVT
+port budgets outside the block            364, 500, 455 ps,       the same
+                                          4.5 ns
+worst setup inside the block, SS          +9.4 ps                 +5.9 ps
+worst hold inside the block, FF           +7.9 ps                 +8.4 ps
+power at full load, TT                    51.6 mW                 55.4 mW
+current at full load, 0.70 V, one engine  74 mA                   79 mA
+current at full load, 128 engines         9.4 A                   10.1 A
+static drop of the block, VDD / VSS       1.03% / 0.86%           1.09% / 0.92%
+left for the top level, VDD / VSS         1.97% / 2.14%           1.91% / 2.08%
+gate closes after the last beat or write  220 ``clk`` cycles      238 ``clk`` cycles
+========================================= ======================= =======================
+
+The grade's clock tree is about 98 ps shorter at SS, because its buffers are SLVT. Your tree
+must therefore balance the engine's ``clk`` pin to the grade's own insertion, which its timing
+models carry, and a top level built for release 1.0 cannot take the grade without a new balance
+of the engines' clock pins. The grade's hold margin inside the block is no smaller than release
+1.0's, so nothing more has to be added at the top for hold. The drop figures are estimates for
+the same reasons as release 1.0's (see Power grid and IR drop).
+
 Outline and pins
 ----------------
 

@@ -19,4 +19,11 @@ run                       commit    stage     setup WNS setup TNS hold WNS overf
 06_signoff                c04271d   sign-off  +20.5     0         +7.9     0         0   8,614
 07_closure (clean build)  f614394   sign-off  +20.5     0         +7.9     0         0   8,614
 08_eco (Vt recovery)      7707cbd   sign-off  +9.4      0         +7.9     0         0   8,614
+09_grade_1200_plan        697c5cd * slack     -55.5     -12,870   +7.9     n/a       n/a 8,614
+10_grade_1200_block       506af12   sign-off  +21.6     0         +8.4     0         0   8,622
+11_grade_1200_eco         506af12   slack     +5.9      0         +8.4     n/a       n/a 8,622
 ========================= ========= ========= ========= ========= ======== ========= === =====
+
+Run 09 is the 1.1 GHz block's layout timed at 833 ps by sign-off's slack check, and run 11 the
+grade's ECO with a sign-off run stopped after its slack, frozen and view checks. Run 12 (*12
+Cycle counts from pclk time at 909 ps and 833 ps*) measured the testbench and has no row here.
