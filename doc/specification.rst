@@ -4,7 +4,10 @@ Specification of the nqg engine
 The nqg engine takes an activation vector x, normalizes it by its root mean square,
 quantizes it to MXFP8 and multiplies it by a weight matrix that streams in from one
 HBM3E pseudo-channel. It is one flat block in ASAP7 with five SRAMs, clocked at
-1.1 GHz (909 ps). The accelerator places 128 of them, one per pseudo-channel.
+1.1 GHz (909 ps). The accelerator places 128 of them, one per pseudo-channel. A second
+speed grade of the same RTL, outline and pins runs at 1.2 GHz (833 ps), for a channel at
+9.6 Gb/s per pin, and meets every target of this specification at that period with the
+port budgets kept in ps.
 
 For each vector the engine computes, for every matrix row i,
 
@@ -248,7 +251,7 @@ Clocks and resets
 ============ ========= =============================================================
 clock        period    use
 ============ ========= =============================================================
-``clk``      909 ps    core; 10 ns in scan shift
+``clk``      909 ps    core; 833 ps in grade 1200; 10 ns in scan shift
 ``pclk``     10 ns     APB; asynchronous to ``clk``
 ============ ========= =============================================================
 
@@ -429,6 +432,10 @@ order, each lane's two bytes (i and i+16) side by side above it. The five SRAMs 
 one row flush on the south edge, the scale SRAM at the west end and each activation pair mirrored about a shared pin channel. Activations
 enter on the south-west and results leave on the south-east. APB, clocks, resets and scan are
 on the west edge. Signals use M1 to M7; M8 and M9 carry power, with the supply pins on M9.
+Grade 1200 takes the die and core of the 1.1 GHz block as fixed coordinates (die 157.562 by
+131.963 um, core from 2.052, 2.160 to 155.520, 129.870 um) and the same pins, so that either
+grade drops into one top-level floorplan. Its netlist, synthesized at 833 ps, starts at 53.6% of
+that core.
 
 Scan
 ----
