@@ -43,3 +43,47 @@ nqg-eco,setup_slack_ns,0.009397
 nqg-eco,synth_cells,49963
 nqg-eco,timed_endpoints,42800
 nqg-eco,wire_length_um,279479
+nqg_1200,bench_cycles,32832
+nqg_1200,bench_idle_after_end_ns,28786
+nqg_1200,bench_idle_after_start_ns,28453
+nqg_1200,bench_idle_end_ns,1080
+nqg_1200,bench_idle_start_ns,746
+nqg_1200,bench_latency_max,15
+nqg_1200,bench_load_end_ns,28430
+nqg_1200,bench_load_start_ns,1082
+nqg_1200,bench_matrix_cycles,32832
+nqg_1200,cell_area_um2,8621.61
+nqg_1200,core_area_um2,19599.4
+nqg_1200,die_area_um2,20792.4
+nqg_1200,excepted_endpoints,408
+nqg_1200,exceptions,14
+nqg_1200,hold_slack_ns,0.008425
+nqg_1200,max_delays_ns,0.833
+nqg_1200,period_ns,0.833
+nqg_1200,power_mw,55.4103
+nqg_1200,setup_slack_ns,0.02155
+nqg_1200,synth_cells,51047
+nqg_1200,timed_endpoints,42800
+nqg_1200,wire_length_um,281083
+nqg_1200-eco,bench_cycles,32832
+nqg_1200-eco,bench_idle_after_end_ns,28786
+nqg_1200-eco,bench_idle_after_start_ns,28453
+nqg_1200-eco,bench_idle_end_ns,1080
+nqg_1200-eco,bench_idle_start_ns,746
+nqg_1200-eco,bench_latency_max,15
+nqg_1200-eco,bench_load_end_ns,28430
+nqg_1200-eco,bench_load_start_ns,1082
+nqg_1200-eco,bench_matrix_cycles,32832
+nqg_1200-eco,cell_area_um2,8621.61
+nqg_1200-eco,core_area_um2,19599.4
+nqg_1200-eco,die_area_um2,20792.4
+nqg_1200-eco,excepted_endpoints,408
+nqg_1200-eco,exceptions,14
+nqg_1200-eco,hold_slack_ns,0.008425
+nqg_1200-eco,max_delays_ns,0.833
+nqg_1200-eco,period_ns,0.833
+nqg_1200-eco,power_mw,55.1691
+nqg_1200-eco,setup_slack_ns,0.00593
+nqg_1200-eco,synth_cells,51047
+nqg_1200-eco,timed_endpoints,42800
+nqg_1200-eco,wire_length_um,281083
