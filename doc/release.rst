@@ -1,5 +1,63 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 adds grade 1200 of the nqg engine, the same RTL, outline and pins at 1.2 GHz
+(``clk`` 833 ps), after its own leakage recovery. Both grades were built by ``make signoff``
+from a clean checkout of commit 9c241fd in run 13, each grade's chain beside the other's. The
+1.1 GHz block of that run rebuilt to the same final DEF as release 1.0 (SHA-256 27b4a888...), and
+its views have the same sums as release 1.0's, apart from the GDS (see below). Release 1.0
+therefore stands unchanged inside release 1.1.
+
+Release 1.1 is not signed off. All four whole runs of run 13 end in SIGNOFF OPEN, and the one
+open item is the mutant score, 24 of 30 caught in the general draw against the bar of 26. The
+release bars allow no open item. ``signoff run signoff/nqg_1200.toml --release`` and ``signoff
+run signoff/nqg_1200-eco.toml --release`` were run on the build of run 13 with its record, side
+by side, and both ended in SIGNOFF FAIL on that bar alone, with 30 checks passed each. The grade's
+run passed its planted faults (2 of 2) and its record (24 of 24), the ECO's run its record (24 of
+24), the committed views (4 of 4) and the frozen layout (25 of 25).
+
+Runs
+~~~~
+
+=============================== ============= ==================================================
+run                             commit        verdict
+=============================== ============= ==================================================
+13, 1.1 GHz block (``nqg``)     9c241fd       SIGNOFF OPEN, 29 passed, open: mutants
+13, 1.1 GHz ECO (``nqg-eco``)   9c241fd       SIGNOFF OPEN, 30 passed, open: mutants
+13, grade 1200 (``nqg_1200``)   9c241fd       SIGNOFF OPEN, 29 passed, open: mutants
+13, grade 1200 ECO              9c241fd       SIGNOFF OPEN, 29 passed, open: mutants
+(``nqg_1200-eco``)
+=============================== ============= ==================================================
+
+Views of grade 1200
+~~~~~~~~~~~~~~~~~~~
+
+``make views GRADE=1200`` builds every view in ``build/views_1200/`` from the grade's ECO
+database. The LEF, both Liberty models and the SDC are also committed in ``views/1200/``, and the
+ECO's sign-off holds them equal to fresh builds. The sizes and sums below were read with ``stat
+-c %s`` and ``sha256sum`` in the build of run 13; the build of run 11 gave the same files, the GDS
+included.
+
+============== ======================== ========== ================================================================ =========
+file           content                       bytes SHA-256                                                          committed
+============== ======================== ========== ================================================================ =========
+``nqg.gds``    layout, top cell ``nqg`` 70,059,572 0a1bc37855b870952c8d1c71ecc7daa948f6fce9f47fbfaeddeee801367b4ac5 no
+``nqg.lef``    abstract                     80,235 28e094b29e9f7aefdf5faec6df86845b6b661faf359fdd0dfd429e4c66b02c69 yes
+``nqg_ss.lib`` timing model at SS        1,368,144 096a4770f676dd07b0c924d934a23e9a164fcb63b3ecf9e32902626a92156fa5 yes
+``nqg_ff.lib`` timing model at FF        1,377,036 c2075d294eabe56655ae8b5c97ec07e9c16f58d3fc24aae8371e146002853e93 yes
+``nqg.v``      netlist                   7,508,763 a83d4feb86b7693e70d7acd0c72904eb49beb958700b6ea157147435f380503b no
+``nqg.spef``   parasitics               53,643,004 c1d3b404ede87c33ff7071bd1ec3bcd6380c64f71e38a15ae7018909eafa2641 no
+``nqg.sdc``    functional constraints      254,212 0ae8b80e30cb23690240f672cc12f1ae38523a9d4bbec4af95a2c12f78001c07 yes
+============== ======================== ========== ================================================================ =========
+
+The LEF is byte for byte release 1.0's. The library and cell names are those of release 1.0,
+so that either grade's views drop into the same place.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of the nqg engine is the database after leakage recovery. It was built by ``make
 signoff`` from a clean checkout of commit f614394, and the ECO's whole sign-off was made again at
@@ -18,7 +76,7 @@ block's build of run 07 ended the same way: 29 checks passed, among them the pla
 runs.
 
 Runs
-----
+~~~~
 
 ============================== ============= =========================================
 run                            commit        verdict
@@ -28,7 +86,7 @@ run                            commit        verdict
 ============================== ============= =========================================
 
 Views
------
+~~~~~
 
 ``make views`` builds every view in ``build/views/`` from the ECO database. The LEF, both
 Liberty models and the SDC are also committed in ``views/``, and the ECO's sign-off holds them
@@ -46,6 +104,14 @@ file           content                         bytes SHA-256                    
 ``nqg.spef``   parasitics                 53,318,095 b3971d390d25bc581b8ba47ef273159ee8794a93e7e1f77789470132a3499d3e no
 ``nqg.sdc``    functional constraints        265,223 2bd7d1d3f365b451adeffd564471c1acfa7c181c14ea858773a37f2c2ce45d56 yes
 ============== ========================== ========== ================================================================ =========
+
+The GDS sum above holds for the build of run 08 alone. The GDS carries its build time in every
+library and structure header, and a clean rebuild of release 1.0 gave the same LEF, Liberty,
+netlist, SPEF and SDC sums but another GDS sum. From release 1.1 on, ``make views`` writes the
+GDS with a fixed time (1 January 2000), and the release 1.0 database rebuilt in run 13 then gives
+``nqg.gds`` of 69,816,866 bytes with SHA-256
+53f2e6c7c7f08db1de0edce0a9e7b0f7a87d0642067287ad12aa4ea3d78b08e1, which repeats from build to
+build.
 
 The SRAMs in the GDS are empty stubs, and their timing views are typical only, so figures that
 touch them are estimates (*Integration of the nqg engine*, section SRAM views).

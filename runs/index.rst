@@ -22,6 +22,10 @@ run                       commit    stage     setup WNS setup TNS hold WNS overf
 09_grade_1200_plan        697c5cd * slack     -55.5     -12,870   +7.9     n/a       n/a 8,614
 10_grade_1200_block       506af12   sign-off  +21.6     0         +8.4     0         0   8,622
 11_grade_1200_eco         506af12   slack     +5.9      0         +8.4     n/a       n/a 8,622
+13_release_1_1 (nqg)      9c241fd   sign-off  +20.5     0         +7.9     0         0   8,614
+13_release_1_1 (nqg-eco)  9c241fd   sign-off  +9.4      0         +7.9     0         0   8,614
+13_release_1_1 (1200)     9c241fd   sign-off  +21.6     0         +8.4     0         0   8,622
+13_release_1_1 (1200 ECO) 9c241fd   sign-off  +5.9      0         +8.4     0         0   8,622
 ========================= ========= ========= ========= ========= ======== ========= === =====
 
 Run 09 is the 1.1 GHz block's layout timed at 833 ps by sign-off's slack check, and run 11 the
