@@ -17,7 +17,10 @@ Running the checks
 run one of them by its target. They read the ECO's results in ``build/eco/results/`` and write
 their own files to ``build/own/``. ``OWN_RESULTS=build/flow/results`` points them at the block as
 the flow closed it, and ``OWN_STAGE=3_place`` with it at the placed design while the layout is
-still being built.
+still being built. With ``GRADE=1200`` every check reads grade 1200's results and sign-off
+folders, writes to ``build/own_1200/`` and works at its period: the reset check and the power
+runs take 833 ps from the grade's design description, and the clock check reads the period from
+the constraints.
 
 Each check also has a target that ends in ``-fails``. It feeds the check a wrong input and
 passes only when the check refuses it, so that you can see that the check still judges
