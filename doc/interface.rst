@@ -69,6 +69,60 @@ no ``a_tlast`` on beat d/4 - 1    ``A_TLAST_MISSING``
 no ``w_tlast`` on the last beat   ``W_TLAST_MISSING``
 ================================= ==========================================
 
+Non-finite flags (release 1.2 and later)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two more sticky flags in ``ERROR`` tell the runtime that a matrix's vector or its results
+went non-finite, so that it does not have to read every result back. Results, throughput
+and latency are the same as in releases 1.0 and 1.1. On those releases bits 5:4 of ``ERROR``
+read 0.
+
+============ ===== ==============================================================================
+flag         bit   set when
+============ ===== ==============================================================================
+X_NONFINITE  4     a matrix finishes whose vector held an infinity or a NaN, that is, a block scale
+                   of 0xFF was formed for the vector
+R_NONFINITE  5     a matrix finishes one of whose result beats held a BF16 value with the exponent
+                   field 0xFF (infinity or NaN) in any of its four lanes
+============ ===== ==============================================================================
+
+Both flags rise in the status word that raises ``COUNTS`` bits 15:8 (matrices finished) for
+that matrix, never earlier. Each vector's non-finite bit is cleared at its first beat and set
+when the quantizer forms a scale of 0xFF for one of its blocks. It passes to the vector's
+matrix when the matrix's last column beat is accepted, before a new vector can take the
+buffer. The result side ORs the bits of each matrix's result beats in the order that the row
+tail sends them, so the beats of two matrices in the result FIFO never mix. A non-finite
+vector that loads while the matrix of the other buffer streams therefore leaves that matrix's
+finish alone: the flag rises only when the matrix of the non-finite vector finishes.
+
+An infinity or a NaN in x makes r NaN and so every result of its matrix NaN, so X_NONFINITE
+comes with R_NONFINITE. R_NONFINITE alone means a non-finite result from any other cause: a
+NaN weight, an infinite or NaN row scale, an FP32 overflow in a block value, a partial or the
+factor, a result that overflows BF16, or r = +inf or NaN from the norm (an all-zero x with
+``EPSILON`` = 0, or a negative ``EPSILON``).
+
+The flags follow the rules of the four framing flags. ``rst_n`` clears them, together with
+every vector's and matrix's non-finite bit. ``presetn`` does not, but the APB side reads 0
+until the next status word arrives. Writing 1 to a bit sends a clear with the configuration
+(``ERROR`` bit 4 in configuration bit 74, bit 5 in bit 75), and an event in the cycle in
+which the clear arrives keeps the flag set. A write of 0x30 clears both. The clear reaches
+the core within 13 ``pclk`` periods and 12 ``clk`` cycles of the write, one transfer
+that may have to wait for another in flight, and it clears what was raised before it
+arrives.
+
+To attribute a flag to a matrix, read ``ERROR`` first and ``COUNTS`` second. ``COUNTS``
+then comes from the same status word as ``ERROR`` or from a later one, so a flag read in
+``ERROR`` was raised by one or more of the matrices finished since the last clear, up to
+the count read. If that is one matrix, the flag is that matrix's. Clear the flags only at
+a point where no other matrix can finish before the clear arrives, such as between layers
+with the engine idle, or while the next matrix still has more than 13 ``pclk`` periods
+and 12 ``clk`` cycles to run. A flag raised by a matrix that finishes between the read and
+the clear's arrival is cleared with the others and lost, and a matrix that finishes before
+the clear arrives reports the flags of the one before.
+
+Software written for releases 1.0 and 1.1 that takes any nonzero ``ERROR`` as a framing
+error, or clears it with 0x0F, must mask bits 5:4 on release 1.2.
+
 Registers
 ---------
 
@@ -85,7 +139,9 @@ ROWS_TOTAL   0x008  RW     1024         bits 15:0 M, a multiple of 32 from 32 to
 EPSILON      0x00C  RW     0x3727C5AC   FP32 epsilon (1e-5)
 TAG          0x010  RW     0            bits 7:0, travels with each vector's descriptor
 ERROR        0x014  RW1C   0            bit 0 A_TLAST_EARLY, 1 A_TLAST_MISSING,
-                                        2 W_TLAST_EARLY, 3 W_TLAST_MISSING
+                                        2 W_TLAST_EARLY, 3 W_TLAST_MISSING;
+                                        from release 1.2 also 4 X_NONFINITE,
+                                        5 R_NONFINITE
 STATUS       0x018  RO     0            bit 0 VALID, bit 1 CONFIGURED, bit 2 BUSY,
                                         bits 15:8 TAG of the last vector started
 COUNTS       0x01C  RO     0            bits 7:0 vectors started, bits 15:8 matrices finished
@@ -177,4 +233,8 @@ new vector in a finishing matrix's buffer       it starts only after that matrix
 ``tlast`` in the wrong place                    see Framing errors
 two APB writes while a word is in flight        merged; the later value wins
 ERROR clear and a new error in one cycle        the flag stays set
+non-finite vector n+1 loads while matrix n      the flag rises with the finish of matrix n+1,
+streams                                         not with that of matrix n
+ERROR clear of bit 4 or 5 while the engine is   the flag clears; the clear reaches the core
+idle and its clock is stopped                   on its ungated clock
 =============================================== ==============================================

@@ -215,10 +215,11 @@ Special values at a glance
 input                                result
 ==================================== ============================================================
 zero or subnormal element of x       zero; adds nothing to the square sum
-infinity or NaN in x                 block scale 0xFF, sum NaN, r NaN: every result of the vector is NaN
+infinity or NaN in x                 block scale 0xFF, sum NaN, r NaN: every result of the vector is NaN;
+                                     from release 1.2 X_NONFINITE and R_NONFINITE with the matrix's finish
 all-zero x                           sum +0, q +0, t = epsilon; with epsilon = 0, r = +inf
 element above 448 x 2^s              saturates to 448 (only through rounding of the block's largest)
-NaN weight (0x7F, 0xFF)              that row's result is NaN
+NaN weight (0x7F, 0xFF)              that row's result is NaN; from release 1.2 R_NONFINITE
 NaN or infinity row scale            follows the FP32 rules (infinity x 0 is NaN)
 subnormal row scale or epsilon       read as zero
 ==================================== ============================================================
@@ -323,7 +324,8 @@ register resets synchronously.
 reset        minimum length                            clears
 ============ ========================================= =====================================
 ``rst_n``    64 ``clk`` cycles and 4 ``pclk`` cycles   the core: buffers, descriptors, streams,
-                                                       error flags, counts, configuration copy
+                                                       error flags, counts, configuration copy,
+                                                       and from release 1.2 the non-finite bits
 ``presetn``  4 ``pclk`` cycles and 64 ``clk`` cycles   the APB registers
 ============ ========================================= =====================================
 
@@ -340,6 +342,21 @@ word shows that the core holds no configuration. The core sends its status whene
 differs from the last value sent, and once after each configuration word it receives.
 After ``rst_n`` the core holds ``a_tready`` and ``w_tready`` low until a configuration
 word has arrived.
+
+Release 1.2 adds the non-finite flags X_NONFINITE and R_NONFINITE to ``ERROR`` (see the
+interface specification, section Non-finite flags). The error flags and the clear mask
+grow from four bits to six, and the two new bits go above the fields of releases 1.0 and
+1.1: bits 31:30 of the status word and bits 75:74 of the configuration word. Every earlier
+field keeps its bit, and the APB side takes each field of the status word by name. The
+flags sit on the ungated branch with the framing flags, so that a clear reaches them while
+the gate is closed. Each activation buffer keeps a non-finite bit from the quantization of
+its vector, which passes to the vector's matrix at the matrix's last column beat, before the
+buffer can take a new vector. The result side keeps one bit for each matrix from the beats
+that the row tail sends, in matrix order. The two bits of a matrix reach ``ERROR`` with the
+event that raises its finished count, the acceptance of its last result beat, so that they
+rise in the same status word as the count. Status bit 30 and configuration bit 74 carry
+X_NONFINITE, and status bit 31 and configuration bit 75 carry R_NONFINITE. That event is formed once, and the flags take it from there, so they add no load
+to ``r_tready``.
 
 Units
 -----
