@@ -21,8 +21,13 @@ build() {
   local top=$2
   shift 2
   echo "unit: building $name"
-  verilator --binary --timing -j 4 --assert -Wno-fatal -Wno-lint -Wno-style --Mdir "$build/$name" \
-    --top-module "$top" -o sim "$@" > "$build/$name.build.log" 2>&1
+  if ! verilator --binary --timing -j 4 --assert -Wno-fatal -Wno-lint -Wno-style --Mdir "$build/$name" \
+    --top-module "$top" -o sim "$@" > "$build/$name.build.log" 2>&1; then
+    echo "unit: FAIL $name does not build (log $build/$name.build.log)"
+    tail -5 "$build/$name.build.log"
+    failed=$((failed + 1))
+    return 1
+  fi
 }
 
 # run: name, plusargs; passes on exit 0 with no error line
