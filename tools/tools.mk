@@ -34,12 +34,17 @@ EQ_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(wildca
 
 # equivalence_run: netlist
 define equivalence_run
-	rm -rf $(EQ_DIR)
-	mkdir -p $(EQ_DIR)/in
-	$(SYNTH_EXE) ref --top $(DESIGN_NAME) --remove-port scan_out -o $(EQ_DIR)/in/ref.v $(addprefix --lib ,$(EQ_LIBS)) \
-	  --findings $(EQ_DIR)/in/ref.found $(abspath $(RTL_FILES))
-	sed -e '/^ *scan_out,$$/d' -e '/^ *output \[15:0\] scan_out;/d' -e '/^ *assign scan_out\[/d' $(1) > $(EQ_DIR)/in/net.v
-	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+$(call equivalence_run_on,$(1),$(EQ_DIR),$(RTL_FILES),$(SYNTH_DIR)/stages,$(NUM_CORES))
+endef
+
+# equivalence_run_on: netlist, folder, sources, stages of their synthesis, threads
+define equivalence_run_on
+	rm -rf $(2)
+	mkdir -p $(2)/in
+	$(SYNTH_EXE) ref --top $(DESIGN_NAME) --remove-port scan_out -o $(2)/in/ref.v $(addprefix --lib ,$(EQ_LIBS)) \
+	  --findings $(2)/in/ref.found $(abspath $(3))
+	sed -e '/^ *scan_out,$$/d' -e '/^ *output \[15:0\] scan_out;/d' -e '/^ *assign scan_out\[/d' $(1) > $(2)/in/net.v
+	cp -r $(4) $(2)/in/stages
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -54,8 +59,38 @@ define equivalence_run
 	  "control_rule: off" \
 	  "constants: {scan_en: 0}" \
 	  "hints: ['in/stages']" \
-	  "threads: $(NUM_CORES)" \
+	  "threads: $(5)" \
 	  "budget_wall_s: 1800" \
-	  > $(EQ_DIR)/job.yaml
-	cd "$$(realpath $(EQ_DIR))" && $(EQ_EXE) --config job.yaml
+	  > $(2)/job.yaml
+	cd "$$(realpath $(2))" && $(EQ_EXE) --config job.yaml
+endef
+
+# equivalence_paired: netlist, folder, golden netlist, sources of the golden, threads
+# Both netlists come from synthesis with the same register names, so registers are paired one to one
+# and each differing register is named.
+define equivalence_paired
+	rm -rf $(2)
+	mkdir -p $(2)/in
+	$(SYNTH_EXE) ref --top $(DESIGN_NAME) --remove-port scan_out -o $(2)/in/ref.v $(addprefix --lib ,$(EQ_LIBS)) \
+	  --findings $(2)/in/ref.found $(abspath $(4))
+	sed -e 's/^    scan_en, scan_in, scan_out);/    scan_en, scan_in);/' -e 's/^  output \[15:0\] scan_out;/  wire [15:0] scan_out;/' \
+	  $(3) > $(2)/in/golden.v
+	sed -e '/^ *scan_out,$$/d' -e '/^ *output \[15:0\] scan_out;/d' -e '/^ *assign scan_out\[/d' $(1) > $(2)/in/net.v
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/golden.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: '$(DESIGN_NAME)'" \
+	  "verilog_design2_top: '$(DESIGN_NAME)'" \
+	  "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))]" \
+	  "registers: paired" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['clk', 'pclk']" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0}" \
+	  "threads: $(5)" \
+	  "budget_wall_s: 1800" \
+	  > $(2)/job.yaml
+	cd "$$(realpath $(2))" && $(EQ_EXE) --config job.yaml
 endef
