@@ -160,10 +160,45 @@ $(RESULTS)/6_final.gds: $(KEYS)/final.key
 .PHONY: final
 final: $(RESULTS)/6_final.gds
 
+# Patched copy of the sources for release 1.2: rtl/, tb/ and tests/ as released, with the patches
+# of the non-finite flags applied. The copy is remade when a source or a patch changes.
+NONFINITE_SRC := build/nonfinite/src
+NONFINITE_PATCHES := eco/nonfinite/rtl.patch eco/nonfinite/tb.patch eco/nonfinite/units.patch
+NONFINITE_SOURCES = $(sort $(shell find rtl tb tests -type f))
+
+build/nonfinite/keys/src.key: FORCE
+	$(call write_key,$@,$(NONFINITE_SOURCES) $(wildcard $(NONFINITE_PATCHES)),$(NONFINITE_PATCHES))
+
+$(NONFINITE_SRC)/applied: build/nonfinite/keys/src.key
+	rm -rf $(NONFINITE_SRC)
+	mkdir -p $(NONFINITE_SRC)
+	cp -r rtl tb tests $(NONFINITE_SRC)/
+	for patch in $(NONFINITE_PATCHES); do \
+	  test -f $$patch || { echo "Patch $$patch is missing"; exit 1; }; \
+	  echo "Applying $$patch"; \
+	  patch -p1 --no-backup-if-mismatch -s -d $(NONFINITE_SRC) < $$patch || exit 1; \
+	done
+	touch $@
+
+.PHONY: nonfinite-src
+nonfinite-src: $(NONFINITE_SRC)/applied
+
 # leakage-recovery ECO on the closed database, from the parasitics of the block's sign-off
 SIGNOFF_OUT := $(BUILD)/signoff
 ECO_SIGNOFF_OUT := build/eco$(GRADE_SUFFIX)/signoff
 include eco/eco.mk
+
+# Release 1.2: the functional ECO of the non-finite flags on the Vt-recovered database and the
+# parasitics of its sign-off. NONFINITE=1 points the views and the own checks at its layout.
+NONFINITE ?=
+NONFINITE_SUFFIX := $(if $(NONFINITE),_nonfinite)
+NONFINITE_DIR := build/nonfinite$(GRADE_SUFFIX)
+NONFINITE_RESULTS := $(NONFINITE_DIR)/results
+NONFINITE_SYNTH := $(NONFINITE_DIR)/synth/$(DESIGN_NAME).v
+NONFINITE_DESIGN_JSON := design$(GRADE_SUFFIX)_nonfinite.json
+NONFINITE_CONFIG := $(CONFIG_NAME)-nonfinite
+NONFINITE_SIGNOFF_OUT := $(NONFINITE_DIR)/signoff
+include eco/nonfinite.mk
 
 # checks of the placed design
 .PHONY: check-floorplan check-floorplan-fails place-report picture equivalence early
@@ -190,12 +225,16 @@ check-floorplan-fails: $(RESULTS)/3_place.odb
 endif
 
 # The picture of the final layout for the documents must stay under 300 KB, so its colours are cut to 32.
-PICTURE_SOURCE ?= $(ECO_RESULTS)
-PICTURE := doc/layout$(GRADE_SUFFIX).png
+# With NONFINITE=1 the picture marks the cells that the functional ECO added.
+PICTURE_SOURCE ?= $(if $(NONFINITE),$(NONFINITE_RESULTS),$(ECO_RESULTS))
+PICTURE_MARK := $(if $(NONFINITE),$(NONFINITE_RESULTS)/cells_added.txt)
+PICTURE := doc/layout$(GRADE_SUFFIX)$(NONFINITE_SUFFIX).png
 picture: $(PICTURE_SOURCE)/6_final.gds
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_DEF=$(PICTURE_SOURCE)/6_final.def PICTURE_PNG=$(BUILD)/6_final.png \
-	  PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/picture.tcl
-	python3 flow/scripts/palette.py $(BUILD)/6_final.png $(PICTURE) 32
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_DEF=$(PICTURE_SOURCE)/6_final.def PICTURE_PNG=$(BUILD)/6_final$(NONFINITE_SUFFIX).png \
+	  PICTURE_WIDTH=800 PICTURE_MARK=$(PICTURE_MARK) PICTURE_MARK_OUT=$(BUILD)/6_final_marks.tsv \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/picture.tcl
+	python3 flow/scripts/palette.py $(BUILD)/6_final$(NONFINITE_SUFFIX).png $(PICTURE) 32 \
+	  $(if $(PICTURE_MARK),$(BUILD)/6_final_marks.tsv)
 	@size=$$(stat -c %s $(PICTURE)); test $$size -le 307200 || { echo "$(PICTURE) has $$size bytes, over 300 KB"; exit 1; }
 
 equivalence: $(RESULTS)/3_place.odb
@@ -208,7 +247,8 @@ early: $(RESULTS)/3_place.odb
 # then the ECO's own sign-off and the project's own checks. Each run goes on after a failure of the
 # one before, and the target fails at the end if any did. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv from both whole runs, and SIGNOFF_FLAGS=--release judges the release bars.
-OWN_CHECKS ?= scan-shift reset-x vt-mix vt-mix-block core-clocks power-idle power-idle-block leakage check-models
+OWN_CHECKS ?= $(if $(NONFINITE),scan-shift reset-x vt-mix core-clocks clock-latency power-idle check-models,\
+  scan-shift reset-x vt-mix vt-mix-block core-clocks power-idle power-idle-block leakage check-models)
 
 .PHONY: signoff signoff-block signoff-eco own-checks
 # make signoff takes every grade in turn, or the one that GRADE names.
@@ -229,6 +269,10 @@ signoff-grade: $(SYNTH_NETLIST) $(RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory eco views || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	$(MAKE) --no-print-directory -j 3 own-checks || status=1; \
+	$(MAKE) --no-print-directory nonfinite || status=1; \
+	$(MAKE) --no-print-directory views NONFINITE=1 || status=1; \
+	$(MAKE) --no-print-directory signoff-nonfinite || status=1; \
+	$(MAKE) --no-print-directory -j 3 own-checks NONFINITE=1 || status=1; \
 	exit $$status
 
 signoff-block: $(SYNTH_NETLIST) $(RESULTS)/6_final.gds
@@ -236,6 +280,18 @@ signoff-block: $(SYNTH_NETLIST) $(RESULTS)/6_final.gds
 
 signoff-eco: $(SYNTH_NETLIST) $(ECO_RESULTS)/6_final.gds
 	signoff run signoff/$(CONFIG_NAME)-eco.toml -j $(NUM_CORES) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+
+# The [frozen] table of the functional ECO's configuration lists the cells that its stage added,
+# removed and resized. Commit the file after a change of the stage.
+.PHONY: frozen-table
+frozen-table: $(NONFINITE_RESULTS)/6_final.gds
+	python3 scripts/frozen_except.py --start $(ECO_RESULTS)/6_final.def --added $(NONFINITE_RESULTS)/cells_added.txt \
+	  --removed $(NONFINITE_RESULTS)/cells_removed.txt --resized $(NONFINITE_RESULTS)/cells_resized.txt \
+	  --output signoff/$(NONFINITE_CONFIG).frozen.toml
+
+.PHONY: signoff-nonfinite
+signoff-nonfinite: $(NONFINITE_SYNTH) $(NONFINITE_RESULTS)/6_final.gds
+	signoff run signoff/$(NONFINITE_CONFIG).toml -j $(NUM_CORES) --out $(NONFINITE_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 own-checks: $(OWN_CHECKS)
 	@echo "Own checks: $(if $(strip $(OWN_CHECKS)),$(strip $(OWN_CHECKS)) passed,none listed)"
@@ -249,14 +305,19 @@ record: $(SYNTH_NETLIST) $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds
 
 # The project's own checks, on the ECO's layout by default. OWN_RESULTS=build/flow/results takes the
 # block as the flow closed it, and OWN_RESULTS=build/flow/results OWN_STAGE=3_place the placed design.
-OWN := build/own$(GRADE_SUFFIX)
-OWN_RESULTS ?= $(ECO_RESULTS)
+OWN := build/own$(NONFINITE_SUFFIX)$(GRADE_SUFFIX)
+OWN_RESULTS ?= $(if $(NONFINITE),$(NONFINITE_RESULTS),$(ECO_RESULTS))
+OWN_CHAINS := $(if $(NONFINITE),$(NONFINITE_RESULTS),$(RESULTS))/scan_chains.txt
+OWN_DESIGN_JSON := $(if $(NONFINITE),$(NONFINITE_DESIGN_JSON),$(DESIGN_JSON))
+OWN_SYNTH := $(if $(NONFINITE),$(NONFINITE_SYNTH),$(SYNTH_NETLIST))
+OWN_CONFIG := $(if $(NONFINITE),$(NONFINITE_CONFIG),$(CONFIG_NAME)-eco)
+OWN_SIGNOFF_OUT := $(if $(NONFINITE),$(NONFINITE_SIGNOFF_OUT),$(ECO_SIGNOFF_OUT))
 OWN_STAGE ?= 6_final
 OWN_NETLIST = $(OWN_RESULTS)/$(OWN_STAGE).v
 OWN_DEF = $(OWN_RESULTS)/$(OWN_STAGE).def
 OWN_THREADS := 4
-OWN_FAILS := scan-shift-fails reset-x-fails reset-x-assert-fails vt-mix-fails core-clocks-fails \
-  power-idle-fails leakage-fails check-models-fails gds-time-fails
+OWN_FAILS := $(if $(NONFINITE),clock-latency-fails,scan-shift-fails reset-x-fails reset-x-assert-fails vt-mix-fails \
+  core-clocks-fails power-idle-fails leakage-fails check-models-fails gds-time-fails)
 CELL_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 .PHONY: scan-shift reset-x vt-mix vt-mix-block core-clocks power-idle power-idle-block leakage \
@@ -265,7 +326,7 @@ own-checks-fails: $(OWN_FAILS)
 	@echo "Own checks: each refused its wrong input"
 
 scan-shift:
-	python3 scripts/scan_shift.py --netlist $(OWN_NETLIST) --chains $(RESULTS)/scan_chains.txt \
+	python3 scripts/scan_shift.py --netlist $(OWN_NETLIST) --chains $(OWN_CHAINS) \
 	  --build $(OWN)/scan --threads $(OWN_THREADS)
 
 # The check must refuse a chain record with one flop moved from chain 0 to chain 1.
@@ -279,7 +340,7 @@ scan-shift-fails:
 	@echo "The scan shift check refused a misrecorded chain, as it must"
 
 reset-x:
-	python3 scripts/reset_x.py --design $(DESIGN_JSON) --build $(OWN)/reset --netlist $(SYNTH_NETLIST) --netlist $(OWN_NETLIST) \
+	python3 scripts/reset_x.py --design $(OWN_DESIGN_JSON) --build $(OWN)/reset --netlist $(OWN_SYNTH) --netlist $(OWN_NETLIST) \
 	  --threads $(OWN_THREADS)
 
 # The check must fail when neither reset is asserted.
@@ -320,7 +381,7 @@ vt-mix-fails:
 core-clocks:
 	@mkdir -p $(OWN)
 	CHECK_DEF=$(OWN_DEF) CHECK_SDC=$(FUNC_SDC) \
-	  CHECK_SIGNOFF=$(or $(CHECK_SIGNOFF),$(if $(filter $(RESULTS),$(OWN_RESULTS)),$(SIGNOFF_OUT),$(ECO_SIGNOFF_OUT))) \
+	  CHECK_SIGNOFF=$(or $(CHECK_SIGNOFF),$(if $(filter $(RESULTS),$(OWN_RESULTS)),$(SIGNOFF_OUT),$(OWN_SIGNOFF_OUT))) \
 	  openroad -exit -no_init -threads $(OWN_THREADS) \
 	  scripts/core_clocks.tcl 2>&1 | tee $(OWN)/core_clocks.log | grep -v '^\[WARNING STA-1212\]'
 	grep -q '^PASS core and clocks' $(OWN)/core_clocks.log
@@ -341,9 +402,9 @@ core-clocks-fails:
 # Idle against full-load power of the ECO, and of the block as closed, for the record. The full load
 # comes from each configuration's whole run, and the idle window from a power run of its own.
 power-idle:
-	signoff run signoff/$(CONFIG_NAME)-eco.toml --only power -j $(OWN_THREADS) --out $(OWN)/power_idle \
+	signoff run signoff/$(OWN_CONFIG).toml --only power -j $(OWN_THREADS) --out $(OWN)/power_idle \
 	  -D power_from=idle_start_ns -D power_to=idle_end_ns
-	python3 scripts/idle_power.py $(ECO_SIGNOFF_OUT)/report.json $(OWN)/power_idle/report.json
+	python3 scripts/idle_power.py $(OWN_SIGNOFF_OUT)/report.json $(OWN)/power_idle/report.json
 
 power-idle-block:
 	signoff run signoff/$(CONFIG_NAME).toml --only power -j $(OWN_THREADS) --out $(OWN)/power_idle_block \
@@ -374,6 +435,27 @@ power-idle-fails:
 	  | tee $(OWN)/power_fails.log
 	grep -q '^FAIL idle power: idle .* of full load' $(OWN)/power_fails.log
 	@echo "The idle power check refused idle and full load swapped, as it must"
+
+# Clock latency of every released sink at SS and FF after the functional ECO, against the released
+# database's sign-off, and the clock branch of each new flop. A sink may move by at most
+# CLOCK_CHANGE_PS.
+CLOCK_CHANGE_PS := 2
+.PHONY: clock-latency clock-latency-fails
+clock-latency:
+	@mkdir -p $(OWN)
+	python3 scripts/clock_latency_change.py --released $(ECO_SIGNOFF_OUT) --eco $(NONFINITE_SIGNOFF_OUT) \
+	  --def $(NONFINITE_RESULTS)/6_final.def --limit-ps $(CLOCK_CHANGE_PS) | tee $(OWN)/clock_latency.log
+
+# The check must refuse an ECO whose timing table has one released sink 10 ps later at SS.
+clock-latency-fails:
+	@mkdir -p $(OWN)
+	awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == "sink" && !done { $$4 = $$4 + 0.010; done = 1 } { print }' \
+	  $(NONFINITE_SIGNOFF_OUT)/timing/func/SS/sta.tsv > $(OWN)/planted_sta.tsv
+	! python3 scripts/clock_latency_change.py --released $(ECO_SIGNOFF_OUT) --eco $(NONFINITE_SIGNOFF_OUT) \
+	  --def $(NONFINITE_RESULTS)/6_final.def --limit-ps $(CLOCK_CHANGE_PS) --eco-table SS=$(OWN)/planted_sta.tsv \
+	  | tee $(OWN)/clock_latency_fails.log
+	grep -q '^FAIL clock latency change: SS .* changed by +10' $(OWN)/clock_latency_fails.log
+	@echo "The clock latency check refused a sink planted 10 ps late, as it must"
 
 # hand-off views
 include flow/views.mk

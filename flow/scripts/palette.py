@@ -51,6 +51,10 @@ def read_png(path):
     return width, height, samples, rows
 
 
+MARK = bytes((255, 255, 255))
+EDGE = bytes((0, 0, 0))
+
+
 def chunk(kind, body):
     return struct.pack(">I", len(body)) + kind + body + struct.pack(">I", zlib.crc32(kind + body) & 0xFFFFFFFF)
 
@@ -60,10 +64,30 @@ def main():
     width, height, samples, rows = read_png(source)
     print(f"palette: {source} is {width} x {height}")
 
+    # draw a white cross edged in black over each marked place, given as shares of the width and height
+    marks = []
+    if len(sys.argv) > 4:
+        for line in open(sys.argv[4]):
+            if line.strip():
+                share_x, share_y = (float(value) for value in line.split())
+                marks.append((round(share_x * (width - 1)), round(share_y * (height - 1))))
+        print(f"palette: {len(marks)} marks")
+    for colour, reach, widths in ((EDGE, 10, (-2, -1, 0, 1, 2)), (MARK, 9, (-1, 0, 1))):
+        for centre_x, centre_y in marks:
+            for step in range(-reach, reach + 1):
+                for width_step in widths:
+                    for x, y in ((centre_x + step + width_step, centre_y + step),
+                                 (centre_x + step + width_step, centre_y - step)):
+                        if 0 <= x < width and 0 <= y < height:
+                            rows[y][x * samples:x * samples + 3] = colour
+
     # keep the most frequent colours and give every other colour the nearest of them
     pixels = [[bytes(row[x:x + 3]) for x in range(0, len(row), samples)] for row in rows]
     counts = Counter(colour for row in pixels for colour in row)
     palette = [colour for colour, _ in counts.most_common(size)]
+    for colour in (MARK, EDGE) if marks else ():
+        if colour not in palette:
+            palette[-1 if colour == MARK else -2] = colour
     index = {}
     for colour in counts:
         index[colour] = min(range(len(palette)),
