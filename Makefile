@@ -287,6 +287,7 @@ signoff-eco: $(SYNTH_NETLIST) $(ECO_RESULTS)/6_final.gds
 frozen-table: $(NONFINITE_RESULTS)/6_final.gds
 	python3 scripts/frozen_except.py --start $(ECO_RESULTS)/6_final.def --added $(NONFINITE_RESULTS)/cells_added.txt \
 	  --removed $(NONFINITE_RESULTS)/cells_removed.txt --resized $(NONFINITE_RESULTS)/cells_resized.txt \
+	  --flops $(NONFINITE_RESULTS)/new_flops.tsv \
 	  --output signoff/$(NONFINITE_CONFIG).frozen.toml
 
 .PHONY: signoff-nonfinite
