@@ -455,7 +455,8 @@ clock-latency-fails:
 	! python3 scripts/clock_latency_change.py --released $(ECO_SIGNOFF_OUT) --eco $(NONFINITE_SIGNOFF_OUT) \
 	  --def $(NONFINITE_RESULTS)/6_final.def --limit-ps $(CLOCK_CHANGE_PS) --eco-table SS=$(OWN)/planted_sta.tsv \
 	  | tee $(OWN)/clock_latency_fails.log
-	grep -q '^FAIL clock latency change: SS .* changed by +10' $(OWN)/clock_latency_fails.log
+	planted=$$(awk -F'\t' '$$1 == "sink" { print $$3; exit }' $(OWN)/planted_sta.tsv); \
+	  grep -qF "SS clk: $$planted changed by +1" $(OWN)/clock_latency_fails.log
 	@echo "The clock latency check refused a sink planted 10 ps late, as it must"
 
 # hand-off views

@@ -169,6 +169,125 @@ Second set of cases
      - ``apb_reset`` (read of a non-zero register and an unmapped address in the first
        cycle after the reset)
 
+Review of the non-finite flags (release 1.2)
+--------------------------------------------
+
+The plan of the non-finite flags was reviewed once against the released specification and the
+sign-off command's notes on ECOs, before the RTL patch. The specification and interface pages
+were then written with the change and read once more, by a reviewer who had only the
+requirements, those pages and the change as asked, and who worked the cases below through
+them. Bench runs are those of the patched testbench; unit benches are those of the patched
+unit benches (``make nonfinite-src``, then ``tests/run_units.sh`` in the patched copy).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix or outcome
+     - Covered by
+   * - A new flop hung on the nearest ``clk`` leaf can land behind the root gate. With the
+       engine idle and the gate closed, a clear of ``R_NONFINITE`` then never reaches the
+       flag, since the configuration capture lasts one edge.
+     - high
+     - Each new flop takes the branch of its RTL register: ungated ``clk`` for the flags and
+       the status holding register, the gated branch for the stores in gated units, ``pclk``
+       for the register file and the configuration holding register.
+     - ``nonfinite_idle_clear``; equivalence of the ECO's netlist with the patched RTL; own
+       ``clock-latency``, which prints each new flop's branch
+   * - Widening the flags at bit 0 would move every other field of both crossing words, and a
+       register file that takes ``CONFIGURED`` as the word's top bit would take
+       ``R_NONFINITE`` instead, resend the configuration after every status word and never
+       let the gate close.
+     - medium
+     - The new bits go above the released fields (status 31:30, configuration 75:74), and
+       the register file takes every field by a named position.
+     - Equivalence of the ECO's netlist; ``[frozen]`` except list limited to the change's
+       cells; ``nonfinite_close_bound``; own ``power-idle``
+   * - Vector n is finite and vector n+1, loading while matrix n streams, holds an infinity.
+       A flag set at quantization would rise during matrix n, be cleared by the runtime as
+       matrix n's, and read 0 after matrix n+1.
+     - medium
+     - Each vector's bit passes to its matrix at the last column beat, the result side keeps
+       one bit per matrix in matrix order, and both reach ``ERROR`` with the matrix's finish.
+     - ``nonfinite_in_flight`` (also with a NaN weight in matrix n+1); unit bench
+       ``control_top``
+   * - ``[frozen]`` placement fails on the gates that the ECO sweeps, and its clock-tree item
+       holds cells and sinks but not wires, so a rerouted leaf can move other sinks' latency
+       unseen.
+     - medium
+     - The ECO writes out its added, removed and resized cells, and each configuration's
+       ``except`` list is generated from them. The own clock check compares every released
+       sink's latency at SS and FF with the released sign-off.
+     - ``[frozen]`` of ``nqg-nonfinite`` and ``nqg_1200-nonfinite`` (run 15); own
+       ``clock-latency``, which finds released sinks moved by up to 7.8 ps against its 2 ps
+       limit at both grades (an open item), and ``clock-latency-fails``
+   * - Scan flops have only QN, so an odd number of flops added to a chain inverts it, and
+       one more flop on the longest chain lengthens every load.
+     - low
+     - New flops join chains of their own clock in pairs, on chains shorter than the longest;
+       the new lengths are in the integration notes.
+     - Own ``scan-shift`` on both ECO netlists; the stage's chain record
+   * - Buffer 0 is taken by vector n+2, which holds an infinity, while matrix n, which used
+       buffer 0, waits for ``r_tready``. A bit kept per buffer and read at matrix n's finish
+       would raise ``X_NONFINITE`` on matrix n.
+     - high
+     - As above: the bit passes to the matrix at its last column beat, before the buffer can
+       take a new vector. The interface states the set, clear and hand-over points.
+     - Unit bench ``control_engine_control`` (a buffer reloaded before its matrix finishes,
+       three matrices waiting); ``nonfinite_in_flight``
+   * - Matrix n's last beat waits for ``r_tready`` while a NaN beat of matrix n+1 enters the
+       result FIFO. One running bit would raise ``R_NONFINITE`` on matrix n and lose it for
+       n+1.
+     - high
+     - The result side keeps up to three bits in matrix order (the most that the FIFO's
+       credits allow between a matrix's last produced beat and its finish).
+     - ``nonfinite_backpressure``; unit bench ``gemv`` (a non-finite beat in the cycle of the
+       previous matrix's finish); assertions on both stores in every run
+   * - The runtime clears after matrix n while matrix n+1 is short enough to finish before
+       the clear reaches the core. The clear then wipes matrix n+1's flags, or the status word
+       with n+1's count still carries n's.
+     - high
+     - No change to the clear: it follows the rules of the four framing flags, as the change
+       asks. The interface gives the clear's latency (13 ``pclk`` periods and 12 ``clk``
+       cycles) and tells the runtime to clear only where no other matrix can finish first.
+     - ``nonfinite_in_flight`` (clears where matrix n+1 is long enough);
+       ``nonfinite_clear_event`` (finishes at every offset from -8 to 80 cycles around a
+       clear)
+   * - After ``rst_n`` in mid-matrix, a non-finite bit left from the lost matrix would flag
+       the first clean matrix.
+     - medium
+     - ``rst_n`` clears every vector's and matrix's non-finite bit; the reset table says so.
+     - ``nonfinite_resets``
+   * - Software for releases 1.0 and 1.1 that takes any nonzero ``ERROR`` as a framing error
+       now sees bits 5:4.
+     - medium
+     - No enable bit is added, since the change keeps every other register as released. The
+       interface tells such software to mask bits 5:4.
+     - Interface, section Non-finite flags
+   * - The list of causes of ``R_NONFINITE`` alone left out r = +inf or NaN from the norm
+       (all-zero x with ``EPSILON`` = 0, a negative ``EPSILON``) and FP32 overflows.
+     - low
+     - The interface lists every cause.
+     - ``specials`` (both cases raise bit 5 alone)
+   * - Which new status and configuration bit carries which flag was not stated, so swapped
+       clear bits would pass every test that clears 0x30.
+     - low
+     - Bit 30 and bit 74 carry ``X_NONFINITE``, bit 31 and bit 75 ``R_NONFINITE``.
+     - ``nonfinite_idle_clear`` (each flag cleared alone)
+
+Checked and found sound: the flag rule for a clear and an event in one cycle, ``presetn``
+alone, a back-pressured last beat counted once, at most three status transfers before the
+gate closes after a flagged matrix, an infinity in the first and the last block at d = 4096,
+and the widths of both words.
+
+Two weaknesses of the released design were found while the change was worked, and are left
+as they are: the assertion ``matrices_open_bounded`` fails when four matrices of d = 32 and
+M = 32 are queued behind a held ``r_tready`` (the count wraps, with no functional effect seen,
+because ``gemv_busy`` keeps the gate open), and the unit bench script counted a bench that did
+not build as passed (mended).
+
 Review of the 1.2 GHz speed grade
 ---------------------------------
 

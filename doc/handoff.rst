@@ -41,6 +41,13 @@ ECO in ``build/eco_1200/results/``, and ``make views-commit GRADE=1200`` copies 
 committed files to ``views/1200/``. The grade's cell and libraries have the same names as the
 1.1 GHz block's, so that either drops into the same place at the top level.
 
+Release 1.2 hands off the views of the functional ECO of the non-finite flags. ``make views
+NONFINITE=1`` builds them from ``build/nonfinite/results/`` into ``build/views_nonfinite/``, and
+with ``GRADE=1200`` from ``build/nonfinite_1200/results/`` into ``build/views_nonfinite_1200/``.
+``make views-commit NONFINITE=1`` copies the four committed files to ``views/nonfinite/`` (or
+``views/1200/nonfinite/``), beside the released views, which stay. ``make check-models
+NONFINITE=1`` compares their models with flat timing in the same way.
+
 Abstract
 --------
 

@@ -22,6 +22,13 @@ folders, writes to ``build/own_1200/`` and works at its period: the reset check 
 runs take 833 ps from the grade's design description, and the clock check reads the period from
 the constraints.
 
+With ``NONFINITE=1`` the checks judge the functional ECO of release 1.2 instead: they read
+``build/nonfinite/results/`` (or ``build/nonfinite_1200/results/`` with ``GRADE=1200``), its
+chain record and its whole sign-off run, take the patched RTL's design description and
+synthesis, and write to ``build/own_nonfinite/``. ``make own-checks NONFINITE=1`` runs
+``scan-shift``, ``reset-x``, ``vt-mix``, ``core-clocks``, ``clock-latency``, ``power-idle`` and
+``check-models`` on it.
+
 Each check also has a target that ends in ``-fails``. It feeds the check a wrong input and
 passes only when the check refuses it, so that you can see that the check still judges
 something. ``make own-checks-fails`` runs all of them.
@@ -38,6 +45,7 @@ target               reads                                       limit
 ``power-idle-block`` the block's whole run and an idle power run idle at most 15% of full load
 ``leakage``          both whole runs and an SS power run of each no more standard-cell leakage after the recovery
 ``check-models``     views, flat netlist and SPEF                see *Hand-off views*
+``clock-latency``    both whole runs of a functional ECO, its DEF every released sink within 2 ps at SS and FF; prints new flops' branches
 ==================== =========================================== ========================================================================
 
 Scan shift
@@ -172,3 +180,18 @@ block and for the ECO (``-D power_corner=SS``), because leakage there is about e
 higher. ``scripts/leakage.py`` reads the four reports in pairs and fails when a report is
 missing, names no corner, or shows more standard-cell leakage after the recovery than before.
 ``make leakage-fails`` gives it the block and the ECO the wrong way round.
+
+Clock latency after a functional ECO
+------------------------------------
+
+``[frozen]`` holds the clock tree's cells and sinks, but not its wires, and the router may
+move a leaf wire that gains a new flop, and with it the arrival at the other sinks. The
+check reads the midway clock arrival of every register and SRAM clock pin from the timing
+tables of two whole sign-off runs, the released Vt-recovered database's and the functional
+ECO's, in func at SS and at FF, and compares them sink by sink. It prints the largest change
+for each clock and corner and fails where a released sink is gone, has changed clocks or has
+moved by more than 2 ps, about a quarter of the released hold slack at FF. For each new flop
+it follows the clock pin up the tree in the ECO's DEF, through buffers, to a clock gate or a
+clock port, and prints the branch and the leaf net. ``clock-latency-fails`` plants a sink 10 ps
+later in a copy of the ECO's SS table and passes only when the check refuses it.
+

@@ -26,8 +26,15 @@ run                       commit    stage     setup WNS setup TNS hold WNS overf
 13_release_1_1 (nqg-eco)  9c241fd   sign-off  +9.4      0         +7.9     0         0   8,614
 13_release_1_1 (1200)     9c241fd   sign-off  +21.6     0         +8.4     0         0   8,622
 13_release_1_1 (1200 ECO) 9c241fd   sign-off  +5.9      0         +8.4     0         0   8,622
+14_nonfinite_eco (1.1)    fcbfe29 * slack     +4.8      0         +8.2     n/a       n/a 8,643
+14_nonfinite_eco (1200)   fcbfe29 * slack     +5.7      0         +8.9     n/a       n/a 8,650
+15_release_1_2 (1.1)      f3617f3   sign-off  +4.8      0         +8.2     0         0   8,643
+15_release_1_2 (1200)     f3617f3   sign-off  +5.7      0         +8.9     0         0   8,650
 ========================= ========= ========= ========= ========= ======== ========= === =====
 
-Run 09 is the 1.1 GHz block's layout timed at 833 ps by sign-off's slack check, and run 11 the
+Rows 14 and 15 are the functional ECO of release 1.2 (``nqg-nonfinite`` and
+``nqg_1200-nonfinite``): run 14 its stage on the working tree with a sign-off timing run, and run
+15 its whole sign-off from a clean checkout, in which the four released configurations were run
+again with the figures of run 13. Run 09 is the 1.1 GHz block's layout timed at 833 ps by sign-off's slack check, and run 11 the
 grade's ECO with a sign-off run stopped after its slack, frozen and view checks. Run 12 (*12
 Cycle counts from pclk time at 909 ps and 833 ps*) measured the testbench and has no row here.
