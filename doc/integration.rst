@@ -110,11 +110,10 @@ figure                                    1.1 GHz: released, 1.2  1200: released
 ========================================= ======================= =======================
 worst setup inside the block, SS          +9.4, +4.8 ps           +5.9, +5.7 ps
 worst hold inside the block, FF           +7.9, +8.2 ps           +8.4, +8.9 ps
-``clk`` port registers, furthest from     8.3, 10.1 ps            8.2, 8.3 ps
-the mean, SS
+``clk`` port registers from the mean, SS  8.3, 10.1 ps            8.2, 8.3 ps
 power at full load, TT                    51.4, 51.4 mW           55.4, 55.2 mW
 static drop of the block, VDD             1.03%, 1.03%            1.09%, 1.09%
-idle against full load                    3.9%, 3.9%      3.9%, 4.0%
+idle against full load                    3.9%, 3.9%              3.9%, 4.0%
 ========================================= ======================= =======================
 
 The hold margin inside the block is no smaller than the released one at either grade, so nothing

@@ -45,7 +45,7 @@ target               reads                                       limit
 ``power-idle-block`` the block's whole run and an idle power run idle at most 15% of full load
 ``leakage``          both whole runs and an SS power run of each no more standard-cell leakage after the recovery
 ``check-models``     views, flat netlist and SPEF                see *Hand-off views*
-``clock-latency``    both whole runs of a functional ECO, its DEF every released sink within 2 ps at SS and FF; prints new flops' branches
+``clock-latency``    both whole runs of the ECO, its DEF         every released sink within 2 ps at SS and FF; prints new flops' branches
 ==================== =========================================== ========================================================================
 
 Scan shift
