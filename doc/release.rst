@@ -1,6 +1,78 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 adds the non-finite flags of ``ERROR`` (*Interface of the nqg engine*, section
+Non-finite flags) to both grades, as a functional ECO on each grade's Vt-recovered database of
+release 1.0 and 1.1. Everything else at the ports, and every result, stays as released. Both
+grades were rebuilt from a clean checkout in run 15: the released parts by ``make signoff`` of
+commit f08f352, and the functional ECOs, their views, whole runs and own checks on the same
+checkout after it moved to commit d5899a2, which changed no released input. The 1.1 GHz block
+and grade 1200 rebuilt to the final DEFs of releases 1.0 and 1.1 (27b4a888... and 621d7469...),
+and their Vt-recovered databases, from which the ECO starts, to 14c469f8... and 46de18cf....
+Releases 1.0 and 1.1 therefore stand unchanged inside release 1.2.
+
+Release 1.2 is not signed off. Both functional-ECO configurations end their whole runs of run 15
+in SIGNOFF OPEN, and the one open item is the mutant score, 24 of 30 caught in the general draw
+over the patched RTL against 26, as for releases 1.0 and 1.1. One own check fails as well:
+released clock sinks moved by up to 7.8 ps at SS after the ECO, against the check's 2 ps (see
+*15 Release 1.2: both functional ECOs from a clean checkout*). ``signoff run
+signoff/nqg-nonfinite.toml --release`` and ``signoff run signoff/nqg_1200-nonfinite.toml
+--release`` were run side by side on the build of run 15 with its record, and both ended in
+SIGNOFF FAIL on the mutant bar alone, with 30 checks passed each: the record (24 of 24), the
+committed views (4 of 4) and the frozen layout (7 of 7) among them.
+
+Runs
+~~~~
+
+=================================== ============= ==================================================
+run                                 commit        verdict
+=================================== ============= ==================================================
+15, 1.1 GHz block (``nqg``)         f08f352       SIGNOFF OPEN, 29 passed, open: mutants
+15, 1.1 GHz Vt ECO (``nqg-eco``)    f08f352       SIGNOFF OPEN, 30 passed, open: mutants
+15, grade 1200 (``nqg_1200``)       f08f352       SIGNOFF OPEN, 30 passed, open: mutants
+15, grade 1200 Vt ECO               f08f352       SIGNOFF OPEN, 30 passed, open: mutants
+(``nqg_1200-eco``)
+15, 1.1 GHz functional ECO          f3617f3       SIGNOFF OPEN, 29 passed, open: mutants
+(``nqg-nonfinite``)
+15, grade 1200 functional ECO       f3617f3       SIGNOFF OPEN, 29 passed, open: mutants
+(``nqg_1200-nonfinite``)
+=================================== ============= ==================================================
+
+Views
+~~~~~
+
+``make views NONFINITE=1`` (with ``GRADE=1200`` for the grade) builds every view from the
+functional ECO's database into ``build/views_nonfinite/`` or ``build/views_nonfinite_1200/``.
+The LEF, both Liberty models and the SDC are committed in ``views/nonfinite/`` and
+``views/1200/nonfinite/``, beside the released views, which stay, and each configuration holds
+them equal to fresh builds. Sizes and sums were read with ``stat -c %s`` and ``sha256sum`` in the
+build of run 15.
+
+============== ============ ========== ================================================================ =========
+file           grade             bytes SHA-256                                                          committed
+============== ============ ========== ================================================================ =========
+``nqg.gds``    1.1 GHz      70,384,544 efa47aae773355ddc9fb6243592674725ff3ac5eb86944c313e7866acfd67605 no
+``nqg.gds``    1200         70,657,898 b78288426135f98bcd032445afad630fd2d6cc3a4eecd1eafb40a5b43f1cc556 no
+``nqg.lef``    1.1 GHz          80,235 28e094b29e9f7aefdf5faec6df86845b6b661faf359fdd0dfd429e4c66b02c69 yes
+``nqg.lef``    1200             80,235 28e094b29e9f7aefdf5faec6df86845b6b661faf359fdd0dfd429e4c66b02c69 yes
+``nqg_ss.lib`` 1.1 GHz       1,407,321 22b71546e092fe408f745d2e31522afa26cd73fd031f4108014c63eb6ca22aa2 yes
+``nqg_ss.lib`` 1200          1,368,546 aab81b0b878025990700e9b608621f30a204dd30419c99377d94d8cd1b73e5a4 yes
+``nqg_ff.lib`` 1.1 GHz       1,406,174 f63e59b053102d6591429b02b23edddd6bf2f2859d83e86987b461c38bd0ed3c yes
+``nqg_ff.lib`` 1200          1,377,568 5e7f5131ad1620325dd2644567410e4ac374e55b3a576e4d4d12f117749fb5a5 yes
+``nqg.v``      1.1 GHz       7,510,703 eefd2f4b6efaf05c6fd876a9f2765aa7ab8ab1f2a323d2a910d48dae75d2145b no
+``nqg.v``      1200          7,570,348 3c7705ee0c0f4b6580bae9230ea78415bd11603aa8abf76e8592a69628000aac no
+``nqg.spef``   1.1 GHz      53,793,947 701fdbf0095e2456e6fbe03b7425181d2c3cfd615e851b4296d4f1d58c3bd8d2 no
+``nqg.spef``   1200         54,080,661 1e11abf600cd979e1aceb70d2b48502d3a804a3cd7b42e818cbcfd74f03dc7f0 no
+``nqg.sdc``    1.1 GHz         265,223 2bd7d1d3f365b451adeffd564471c1acfa7c181c14ea858773a37f2c2ce45d56 yes
+``nqg.sdc``    1200            254,212 0ae8b80e30cb23690240f672cc12f1ae38523a9d4bbec4af95a2c12f78001c07 yes
+============== ============ ========== ================================================================ =========
+
+Both LEFs are byte for byte release 1.0's. The library and cell names are those of releases 1.0
+and 1.1.
+
 Release 1.1
 -----------
 
