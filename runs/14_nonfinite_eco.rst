@@ -36,6 +36,37 @@ stage now fails unless that proof passes. Proving the released database against 
 RTL, to confirm the list of changed registers, was not decided after 13 minutes and was
 dropped; the two proofs of the final netlist stand in for it.
 
+Testbench and units
+-------------------
+
+The patched testbench was written from the specification and the interface pages of release 1.2.
+Its model predicts both flags for every matrix, every ``ERROR`` read in every run is checked
+against it, and seven new runs cover the cases of the change (they are listed with the review
+findings in *Design review*). Built with Verilator as sign-off builds the bench, on a shared
+machine, the new runs took 0.04 to 0.28 s each and ``nonfinite_all``, which runs all seven, 0.73 s,
+against the bench's 40 s. ``nonfinite_all`` also passed with seeds 2 to 8 at 909 and 833 ps. The
+design descriptions of release 1.2 keep every released run, with ``reset_sweep +step=1`` (every
+offset) in place of its two seeds, since sign-off takes at most twelve runs.
+
+=================================== =========================================================
+bench and RTL                       outcome
+=================================== =========================================================
+released bench, patched RTL         11 of 12 pass; ``specials`` fails: ``ERROR`` reads 0x30
+                                    where the released bench expects 0, because its NaN,
+                                    infinity, all-zero x and negative epsilon cases now raise
+                                    bits 5:4
+patched bench, released RTL         every new run fails on flags that read 0 (``nonfinite``
+                                    150 errors, ``nonfinite_all`` 399); ``specials`` fails with
+                                    41; the eleven other released runs and ``reset_sweep
+                                    +step=1`` pass
+patched bench, patched RTL          all runs pass, at 909 and 833 ps; sign-off's bench 16 of 16
+=================================== =========================================================
+
+These runs were made by hand with Verilator, as sign-off builds the bench, and are not scripted
+in the repository. The unit benches, patched for the new widths and flags, pass 14 of 14 on the
+patched RTL, and CI runs them and the patched testbench on every landing. Twenty mutants planted
+by hand in the new logic were all caught by the unit benches but one that changed nothing.
+
 Timing
 ------
 

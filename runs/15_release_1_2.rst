@@ -41,7 +41,8 @@ Whole runs
    antenna, levels, faults, record
 
 The only open item of every run is the mutant score, 24 of 30 caught against 26 needed, drawn
-over the patched RTL in the two new runs with the same figure as before; its row in
+over the patched RTL in the two new runs with the same figure and the same six survivors as
+before, none of them in the new logic; its row in
 ``signoff/pending`` starts with ``tool:`` and was tried again. The new runs recorded their
 figures (``record`` not applicable). ``frozen`` held ports, pins, pin order, outline, placement
 and clock tree against each grade's released Vt-recovered DEF (7 of 7), with the removed cells
