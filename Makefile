@@ -39,8 +39,8 @@ include tests/tests.mk
 # write_key: records the contents of a stage's inputs, and touches the key only when they change
 define write_key
 	@mkdir -p $(dir $(1))
-	@{ printf '%s\n' '$(strip $(3))'; sha256sum $(2); } > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "Inputs of $(notdir $(1:.key=)) changed"; fi
+	@new=$(1).new.$$$$; { printf '%s\n' '$(strip $(3))'; sha256sum $(2); } > $$new && \
+	  if cmp -s $$new $(1); then rm $$new; else mv $$new $(1); echo "Inputs of $(notdir $(1:.key=)) changed"; fi
 endef
 
 KEYS := $(BUILD)/keys
@@ -247,7 +247,8 @@ early: $(RESULTS)/3_place.odb
 # then the ECO's own sign-off and the project's own checks. Each run goes on after a failure of the
 # one before, and the target fails at the end if any did. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv from both whole runs, and SIGNOFF_FLAGS=--release judges the release bars.
-OWN_CHECKS ?= $(if $(NONFINITE),scan-shift reset-x vt-mix core-clocks clock-latency power-idle check-models,\
+OWN_CHECKS ?= $(if $(NONFINITE),scan-shift reset-x vt-mix core-clocks clock-latency power-idle check-models \
+  nonfinite-equivalence,\
   scan-shift reset-x vt-mix vt-mix-block core-clocks power-idle power-idle-block leakage check-models)
 
 .PHONY: signoff signoff-block signoff-eco own-checks

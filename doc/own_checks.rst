@@ -26,8 +26,10 @@ With ``NONFINITE=1`` the checks judge the functional ECO of release 1.2 instead:
 ``build/nonfinite/results/`` (or ``build/nonfinite_1200/results/`` with ``GRADE=1200``), its
 chain record and its whole sign-off run, take the patched RTL's design description and
 synthesis, and write to ``build/own_nonfinite/``. ``make own-checks NONFINITE=1`` runs
-``scan-shift``, ``reset-x``, ``vt-mix``, ``core-clocks``, ``clock-latency``, ``power-idle`` and
-``check-models`` on it.
+``scan-shift``, ``reset-x``, ``vt-mix``, ``core-clocks``, ``clock-latency``, ``power-idle``,
+``check-models`` and ``nonfinite-equivalence`` on it. The last proves the ECO's final netlist
+equal to the patched RTL with the equivalence checker, with ``scan_en`` held low and the scan
+outputs left out.
 
 Each check also has a target that ends in ``-fails``. It feeds the check a wrong input and
 passes only when the check refuses it, so that you can see that the check still judges

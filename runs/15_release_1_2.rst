@@ -47,7 +47,10 @@ before, none of them in the new logic; its row in
 figures (``record`` not applicable). ``frozen`` held ports, pins, pin order, outline, placement
 and clock tree against each grade's released Vt-recovered DEF (7 of 7), with the removed cells
 and new flops excepted (83 and 22 at 1.1 GHz, 59 and 22 at 1200). ``equiv`` proved the final
-netlist equal to the patched synthesis and ``rtl`` to the patched RTL, the patched testbench
+netlist equal to the patched synthesis and ``rtl`` to the patched RTL (the project's own
+equivalence checker proved the same netlists equal to the patched RTL after the run, with
+``make nonfinite-equivalence`` on a build with the same final DEFs, and now runs among the own
+checks), the patched testbench
 passed its 12 runs on the RTL and on the netlist (``gatesim``), and the committed views equal
 fresh builds (4 of 4).
 
