@@ -33,6 +33,15 @@ NONFINITE_COMPENSATE_ROUNDS := 10
 # Hold slack (ps) above the released worst that the registers of a leaf net must keep for a new flop
 # to join it.
 NONFINITE_LEAF_HOLD_MARGIN := 4
+# Distance (um) from the nearest sink of its leaf net within which a new flop is placed, so that the
+# branch that it adds to the leaf stays short and the leaf's other sinks keep their arrival.
+NONFINITE_CLOCK_REACH := 1.5
+# 1: each new flop joins its leaf net by a stub routed to the nearest released sink of the leaf, and
+# the leaf keeps its released wire, held while the routers work.
+NONFINITE_GRAFT := 1
+# 1: hold the wires of every clock net, not only of the grafted leaves. Held nets lose their
+# non-default spacing while they are held, so new wires come nearer the trunks; runs/16 records it.
+NONFINITE_HOLD_WIRES := 0
 
 # the layout flow for the GDS merge and the flow's settings, on the stage's own folders
 NONFINITE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -79,6 +88,7 @@ define nonfinite_router
 	NONFINITE_SETUP_MARGIN=$(NONFINITE_SETUP_MARGIN) NONFINITE_HOLD_MARGIN=$(NONFINITE_HOLD_MARGIN) \
 	NONFINITE_ISOLATE_SLACK=$(NONFINITE_ISOLATE_SLACK) NONFINITE_BUFFER=BUFx2_ASAP7_75t_R \
 	NONFINITE_COMPENSATE_ROUNDS=$(NONFINITE_COMPENSATE_ROUNDS) NONFINITE_LEAF_HOLD_MARGIN=$(NONFINITE_LEAF_HOLD_MARGIN) \
+	NONFINITE_CLOCK_REACH=$(NONFINITE_CLOCK_REACH) NONFINITE_HOLD_WIRES=$(NONFINITE_HOLD_WIRES) NONFINITE_GRAFT=$(NONFINITE_GRAFT) \
 	NONFINITE_RESULTS=$(NONFINITE_RESULTS) NONFINITE_LOGS=$(NONFINITE_LOGS) $(2) \
 	  $(PNR_EXE) -exit -no_init -threads $(NONFINITE_THREADS) eco/nonfinite.tcl 2>&1 | tee $(NONFINITE_LOGS)/router_$(1).log
 endef
@@ -102,7 +112,7 @@ $(NONFINITE_KEYS)/eco.key: $(NONFINITE_SYNTH) FORCE
 	done
 	$(call write_key,$@,$(NONFINITE_SYNTH) $(NONFINITE_DB) $(NONFINITE_DEF) $(ECO_RESULTS)/6_final.sdc \
 	  $(NONFINITE_SPEF) $(NONFINITE_CHAINS) $(FUNC_SDC) $(SHIFT_SDC) flow/scripts/parasitics.tcl $(NONFINITE_SCRIPTS), \
-	  $(NONFINITE_SETUP_MARGIN) $(NONFINITE_HOLD_MARGIN) $(NONFINITE_ISOLATE_SLACK) $(NONFINITE_COMPENSATE_ROUNDS) $(NONFINITE_LEAF_HOLD_MARGIN) $(ORFS_DONT_USE) $(FLOW_SETTINGS) clk $(CLK_PERIOD_PS) ps)
+	  $(NONFINITE_SETUP_MARGIN) $(NONFINITE_HOLD_MARGIN) $(NONFINITE_ISOLATE_SLACK) $(NONFINITE_COMPENSATE_ROUNDS) $(NONFINITE_LEAF_HOLD_MARGIN) $(NONFINITE_CLOCK_REACH) $(NONFINITE_HOLD_WIRES) $(NONFINITE_GRAFT) $(ORFS_DONT_USE) $(FLOW_SETTINGS) clk $(CLK_PERIOD_PS) ps)
 
 $(NONFINITE_RESULTS)/6_final.gds: $(NONFINITE_KEYS)/eco.key
 	rm -rf $(NONFINITE_RESULTS) $(NONFINITE_LOGS) $(NONFINITE_WORK)/objects $(NONFINITE_WORK)/patch $(NONFINITE_WORK)/trial

@@ -107,6 +107,59 @@ proc extract {} {
   extract_parasitics -ext_model_file $::env(NONFINITE_RULES) -for_timing
 }
 
+# Hold the wires of the leaf nets that new flops are grafted onto (with NONFINITE_HOLD_WIRES, of
+# every clock net that has a wire) while the global and the detailed router work: each such net
+# becomes a special net whose shapes are its wire's shapes, and its wire is set aside, so that
+# neither router can rip it up or move it. Afterwards each net gets its own wire back and is a
+# clock net again. Signal nets stay free, since the new cells' pins need room that only moving them
+# gives. A held net loses its non-default spacing to new wires while it is held.
+proc hold_wires {} {
+  set held {}
+  set shape [odb::dbShape]
+  set itr [odb::dbWireShapeItr]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "CLOCK"} continue
+    if {!$::env(NONFINITE_HOLD_WIRES) && ![dict exists $::graft_leaves [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set swire [odb::dbSWire_create $net ROUTED]
+    $itr begin $wire
+    while {[$itr next $shape]} {
+      if {[$shape isVia]} {
+        lassign [$shape getViaXY] x y
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+    }
+    $wire detach
+    $net setSpecial
+    lappend held [list $net $wire]
+  }
+  return $held
+}
+
+proc release_wires {held} {
+  foreach entry $held {
+    lassign $entry net wire
+    $net destroySWires
+    $net clearSpecial
+    $wire attach $net
+  }
+}
+
+# global_route_end: ends an incremental global route with the wires held
+proc global_route_end {} {
+  set held [hold_wires]
+  puts "Holding the wires of [llength $held] clock nets while the global router works"
+  global_route -end_incremental
+  release_wires $held
+}
+
 # count the loads on the protected nets
 proc protected_loads {nets} {
   set count 0
@@ -124,9 +177,25 @@ proc protected_loads {nets} {
   return $count
 }
 
+# clock_arrivals: {pin {late early}} of every register and SRAM clock pin, in the constraints' unit
+# (ps): the latest rise arrival over the scenes (SS) and the earliest (FF)
+proc clock_arrivals {} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {[string is double -strict $late] && [string is double -strict $early]} {
+      dict set arrivals [get_full_name $pin] [list $late $early]
+    }
+  }
+  return $arrivals
+}
+
 # time the released database on its own extraction, for the comparison at the end
 extract
 set released_figures [figures "Released database, own extraction"]
+set released_clocks [clock_arrivals]
+puts "Released database: [dict size $released_clocks] register and SRAM clock pins"
 set released_ends {}
 foreach scene $scenes {
   foreach side {max min} {
@@ -244,9 +313,12 @@ proc find_iterm {inst_name pin} {
 }
 
 # connect the new cells
+# A new flop's clock pin is not counted as a change of its first leaf net yet, since the leaf choice
+# below may move it to another leaf: only the leaf that keeps it is rerouted.
 foreach entry $connections {
   lassign $entry inst_name pin net_name
   [find_iterm $inst_name $pin] connect [find_net $net_name]
+  if {$pin eq "CLK" && [dict exists $leaf_choices $inst_name]} continue
   dict set touched $net_name 1
 }
 
@@ -371,6 +443,9 @@ proc leaf_slack {net side} {
   }
   return $slack
 }
+set clock_anchor {}
+set grafts {}
+set graft_leaves {}
 set hold_floor [expr {min([lindex $released_figures 5], [lindex $released_figures 7]) + $::env(NONFINITE_LEAF_HOLD_MARGIN)}]
 set taken {}
 dict for {flop_name nets} $leaf_choices {
@@ -393,10 +468,16 @@ dict for {flop_name nets} $leaf_choices {
     set best [lindex $nets 0]
   }
   dict set taken $best 1
+  dict set clock_anchor $flop_name $best
   set clock_pin [find_iterm $flop_name CLK]
   if {[[$clock_pin getNet] getName] ne $best} {
     $clock_pin disconnect
     $clock_pin connect [find_net $best]
+  }
+  if {$::env(NONFINITE_GRAFT)} {
+    dict set grafts $flop_name $best
+    dict set graft_leaves $best 1
+  } else {
     dict set touched $best 1
   }
 }
@@ -423,8 +504,38 @@ if {$protected_after != $protected_before} {
   error "the patch changed the loads of the protected input's nets ([join $protected {, }])"
 }
 
-# place_new: moves each new cell to the middle of the cells that it connects, then legalises
-# them with every other cell locked
+# near_leaf: the place within the reach of the released sink of a leaf net that lies nearest to a
+# wanted place, so that the flop that joins the leaf adds a short branch to it
+proc near_leaf {leaf x y} {
+  set block [ord::get_db_block]
+  set reach [expr {$::env(NONFINITE_CLOCK_REACH) * [$block getDbUnitsPerMicron]}]
+  set best ""
+  foreach iterm [[$block findNet $leaf] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![dict exists $::places [$inst getName]]} continue
+    set box [$inst getBBox]
+    set sx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set sy [expr {([$box yMin] + [$box yMax]) / 2}]
+    set d [expr {hypot($sx - $x, $sy - $y)}]
+    if {$best eq "" || $d < [lindex $best 0]} {
+      set best [list $d $sx $sy]
+    }
+  }
+  if {$best eq ""} {
+    error "leaf net $leaf has no released sink"
+  }
+  lassign $best d sx sy
+  if {$d <= $reach} {
+    return [list $x $y]
+  }
+  set scale [expr {$reach / $d}]
+  list [expr {int($sx + ($x - $sx) * $scale)}] [expr {int($sy + ($y - $sy) * $scale)}]
+}
+
+# place_new: moves each new cell to the middle of the cells that it connects, a new flop no further
+# than the reach from the nearest sink of its leaf net, then legalises them with every other cell
+# locked
 proc place_new {names} {
   set block [ord::get_db_block]
   set new {}
@@ -454,8 +565,12 @@ proc place_new {names} {
         }
       }
       if {[llength $xs]} {
-        $inst setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
-          [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+        set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+        set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+        if {[dict exists $::clock_anchor $name]} {
+          lassign [near_leaf [dict get $::clock_anchor $name] $x $y] x y
+        }
+        $inst setLocation $x $y
       }
     }
   }
@@ -525,7 +640,7 @@ foreach name [dict keys $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental
+global_route_end
 
 # estimate the new and changed nets, and take sign-off's parasitics for the rest
 estimate_parasitics -global_routing
@@ -691,6 +806,7 @@ check_unmoved "Repair placement"
 foreach name [new_cell_names] {
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
+    if {[dict exists $grafts $name] && [[$iterm getMTerm] getName] eq "CLK"} continue
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set touched [$net getName] 1
       if {[$net getWire] ne "NULL"} {
@@ -699,7 +815,7 @@ foreach name [new_cell_names] {
     }
   }
 }
-global_route -end_incremental
+global_route_end
 estimate_parasitics -global_routing
 read_spef $::env(NONFINITE_SPEF)
 figures "After repair, estimated"
@@ -736,11 +852,90 @@ foreach net [$block getNets] {
 }
 
 # route the changed nets, and repair antennas as the flow does
+set held [hold_wires]
+puts "Holding the wires of [llength $held] clock nets while the detailed router works"
 detailed_route -droute_end_iter $::env(NONFINITE_DRT_ITERATIONS) -verbose 1
 for {set round 1} {$round <= $::env(NONFINITE_ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route -droute_end_iter $::env(NONFINITE_DRT_ITERATIONS) -verbose 1
 }
+
+# Graft each new flop onto its leaf net: the leaf keeps its released wire, and a stub net from the
+# flop's clock pin to the nearest released sink of the leaf is routed with every clock wire held,
+# then its wire joins the leaf's. The leaf's other sinks then see only the stub's load.
+if {[dict size $grafts]} {
+  set held_wires {}
+  foreach entry $held {
+    lassign $entry net wire
+    dict set held_wires [$net getName] $wire
+  }
+  global_route -start_incremental
+  set stubs {}
+  dict for {flop_name leaf} $grafts {
+    set net [find_net $leaf]
+    if {![dict exists $held_wires $leaf]} {
+      error "leaf net $leaf of $flop_name has no held wire"
+    }
+    set clock_pin [find_iterm $flop_name CLK]
+    set box [[$clock_pin getInst] getBBox]
+    set fx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set fy [expr {([$box yMin] + [$box yMax]) / 2}]
+    set tap ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![dict exists $places [$inst getName]]} continue
+      set box [$inst getBBox]
+      set d [expr {abs(([$box xMin] + [$box xMax]) / 2 - $fx) + abs(([$box yMin] + [$box yMax]) / 2 - $fy)}]
+      if {$tap eq "" || $d < $tap_distance} {
+        set tap $iterm
+        set tap_distance $d
+      }
+    }
+    if {$tap eq ""} {
+      error "leaf net $leaf has no released sink to graft $flop_name onto"
+    }
+    set stub [odb::dbNet_create $block ${::env(NONFINITE_PREFIX)}graft_[llength $stubs]]
+    $stub setSigType CLOCK
+    $tap disconnect
+    $tap connect $stub
+    $clock_pin disconnect
+    $clock_pin connect $stub
+    lappend stubs [list $stub $leaf $tap $clock_pin]
+    puts [format "Graft %s onto %s at %s, %.2f um away" $flop_name $leaf [[$tap getInst] getName] \
+            [expr {double($tap_distance) / $units}]]
+  }
+  global_route -end_incremental
+  detailed_route -droute_end_iter $::env(NONFINITE_DRT_ITERATIONS) -verbose 1
+
+  # Give every held net its wire back, then add each stub's wire to its leaf's wire. A wire takes
+  # another's paths only while it belongs to its net.
+  release_wires $held
+  set held {}
+  foreach entry $stubs {
+    lassign $entry stub leaf tap clock_pin
+    set wire [$stub getWire]
+    if {$wire eq "NULL"} {
+      error "the stub [$stub getName] of $leaf was not routed"
+    }
+    set net [find_net $leaf]
+    set leaf_wire [$net getWire]
+    set before [$leaf_wire getLength]
+    set added [$wire getLength]
+    $leaf_wire append $wire
+    if {[[$net getWire] getLength] != $before + $added} {
+      error "the stub [$stub getName] did not join the wire of $leaf"
+    }
+    odb::dbWire_destroy $wire
+    $tap disconnect
+    $tap connect $net
+    $clock_pin disconnect
+    $clock_pin connect $net
+    odb::dbNet_destroy $stub
+  }
+  puts "Grafted [llength $stubs] new flops onto their leaf nets"
+}
+release_wires $held
 check_antennas -report_file [file join $logs antennas.log]
 
 # put back the released fillers that no new cell overlaps, fill the rest and join the supplies
@@ -789,6 +984,21 @@ choose_vt $::env(NONFINITE_SETUP_MARGIN)
 # until it is back at its released slack. These are the only released cells that change, and they
 # are listed as resized.
 set compensated {}
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set clock_ports [get_full_name $source] 1
+  }
+}
+# drives_clock: whether an instance drives a clock net, which compensation never changes
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
 for {set round 1} {$round <= $::env(NONFINITE_COMPENSATE_ROUNDS)} {incr round} {
   set changed 0
   foreach end [sta::find_timing_paths -path_delay max -scenes {func_SS} -group_path_count 1000000 \
@@ -811,11 +1021,15 @@ for {set round 1} {$round <= $::env(NONFINITE_COMPENSATE_ROUNDS)} {incr round} {
     set data 0
     foreach path_pin [lreverse [[$end path] pins]] {
       if {[$path_pin is_top_level_port]} {
-        set data 1
+        set data [expr {![dict exists $clock_ports [get_full_name $path_pin]]}]
         set previous ""
         continue
       }
       set inst [sta::sta_to_db_inst [$path_pin instance]]
+      if {[drives_clock $inst]} {
+        set previous ""
+        continue
+      }
       set arrival [get_property $path_pin arrival_max]
       if {!$data} {
         if {[[$inst getMaster] isSequential] && [$path_pin is_driver]} {
@@ -849,6 +1063,27 @@ for {set round 1} {$round <= $::env(NONFINITE_COMPENSATE_ROUNDS)} {incr round} {
   if {!$changed} break
 }
 figures "ECO database, own extraction"
+
+# the change of clock arrival at every released register and SRAM clock pin, on own extraction
+set changes {}
+dict for {pin values} [clock_arrivals] {
+  if {![dict exists $released_clocks $pin]} continue
+  lassign [dict get $released_clocks $pin] late early
+  lassign $values now_late now_early
+  lappend changes [list $pin [expr {$now_late - $late}] [expr {$now_early - $early}]]
+}
+if {![llength $changes]} {
+  error "no released clock pin was timed after the ECO"
+}
+foreach {label index} {SS 1 FF 2} {
+  set sorted [lsort -real -index $index $changes]
+  set low [lindex $sorted 0]
+  set high [lindex $sorted end]
+  set largest [expr {abs([lindex $high $index]) >= abs([lindex $low $index]) ? $high : $low}]
+  set median [lindex $sorted [expr {[llength $sorted] / 2}] $index]
+  puts [format "Clock arrival change at %d released clock pins, %s: largest %+.2f ps at %s, median %+.2f ps" \
+          [llength $changes] $label [lindex $largest $index] [lindex $largest 0] $median]
+}
 report_checks -path_delay max -scenes func_SS -group_path_count 5 -fields {capacitance slew fanout net} -digits 1 \
   > [file join $logs final_setup.rpt]
 report_checks -path_delay min -scenes func_FF -group_path_count 5 -fields {capacitance slew fanout net} -digits 1 \
