@@ -245,7 +245,8 @@ early: $(RESULTS)/3_place.odb
 
 # Sign-off of the closed block, then the leakage-recovery ECO on it and the views made from the ECO,
 # then the ECO's own sign-off and the project's own checks. Each run goes on after a failure of the
-# one before, and the target fails at the end if any did. SIGNOFF_FLAGS=--record renews
+# one before, and the target fails at the end if any did; the own checks run with -k, so that one
+# failing check does not keep the others from running. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv from both whole runs, and SIGNOFF_FLAGS=--release judges the release bars.
 OWN_CHECKS ?= $(if $(NONFINITE),scan-shift reset-x vt-mix core-clocks clock-latency power-idle check-models \
   nonfinite-equivalence,\
@@ -269,11 +270,11 @@ signoff-grade: $(SYNTH_NETLIST) $(RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory signoff-block || status=1; \
 	$(MAKE) --no-print-directory eco views || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	$(MAKE) --no-print-directory -j 3 own-checks || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 own-checks || status=1; \
 	$(MAKE) --no-print-directory nonfinite || status=1; \
 	$(MAKE) --no-print-directory views NONFINITE=1 || status=1; \
 	$(MAKE) --no-print-directory signoff-nonfinite || status=1; \
-	$(MAKE) --no-print-directory -j 3 own-checks NONFINITE=1 || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 own-checks NONFINITE=1 || status=1; \
 	exit $$status
 
 signoff-block: $(SYNTH_NETLIST) $(RESULTS)/6_final.gds
