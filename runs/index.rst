@@ -4,37 +4,45 @@ Runs
 Each row is a run of the flow that decided something; its record is the file named in the
 first column. Slack is in ps at the slow corner (setup) and the fast corner (hold), area in
 um2 of standard cells. A commit marked * is the one in which the scripts of a run landed; the
-run itself was made on the working tree before that commit.
+run itself was made on th   e working tree before that commit.
 
-========================= ========= ========= ========= ========= ======== ========= === =====
-run                       commit    stage     setup WNS setup TNS hold WNS overflow  DRC area
-========================= ========= ========= ========= ========= ======== ========= === =====
-01_size (ROWS = 32)       9a282f8   placement +7.2      0         -10      1 edge    n/a 8,523
-01_size (ROWS = 16)       54afcb9   synthesis n/a       n/a       n/a      n/a       n/a 7,192
-02_rows16_place           b1fbfe4 * placement -8.1      -8.1      -9.9     1 edge    n/a 8,311
-03_first_route            b1fbfe4 * sign-off  +22.8     0         +9.9     1, then 0 178 8,639
-04_grid_scan_ports        b1fbfe4 * sign-off  +21.6     0         +9.1     0         0   8,614
-05_port_buffers (RTL fix) b1fbfe4 * sign-off  +30.4     0         +6.4     0         0   8,619
-05_port_buffers (buffers) b1fbfe4 * final     +20.5     0         +7.9     0         n/a 8,614
-06_signoff                c04271d   sign-off  +20.5     0         +7.9     0         0   8,614
-07_closure (clean build)  f614394   sign-off  +20.5     0         +7.9     0         0   8,614
-08_eco (Vt recovery)      7707cbd   sign-off  +9.4      0         +7.9     0         0   8,614
-09_grade_1200_plan        697c5cd * slack     -55.5     -12,870   +7.9     n/a       n/a 8,614
-10_grade_1200_block       506af12   sign-off  +21.6     0         +8.4     0         0   8,622
-11_grade_1200_eco         506af12   slack     +5.9      0         +8.4     n/a       n/a 8,622
-13_release_1_1 (nqg)      9c241fd   sign-off  +20.5     0         +7.9     0         0   8,614
-13_release_1_1 (nqg-eco)  9c241fd   sign-off  +9.4      0         +7.9     0         0   8,614
-13_release_1_1 (1200)     9c241fd   sign-off  +21.6     0         +8.4     0         0   8,622
-13_release_1_1 (1200 ECO) 9c241fd   sign-off  +5.9      0         +8.4     0         0   8,622
-14_nonfinite_eco (1.1)    fcbfe29 * slack     +4.8      0         +8.2     n/a       n/a 8,643
-14_nonfinite_eco (1200)   fcbfe29 * slack     +5.7      0         +8.9     n/a       n/a 8,650
-15_release_1_2 (1.1)      f3617f3   sign-off  +4.8      0         +8.2     0         0   8,643
-15_release_1_2 (1200)     f3617f3   sign-off  +5.7      0         +8.9     0         0   8,650
-========================= ========= ========= ========= ========= ======== ========= === =====
+============================ ========= ========= ========= ========= ======== ========= === =====
+run                          commit    stage     setup WNS setup TNS hold WNS overflow  DRC area
+============================ ========= ========= ========= ========= ======== ========= === =====
+01_size (ROWS = 32)          9a282f8   placement +7.2      0         -10      1 edge    n/a 8,523
+01_size (ROWS = 16)          54afcb9   synthesis n/a       n/a       n/a      n/a       n/a 7,192
+02_rows16_place              b1fbfe4 * placement -8.1      -8.1      -9.9     1 edge    n/a 8,311
+03_first_route               b1fbfe4 * sign-off  +22.8     0         +9.9     1, then 0 178 8,639
+04_grid_scan_ports           b1fbfe4 * sign-off  +21.6     0         +9.1     0         0   8,614
+05_port_buffers (RTL fix)    b1fbfe4 * sign-off  +30.4     0         +6.4     0         0   8,619
+05_port_buffers (buffers)    b1fbfe4 * final     +20.5     0         +7.9     0         n/a 8,614
+06_signoff                   c04271d   sign-off  +20.5     0         +7.9     0         0   8,614
+07_closure (clean build)     f614394   sign-off  +20.5     0         +7.9     0         0   8,614
+08_eco (Vt recovery)         7707cbd   sign-off  +9.4      0         +7.9     0         0   8,614
+09_grade_1200_plan           697c5cd * slack     -55.5     -12,870   +7.9     n/a       n/a 8,614
+10_grade_1200_block          506af12   sign-off  +21.6     0         +8.4     0         0   8,622
+11_grade_1200_eco            506af12   slack     +5.9      0         +8.4     n/a       n/a 8,622
+13_release_1_1 (nqg)         9c241fd   sign-off  +20.5     0         +7.9     0         0   8,614
+13_release_1_1 (nqg-eco)     9c241fd   sign-off  +9.4      0         +7.9     0         0   8,614
+13_release_1_1 (1200)        9c241fd   sign-off  +21.6     0         +8.4     0         0   8,622
+13_release_1_1 (1200 ECO)    9c241fd   sign-off  +5.9      0         +8.4     0         0   8,622
+14_nonfinite_eco (1.1)       fcbfe29 * slack     +4.8      0         +8.2     n/a       n/a 8,643
+14_nonfinite_eco (1200)      fcbfe29 * slack     +5.7      0         +8.9     n/a       n/a 8,650
+15_release_1_2 (1.1)         f3617f3   sign-off  +4.8      0         +8.2     0         0   8,643
+15_release_1_2 (1200)        f3617f3   sign-off  +5.7      0         +8.9     0         0   8,650
+16_clock_latency (1, 1.1)    f140e74 * slack     +6.9      0         +7.9     n/a       n/a n/a
+16_clock_latency (1, 1200)   f140e74 * slack     +5.7      0         +8.7     n/a       n/a n/a
+16_clock_latency (3, 1.1)    f140e74 * slack     +7.2      0         +7.9     n/a       n/a 8,644
+16_clock_latency (3, 1200)   f140e74 * slack     +4.8      0         +8.7     n/a       n/a 8,650
+17_grafted_eco (1.1)         805ff37   sign-off  +7.2      0         +7.9     0         0   8,644
+17_grafted_eco (1200)        805ff37   sign-off  +4.8      0         +8.7     0         0   8,650
+============================ ========= ========= ========= ========= ======== ========= === =====
 
 Rows 14 and 15 are the functional ECO of release 1.2 (``nqg-nonfinite`` and
 ``nqg_1200-nonfinite``): run 14 its stage on the working tree with a sign-off timing run, and run
 15 its whole sign-off from a clean checkout, in which the four released configurations were run
-again with the figures of run 13. Run 09 is the 1.1 GHz block's layout timed at 833 ps by sign-off's slack check, and run 11 the
+again with the figures of run 13. Rows 16 are attempts 1 and 3 of run 16 on the working tree, timed
+by sign-off's timing checks alone (attempt 2 had no sign-off run), and rows 17 the whole
+sign-off of the grafted ECO from a clean checkout. Run 09 is the 1.1 GHz block's layout timed at 833 ps by sign-off's slack check, and run 11 the
 grade's ECO with a sign-off run stopped after its slack, frozen and view checks. Run 12 (*12
 Cycle counts from pclk time at 909 ps and 833 ps*) measured the testbench and has no row here.

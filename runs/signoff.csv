@@ -52,19 +52,19 @@ nqg-nonfinite,bench_latency_max,15
 nqg-nonfinite,bench_load_end_ns,30983
 nqg-nonfinite,bench_load_start_ns,1139
 nqg-nonfinite,bench_matrix_cycles,32832
-nqg-nonfinite,cell_area_um2,8643.45
+nqg-nonfinite,cell_area_um2,8643.55
 nqg-nonfinite,core_area_um2,19599.4
 nqg-nonfinite,die_area_um2,20792.4
 nqg-nonfinite,excepted_endpoints,424
 nqg-nonfinite,exceptions,14
-nqg-nonfinite,hold_slack_ns,0.008188
+nqg-nonfinite,hold_slack_ns,0.007934
 nqg-nonfinite,max_delays_ns,0.909
 nqg-nonfinite,period_ns,0.909
-nqg-nonfinite,power_mw,51.4265
-nqg-nonfinite,setup_slack_ns,0.004827
+nqg-nonfinite,power_mw,51.4098
+nqg-nonfinite,setup_slack_ns,0.007234
 nqg-nonfinite,synth_cells,49767
 nqg-nonfinite,timed_endpoints,42888
-nqg-nonfinite,wire_length_um,283282
+nqg-nonfinite,wire_length_um,283107
 nqg_1200,bench_cycles,32832
 nqg_1200,bench_idle_after_end_ns,28786
 nqg_1200,bench_idle_after_start_ns,28453
@@ -118,16 +118,16 @@ nqg_1200-nonfinite,bench_latency_max,15
 nqg_1200-nonfinite,bench_load_end_ns,28430
 nqg_1200-nonfinite,bench_load_start_ns,1082
 nqg_1200-nonfinite,bench_matrix_cycles,32832
-nqg_1200-nonfinite,cell_area_um2,8649.51
+nqg_1200-nonfinite,cell_area_um2,8649.63
 nqg_1200-nonfinite,core_area_um2,19599.4
 nqg_1200-nonfinite,die_area_um2,20792.4
 nqg_1200-nonfinite,excepted_endpoints,424
 nqg_1200-nonfinite,exceptions,14
-nqg_1200-nonfinite,hold_slack_ns,0.008855
+nqg_1200-nonfinite,hold_slack_ns,0.008704
 nqg_1200-nonfinite,max_delays_ns,0.833
 nqg_1200-nonfinite,period_ns,0.833
-nqg_1200-nonfinite,power_mw,55.2254
-nqg_1200-nonfinite,setup_slack_ns,0.005704
+nqg_1200-nonfinite,power_mw,55.2082
+nqg_1200-nonfinite,setup_slack_ns,0.004787
 nqg_1200-nonfinite,synth_cells,51677
 nqg_1200-nonfinite,timed_endpoints,42888
-nqg_1200-nonfinite,wire_length_um,285012
+nqg_1200-nonfinite,wire_length_um,285039
