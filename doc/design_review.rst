@@ -219,10 +219,12 @@ unit benches (``make nonfinite-src``, then ``tests/run_units.sh`` in the patched
      - medium
      - The ECO writes out its added, removed and resized cells, and each configuration's
        ``except`` list is generated from them. The own clock check compares every released
-       sink's latency at SS and FF with the released sign-off.
-     - ``[frozen]`` of ``nqg-nonfinite`` and ``nqg_1200-nonfinite`` (run 15); own
-       ``clock-latency``, which finds released sinks moved by up to 7.8 ps against its 2 ps
-       limit at both grades (an open item), and ``clock-latency-fails``
+       sink's latency at SS and FF with the released sign-off. Since run 16 the ECO grafts
+       each new flop onto its leaf by a stub, and the leaf keeps its released wire.
+     - ``[frozen]`` of ``nqg-nonfinite`` and ``nqg_1200-nonfinite`` (runs 15 and 17); own
+       ``clock-latency``, which found released sinks moved by up to 7.8 ps in run 15 and, after
+       the three attempts of run 16, by up to 2.7 ps at SS and 1.5 ps at FF in run 17, against
+       its 2 ps limit (an open item), and ``clock-latency-fails``
    * - Scan flops have only QN, so an odd number of flops added to a chain inverts it, and
        one more flop on the longest chain lengthens every load.
      - low

@@ -60,8 +60,8 @@ the nqg engine*, section Non-finite flags). It was made as a functional ECO on e
 released database after leakage recovery: the cells of the new and changed registers' cones
 were added, the gates that the change left without loads were swept, and every other cell kept
 its place. Results, throughput (32,832 cycles) and first-beat latency (15 cycles) are those of
-releases 1.0 and 1.1. The figures come from run 15 (*15 Release 1.2: both functional ECOs from
-a clean checkout*), the whole sign-off of ``nqg-nonfinite`` and ``nqg_1200-nonfinite``.
+releases 1.0 and 1.1. The figures come from run 17 (*17 Release 1.2: the grafted functional ECOs
+from a clean checkout*), the whole sign-off of ``nqg-nonfinite`` and ``nqg_1200-nonfinite``.
 
 For the runtime, bits 5:4 of ``ERROR`` now rise, and software for releases 1.0 and 1.1 that
 takes any nonzero ``ERROR`` as a framing error must mask them. Read ``ERROR`` before ``COUNTS``
@@ -74,16 +74,18 @@ For the top-level owner:
   with the same pins, pin order, blockages and supply straps.
 - The timing models are new (``views/nonfinite/`` and ``views/1200/nonfinite/``) and have the
   same arcs as before. Compared entry by entry at the smallest load and slew, an arc moves by at
-  most 15.7 ps at SS and 6.0 ps at FF at 1.1 GHz (the setup of ``apb_paddr[3]``; the
-  clock-to-output of ``a_tready`` grows by 10.0 ps at SS), and by at most 12.3 and 5.5 ps at 1200
-  (the setup of ``apb_pwdata[5]``). Time your top level with the release 1.2 models.
+  most 15.1 ps at SS and 5.9 ps at FF at 1.1 GHz (the setup of ``apb_paddr[3]``; clock-to-output
+  arcs by at most 5.1 ps, ``apb_prdata[5]``), and by at most 12.1 and 5.4 ps at 1200 (the setup of
+  ``apb_pwdata[5]``; clock-to-output by at most 5.4 ps). Time your top level with the release 1.2
+  models.
 - Clock latency: the mean ``clk`` arrival at SS moves from 333.5 to 334.4 ps at 1.1 GHz and from
-  235.4 to 235.7 ps at 1200, and the largest underated latency (own check) from 350.4 to 355.0 ps
-  and from 253.7 to 253.8 ps. Most released sinks move by less than 1 ps, but a few near the new
-  flops move by up to +7.8 ps at SS and +4.6 ps at FF on ``clk`` and +2.6 ps on ``pclk``, more than
-  the project's own limit of 2 ps (an open item). The clock-pin slew at TT rises from 41.0 to
-  50.0 ps (42.1 to 51.7 ps at 1200), within 60 ps. The models carry the new latencies, so balance
-  the engine's clock pins on them.
+  235.4 to 235.5 ps at 1200, and the largest underated latency (own check) from 350.4 to 350.9 ps
+  and stays at 253.7 ps. Each new flop is grafted onto a clock leaf whose released wire is kept,
+  and the largest change at a released sink is +2.7 ps at SS and +1.5 ps at FF on ``clk`` and
+  +0.9 ps on ``pclk``, on the ungated leaves that the new ungated flops joined; that is more than
+  the project's own limit of 2 ps (an open item). The clock-pin slew at TT is 41.0 ps at 1.1 GHz
+  (as released) and 43.4 ps at 1200 (42.1 ps released), within 60 ps. The models carry the new
+  latencies, so balance the engine's clock pins on them.
 - The scan chains gain the 22 new flops in pairs, so every chain keeps its inversion and the
   longest chain stays at 690 flops. The new lengths are below.
 - Port budgets, the power grid and the SRAM views are those of the released grades.
@@ -108,9 +110,9 @@ chain        1.1 GHz: released, release 1.2          grade 1200: released, relea
 ========================================= ======================= =======================
 figure                                    1.1 GHz: released, 1.2  1200: released, 1.2
 ========================================= ======================= =======================
-worst setup inside the block, SS          +9.4, +4.8 ps           +5.9, +5.7 ps
-worst hold inside the block, FF           +7.9, +8.2 ps           +8.4, +8.9 ps
-``clk`` port registers from the mean, SS  8.3, 10.1 ps            8.2, 8.3 ps
+worst setup inside the block, SS          +9.4, +7.2 ps           +5.9, +4.8 ps
+worst hold inside the block, FF           +7.9, +7.9 ps           +8.4, +8.7 ps
+``clk`` port registers from the mean, SS  8.3, 8.4 ps             8.2, 8.1 ps
 power at full load, TT                    51.4, 51.4 mW           55.4, 55.2 mW
 static drop of the block, VDD             1.03%, 1.03%            1.09%, 1.09%
 idle against full load                    3.9%, 3.9%              3.9%, 4.0%

@@ -8,21 +8,24 @@ Release 1.2 adds the non-finite flags of ``ERROR`` (*Interface of the nqg engine
 Non-finite flags) to both grades, as a functional ECO on each grade's Vt-recovered database of
 release 1.0 and 1.1. Everything else at the ports, and every result, stays as released. Both
 grades were rebuilt from a clean checkout in run 15: the released parts by ``make signoff`` of
-commit f08f352, and the functional ECOs, their views, whole runs and own checks on the same
-checkout after it moved to commit d5899a2, which changed no released input. The 1.1 GHz block
-and grade 1200 rebuilt to the final DEFs of releases 1.0 and 1.1 (27b4a888... and 621d7469...),
-and their Vt-recovered databases, from which the ECO starts, to 14c469f8... and 46de18cf....
-Releases 1.0 and 1.1 therefore stand unchanged inside release 1.2.
+commit f08f352, which rebuilt the 1.1 GHz block and grade 1200 to the final DEFs of releases 1.0
+and 1.1 (27b4a888... and 621d7469...), and their Vt-recovered databases, from which the ECO
+starts, to 14c469f8... and 46de18cf.... Releases 1.0 and 1.1 therefore stand unchanged inside
+release 1.2. The functional ECOs of release 1.2 are those of run 17: the same checkout, moved to
+commit 805ff37, whose ECO stage grafts each new flop onto its clock leaf and keeps the leaf's
+released wire (run 16), rebuilt both, their views, whole runs and own checks. Their final DEFs are
+4174c062... at 1.1 GHz and f60da41d... at 1200. Run 15's first build of the ECO, which moved
+released clock sinks by up to 7.8 ps, is replaced.
 
-Release 1.2 is not signed off. Both functional-ECO configurations end their whole runs of run 15
+Release 1.2 is not signed off. Both functional-ECO configurations end their whole runs of run 17
 in SIGNOFF OPEN, and the one open item is the mutant score, 24 of 30 caught in the general draw
 over the patched RTL against 26, as for releases 1.0 and 1.1. One own check fails as well:
-released clock sinks moved by up to 7.8 ps at SS after the ECO, against the check's 2 ps (see
-*15 Release 1.2: both functional ECOs from a clean checkout*). ``signoff run
-signoff/nqg-nonfinite.toml --release`` and ``signoff run signoff/nqg_1200-nonfinite.toml
---release`` were run side by side on the build of run 15 with its record, and both ended in
-SIGNOFF FAIL on the mutant bar alone, with 30 checks passed each: the record (24 of 24), the
-committed views (4 of 4) and the frozen layout (7 of 7) among them.
+released clock sinks moved by up to 2.7 ps at SS and 1.5 ps at FF after the ECO, against the
+check's 2 ps, after three attempts (*16 Release 1.2: three attempts at the released sinks' clock
+latency*). ``signoff run signoff/nqg-nonfinite.toml --release`` and ``signoff run
+signoff/nqg_1200-nonfinite.toml --release`` were run side by side on the build of run 17 with its
+record, and both ended in SIGNOFF FAIL on the mutant bar alone, with 30 checks passed each: the
+record (24 of 24), the committed views (4 of 4) and the frozen layout (7 of 7) among them.
 
 Runs
 ~~~~
@@ -35,9 +38,9 @@ run                                 commit        verdict
 15, grade 1200 (``nqg_1200``)       f08f352       SIGNOFF OPEN, 30 passed, open: mutants
 15, grade 1200 Vt ECO               f08f352       SIGNOFF OPEN, 30 passed, open: mutants
 (``nqg_1200-eco``)
-15, 1.1 GHz functional ECO          f3617f3       SIGNOFF OPEN, 29 passed, open: mutants
+17, 1.1 GHz functional ECO          805ff37       SIGNOFF OPEN, 29 passed, open: mutants
 (``nqg-nonfinite``)
-15, grade 1200 functional ECO       f3617f3       SIGNOFF OPEN, 29 passed, open: mutants
+17, grade 1200 functional ECO       805ff37       SIGNOFF OPEN, 29 passed, open: mutants
 (``nqg_1200-nonfinite``)
 =================================== ============= ==================================================
 
@@ -49,23 +52,23 @@ functional ECO's database into ``build/views_nonfinite/`` or ``build/views_nonfi
 The LEF, both Liberty models and the SDC are committed in ``views/nonfinite/`` and
 ``views/1200/nonfinite/``, beside the released views, which stay, and each configuration holds
 them equal to fresh builds. Sizes and sums were read with ``stat -c %s`` and ``sha256sum`` in the
-build of run 15.
+build of run 17.
 
 ============== ============ ========== ================================================================ =========
 file           grade             bytes SHA-256                                                          committed
 ============== ============ ========== ================================================================ =========
-``nqg.gds``    1.1 GHz      70,384,544 efa47aae773355ddc9fb6243592674725ff3ac5eb86944c313e7866acfd67605 no
-``nqg.gds``    1200         70,657,898 b78288426135f98bcd032445afad630fd2d6cc3a4eecd1eafb40a5b43f1cc556 no
+``nqg.gds``    1.1 GHz      70,307,216 743222ae490f7608eb3a3621a3d0a46178b4be53b8058d93fcc2873ec70b38f1 no
+``nqg.gds``    1200         70,562,508 abe4a7ad08bda5efab432fe606534a693de0fbdec553d8e3000550d77fd8e010 no
 ``nqg.lef``    1.1 GHz          80,235 28e094b29e9f7aefdf5faec6df86845b6b661faf359fdd0dfd429e4c66b02c69 yes
 ``nqg.lef``    1200             80,235 28e094b29e9f7aefdf5faec6df86845b6b661faf359fdd0dfd429e4c66b02c69 yes
-``nqg_ss.lib`` 1.1 GHz       1,407,321 22b71546e092fe408f745d2e31522afa26cd73fd031f4108014c63eb6ca22aa2 yes
-``nqg_ss.lib`` 1200          1,368,546 aab81b0b878025990700e9b608621f30a204dd30419c99377d94d8cd1b73e5a4 yes
-``nqg_ff.lib`` 1.1 GHz       1,406,174 f63e59b053102d6591429b02b23edddd6bf2f2859d83e86987b461c38bd0ed3c yes
-``nqg_ff.lib`` 1200          1,377,568 5e7f5131ad1620325dd2644567410e4ac374e55b3a576e4d4d12f117749fb5a5 yes
-``nqg.v``      1.1 GHz       7,510,703 eefd2f4b6efaf05c6fd876a9f2765aa7ab8ab1f2a323d2a910d48dae75d2145b no
-``nqg.v``      1200          7,570,348 3c7705ee0c0f4b6580bae9230ea78415bd11603aa8abf76e8592a69628000aac no
-``nqg.spef``   1.1 GHz      53,793,947 701fdbf0095e2456e6fbe03b7425181d2c3cfd615e851b4296d4f1d58c3bd8d2 no
-``nqg.spef``   1200         54,080,661 1e11abf600cd979e1aceb70d2b48502d3a804a3cd7b42e818cbcfd74f03dc7f0 no
+``nqg_ss.lib`` 1.1 GHz       1,407,757 64a40f52d71903b4de4118f1150e84cc67afc436f0c2763cbbf5522f43e98c70 yes
+``nqg_ss.lib`` 1200          1,368,307 6ca7f8c244631957317b47654ba4a0025c70d10e6162b1da2eb60f46f7afd3ed yes
+``nqg_ff.lib`` 1.1 GHz       1,406,104 c7271fe81c59aa164c4420a10da4e4aede32b892b8bf7964e827b8f1f79281ed yes
+``nqg_ff.lib`` 1200          1,377,347 37c657b530e43f82ffc477d1f64c974176bd25341521210f8c9a0df5163b4780 yes
+``nqg.v``      1.1 GHz       7,510,846 73d2c45a771c8d748cdaecbf347ca4403b39a6a0c108469a816d384ff9ce56f6 no
+``nqg.v``      1200          7,570,226 af0bd3521e8d237559501f567f038a8dd753c04b6280e602fd020eea32cf6148 no
+``nqg.spef``   1.1 GHz      53,745,962 b233f657586de8131a2497c758603125c7bdacb6396ce300b339aa36b662a289 no
+``nqg.spef``   1200         54,075,322 4e0d6b28828ce8801e787229a574809f2fe90627d8ed700cb93b860c3631b1a4 no
 ``nqg.sdc``    1.1 GHz         265,223 2bd7d1d3f365b451adeffd564471c1acfa7c181c14ea858773a37f2c2ce45d56 yes
 ``nqg.sdc``    1200            254,212 0ae8b80e30cb23690240f672cc12f1ae38523a9d4bbec4af95a2c12f78001c07 yes
 ============== ============ ========== ================================================================ =========
