@@ -90,6 +90,8 @@ check                1.1 GHz                                      1200
 
 ``clock-latency`` fails on both grades, as listed in ``signoff/pending`` with the three attempts
 of run 16; its largest changes are on the ungated leaves that the new ungated flops joined.
+``make clock-latency-fails NONFINITE=1`` (and with ``GRADE=1200``) on the same build refused a
+sink planted 10 ps late, as it must, at both grades.
 
 Release runs
 ------------
