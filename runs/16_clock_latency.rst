@@ -96,8 +96,8 @@ worst setup, SS     +7.2 ps                  +4.8 ps
 worst hold, FF      +7.934 ps                +8.704 ps
 =================== ======================== ========================
 
-The new flops sat 0.3 to 4.5 um (cell centre to cell centre) from the sinks that they were grafted onto. The largest changes are now on the ungated leaves that the four
-new ungated flops (``error_flags[5:4]``, status word bits 31:30) joined: each is driven by a
+The new flops sat 0.3 to 4.5 um (cell centre to cell centre) from the sinks that they were
+grafted onto. The largest changes are now on the ungated leaves that the four new ungated flops (``error_flags[5:4]``, status word bits 31:30) joined: each is driven by a
 BUFx4, and the whole leaf moved by +2.0 to +2.7 ps at SS at 1.1 GHz (by +2.5 ps on
 ``clknet_leaf_11_clk`` at 1200), from the new pin and its stub on a weak driver, on top of the
 common +0.85 ps at 1.1 GHz. Every ungated leaf near the engine control has a BUFx4 driver, and
@@ -108,7 +108,8 @@ Outcome
 -------
 
 Attempt 3 is the stage of release 1.2 from commit f140e74: it is best at FF at both grades and
-at SS at 1.1 GHz, and at 1200 SS it is 0.24 ps above attempt 1. The check still fails at SS on
+at SS at 1.1 GHz, and at 1200 SS it is 0.24 ps above attempt 1, which missed the released hold
+figure at 1.1 GHz. The check still fails at SS on
 both grades (+2.73 and +2.65 ps against 2 ps), and the item stays in ``signoff/pending`` with
 these figures and their cause. Not tried: a wider keep-out round the root net, which would have
 rerouted released signal nets beside it, and a leaf choice that measures each candidate's
