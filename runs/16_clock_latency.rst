@@ -97,8 +97,9 @@ worst hold, FF      +7.934 ps                +8.704 ps
 =================== ======================== ========================
 
 The new flops sat 0.3 to 4.5 um (cell centre to cell centre) from the sinks that they were
-grafted onto. The largest changes are now on the ungated leaves that the four new ungated flops (``error_flags[5:4]``, status word bits 31:30) joined: each is driven by a
-BUFx4, and the whole leaf moved by +2.0 to +2.7 ps at SS at 1.1 GHz (by +2.5 ps on
+grafted onto. The largest changes are now on the ungated leaves that the four new ungated flops
+(``error_flags[5:4]``, status word bits 31:30) joined: each is driven by a BUFx4, and the whole
+leaf moved by +2.0 to +2.7 ps at SS at 1.1 GHz (by +2.5 ps on
 ``clknet_leaf_11_clk`` at 1200), from the new pin and its stub on a weak driver, on top of the
 common +0.85 ps at 1.1 GHz. Every ungated leaf near the engine control has a BUFx4 driver, and
 the specification puts those flops on the ungated branch. Gated leaves that gained a flop moved
