@@ -38,6 +38,9 @@ module engine_control
   input  logic [1:0]               r_valid,
   input  logic                     front_end_wake,
   input  logic                     front_end_busy,
+  input  logic                     scale_write,
+  input  logic                     scale_buffer,
+  input  logic [7:0]               scale_data,
 
   // gemv
   output logic                     matrix_allow,
@@ -51,6 +54,7 @@ module engine_control
   input  logic                     tail_done,
   input  logic                     tail_buffer,
   input  logic                     matrix_done,
+  input  logic                     result_nonfinite,
   input  logic                     w_tlast_early,
   input  logic                     w_tlast_missing,
   input  logic                     gemv_wake,
@@ -70,6 +74,13 @@ module engine_control
   logic [BLOCK_COUNT_W-1:0] blocks [2];
   logic [LENGTH_W-1:0]      descriptor_length [2];
   logic [ROWS_TOTAL_W-1:0]  descriptor_rows_total [2];
+  logic [1:0]               buffer_nonfinite;
+
+  // matrices between their last column and their finish
+  logic [2:0]               finishing_nonfinite;
+  logic [1:0]               finishing_count;
+  logic [2:0]               finishing_shifted;
+  logic [1:0]               finishing_slot;
 
   // status
   logic                     vector_open;
@@ -103,7 +114,8 @@ module engine_control
   );
 
   assign config_busy = config_capture || config_acknowledge;
-  assign cfg_clear = config_word[ERROR_W-1:0];
+  assign cfg_clear = {config_word[CONFIG_CLEAR_NONFINITE +: NONFINITE_W],
+                       config_word[CONFIG_CLEAR +: FRAMING_W]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -115,8 +127,11 @@ module engine_control
       cfg_tag <= '0;
     end else if (config_capture) begin
       configured <= 1'b1;
-      {cfg_enable, cfg_length, cfg_rows_total, cfg_epsilon, cfg_tag}
-        <= config_word[CONFIG_W-1:ERROR_W];
+      cfg_enable <= config_word[CONFIG_ENABLE];
+      cfg_length <= config_word[CONFIG_LENGTH +: LENGTH_W];
+      cfg_rows_total <= config_word[CONFIG_ROWS_TOTAL +: ROWS_TOTAL_W];
+      cfg_epsilon <= config_word[CONFIG_EPSILON +: 32];
+      cfg_tag <= config_word[CONFIG_TAG +: 8];
     end
   end
 
@@ -198,6 +213,43 @@ module engine_control
     end
   end
 
+  // Mark a buffer non-finite when a block scale of 0xFF is written for it, and clear the
+  // mark when a vector starts into it.
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      buffer_nonfinite <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (vector_start && vector_buffer == b[0]) begin
+          buffer_nonfinite[b] <= 1'b0;
+        end else if (scale_write && scale_buffer == b[0] && scale_data == 8'hFF) begin
+          buffer_nonfinite[b] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Take the buffer's mark for the matrix at its last column, because the next vector may
+  // clear it before the matrix finishes. Matrices finish in order, so entry 0 is the oldest.
+  assign finishing_shifted = matrix_done ? {1'b0, finishing_nonfinite[2:1]} : finishing_nonfinite;
+  assign finishing_slot = finishing_count - {1'b0, matrix_done};
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      finishing_nonfinite <= '0;
+      finishing_count <= '0;
+    end else begin
+      for (int m = 0; m < 3; m++) begin
+        if (columns_done && finishing_slot == m[1:0]) begin
+          finishing_nonfinite[m] <= buffer_nonfinite[matrix_buffer];
+        end else begin
+          finishing_nonfinite[m] <= finishing_shifted[m];
+        end
+      end
+      finishing_count <= finishing_count + {1'b0, columns_done} - {1'b0, matrix_done};
+    end
+  end
+
   // count vectors and matrices
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -227,6 +279,8 @@ module engine_control
   assign error_events[ERR_A_TLAST_MISSING] = a_tlast_missing;
   assign error_events[ERR_W_TLAST_EARLY] = w_tlast_early;
   assign error_events[ERR_W_TLAST_MISSING] = w_tlast_missing;
+  assign error_events[ERR_X_NONFINITE] = matrix_done && finishing_nonfinite[0];
+  assign error_events[ERR_R_NONFINITE] = matrix_done && result_nonfinite;
   assign error_clear = config_capture ? cfg_clear : '0;
 
   always_ff @(posedge clk) begin
@@ -250,8 +304,13 @@ module engine_control
   end
 
   // form the status word
-  assign status_current = {configured, busy_seen, last_tag, vectors_started,
-                           matrices_finished, error_flags};
+  assign status_current[STATUS_ERROR +: FRAMING_W] = error_flags[FRAMING_W-1:0];
+  assign status_current[STATUS_FINISHED +: 8] = matrices_finished;
+  assign status_current[STATUS_STARTED +: 8] = vectors_started;
+  assign status_current[STATUS_TAG +: 8] = last_tag;
+  assign status_current[STATUS_BUSY] = busy_seen;
+  assign status_current[STATUS_CONFIGURED] = configured;
+  assign status_current[STATUS_ERROR_NONFINITE +: NONFINITE_W] = error_flags[ERROR_W-1:FRAMING_W];
   assign status_differs = status_current != status_word;
 
   // send the status when it changes and once after every configuration word
@@ -308,5 +367,12 @@ module engine_control
     clock_on && matrix_start && !matrix_done |-> matrices_open != 2'd3);
   tail_after_columns: assert property (@(posedge clk) disable iff (rst)
     clock_on && tail_done |-> tail_pending[tail_buffer]);
+
+  // Check the store of finishing matrices. Three is the most that the result FIFO's credits
+  // allow between a last column and the finish.
+  finishing_store_room: assert property (@(posedge clk) disable iff (rst)
+    clock_on && columns_done |-> finishing_count != 2'd3);
+  finishing_store_filled: assert property (@(posedge clk) disable iff (rst)
+    matrix_done |-> finishing_count != 2'd0);
 
 endmodule

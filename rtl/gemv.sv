@@ -35,6 +35,7 @@ module gemv
   output logic                      tail_done,
   output logic                      tail_buffer,
   output logic                      matrix_done,
+  output logic                      result_nonfinite,
   output logic                      w_tlast_early,
   output logic                      w_tlast_missing,
 
@@ -304,21 +305,22 @@ module gemv
 
   // queue and send result beats
   result_egress u_egress (
-    .clk          (clk),
-    .gclk         (gclk),
-    .rst          (rst),
-    .clock_on     (clock_on),
-    .beat_valid   (beat_valid),
-    .beat_data    (result_beat),
-    .beat_last    (result_last),
-    .strip_reserve(strip_reserve),
-    .credit_ok    (credit_ok),
-    .r_tdata      (r_tdata),
-    .r_tvalid     (r_tvalid),
-    .r_tlast      (r_tlast),
-    .r_tready     (r_tready),
-    .matrix_done  (matrix_done),
-    .busy         (egress_busy)
+    .clk             (clk),
+    .gclk            (gclk),
+    .rst             (rst),
+    .clock_on        (clock_on),
+    .beat_valid      (beat_valid),
+    .beat_data       (result_beat),
+    .beat_last       (result_last),
+    .strip_reserve   (strip_reserve),
+    .credit_ok       (credit_ok),
+    .r_tdata         (r_tdata),
+    .r_tvalid        (r_tvalid),
+    .r_tlast         (r_tlast),
+    .r_tready        (r_tready),
+    .matrix_done     (matrix_done),
+    .result_nonfinite(result_nonfinite),
+    .busy            (egress_busy)
   );
 
   assign busy = ingress_busy || broadcast_busy || bank_busy || accumulate_busy

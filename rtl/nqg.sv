@@ -94,6 +94,7 @@ module nqg
   logic                     tail_done;
   logic                     tail_buffer;
   logic                     matrix_done;
+  logic                     result_nonfinite;
   logic                     w_tlast_early;
   logic                     w_tlast_missing;
   logic                     gemv_wake;
@@ -184,6 +185,9 @@ module nqg
     .r_valid           (r_valid),
     .front_end_wake    (front_end_wake),
     .front_end_busy    (front_end_busy),
+    .scale_write       (scale_write),
+    .scale_buffer      (scale_write_address[7]),
+    .scale_data        (scale_write_data),
     .matrix_allow      (matrix_allow),
     .matrix_buffer     (matrix_buffer),
     .matrix_length     (matrix_length),
@@ -195,6 +199,7 @@ module nqg
     .tail_done         (tail_done),
     .tail_buffer       (tail_buffer),
     .matrix_done       (matrix_done),
+    .result_nonfinite  (result_nonfinite),
     .w_tlast_early     (w_tlast_early),
     .w_tlast_missing   (w_tlast_missing),
     .gemv_wake         (gemv_wake),
@@ -307,6 +312,7 @@ module nqg
     .tail_done        (tail_done),
     .tail_buffer      (tail_buffer),
     .matrix_done      (matrix_done),
+    .result_nonfinite (result_nonfinite),
     .w_tlast_early    (w_tlast_early),
     .w_tlast_missing  (w_tlast_missing),
     .pair_read        (pair_read),

@@ -38,10 +38,35 @@ package nqg_pkg;
   localparam logic [31:0] EPSILON_RESET = 32'h3727C5AC;
 
   // error flags
-  localparam int ERROR_W = 4;
+  localparam int ERROR_W = 6;
   localparam int ERR_A_TLAST_EARLY = 0;
   localparam int ERR_A_TLAST_MISSING = 1;
   localparam int ERR_W_TLAST_EARLY = 2;
   localparam int ERR_W_TLAST_MISSING = 3;
+  localparam int ERR_X_NONFINITE = 4;
+  localparam int ERR_R_NONFINITE = 5;
+
+  // Flags 3:0 keep their bits at the bottom of both crossing words, and flags 5:4, which
+  // came later, sit above the top field, so that no earlier field moves.
+  localparam int FRAMING_W = 4;
+  localparam int NONFINITE_W = ERROR_W - FRAMING_W;
+
+  // configuration word fields
+  localparam int CONFIG_CLEAR = 0;
+  localparam int CONFIG_TAG = 4;
+  localparam int CONFIG_EPSILON = 12;
+  localparam int CONFIG_ROWS_TOTAL = 44;
+  localparam int CONFIG_LENGTH = 60;
+  localparam int CONFIG_ENABLE = 73;
+  localparam int CONFIG_CLEAR_NONFINITE = 74;
+
+  // status word fields
+  localparam int STATUS_ERROR = 0;
+  localparam int STATUS_FINISHED = 4;
+  localparam int STATUS_STARTED = 12;
+  localparam int STATUS_TAG = 20;
+  localparam int STATUS_BUSY = 28;
+  localparam int STATUS_CONFIGURED = 29;
+  localparam int STATUS_ERROR_NONFINITE = 30;
 
 endpackage

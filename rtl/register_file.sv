@@ -235,12 +235,18 @@ module register_file
     end else begin
       send_pending <= (send_pending && !config_load)
                    || core_write
-                   || (status_capture && !status_word[STATUS_W-1]);
+                   || (status_capture && !status_word[STATUS_CONFIGURED]);
     end
   end
 
   assign config_load = send_pending && config_idle;
-  assign config_next = {enable, length, rows_total, epsilon, tag, clear_mask};
+  assign config_next[CONFIG_CLEAR +: FRAMING_W] = clear_mask[FRAMING_W-1:0];
+  assign config_next[CONFIG_TAG +: 8] = tag;
+  assign config_next[CONFIG_EPSILON +: 32] = epsilon;
+  assign config_next[CONFIG_ROWS_TOTAL +: ROWS_TOTAL_W] = rows_total;
+  assign config_next[CONFIG_LENGTH +: LENGTH_W] = length;
+  assign config_next[CONFIG_ENABLE] = enable;
+  assign config_next[CONFIG_CLEAR_NONFINITE +: NONFINITE_W] = clear_mask[ERROR_W-1:FRAMING_W];
 
   handshake_source #(
     .WIDTH(CONFIG_W)
@@ -275,8 +281,13 @@ module register_file
       status_error <= '0;
     end else if (status_capture) begin
       status_valid <= 1'b1;
-      {status_configured, status_busy, status_tag, status_started, status_finished,
-       status_error} <= status_word;
+      status_configured <= status_word[STATUS_CONFIGURED];
+      status_busy <= status_word[STATUS_BUSY];
+      status_tag <= status_word[STATUS_TAG +: 8];
+      status_started <= status_word[STATUS_STARTED +: 8];
+      status_finished <= status_word[STATUS_FINISHED +: 8];
+      status_error <= {status_word[STATUS_ERROR_NONFINITE +: NONFINITE_W],
+                       status_word[STATUS_ERROR +: FRAMING_W]};
     end
   end
 

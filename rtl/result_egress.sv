@@ -26,6 +26,7 @@ module result_egress
   input  logic        r_tready,
 
   output logic        matrix_done,
+  output logic        result_nonfinite,
   output logic        busy
 );
 
@@ -47,6 +48,11 @@ module result_egress
   logic                 drain;
   logic                 done_event;
   logic                 done_pending;
+  logic                 beat_nonfinite;
+  logic [2:0]           matrix_nonfinite;
+  logic [1:0]           produced_count;
+  logic [2:0]           matrix_shifted;
+  logic [1:0]           matrix_slot;
 
   assign empty = count == '0;
 
@@ -135,6 +141,44 @@ module result_egress
   end
 
   assign matrix_done = (done_pending || done_event) && clock_on;
+
+  // find an infinity or NaN in any lane of a produced beat
+  always_comb begin
+    beat_nonfinite = 1'b0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (beat_data[16*lane+7 +: 8] == 8'hFF) begin
+        beat_nonfinite = beat_valid;
+      end
+    end
+  end
+
+  // Keep a bit per matrix from its first produced beat to its finish, in matrix order.
+  // Entries below produced_count are complete, and the entry at produced_count collects
+  // the matrix in production. Taking the beats as they enter leaves r_tready's load as
+  // it was, and every produced beat is accepted before its matrix finishes.
+  assign matrix_shifted = matrix_done ? {1'b0, matrix_nonfinite[2:1]} : matrix_nonfinite;
+  assign matrix_slot = produced_count - {1'b0, matrix_done};
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      matrix_nonfinite <= '0;
+      produced_count <= '0;
+    end else begin
+      for (int m = 0; m < 3; m++) begin
+        matrix_nonfinite[m] <= matrix_shifted[m] || (beat_nonfinite && matrix_slot == m[1:0]);
+      end
+      produced_count <= produced_count + {1'b0, beat_valid && beat_last} - {1'b0, matrix_done};
+    end
+  end
+
+  assign result_nonfinite = matrix_nonfinite[0];
   assign busy = !empty || committed != '0 || r_tvalid || spare_valid || done_pending;
+
+  // Check the per-matrix store. With three matrices produced and unfinished, the credits
+  // hold back the next strip, so no beat arrives.
+  result_store_room: assert property (@(posedge clk) disable iff (rst)
+    clock_on && beat_valid |-> produced_count != 2'd3);
+  result_store_filled: assert property (@(posedge clk) disable iff (rst)
+    matrix_done |-> produced_count != 2'd0);
 
 endmodule

@@ -87,6 +87,7 @@ package nqg_job_pkg;
     logic [7:0] elements[];
     logic [31:0] sum;
     logic [31:0] norm;
+    bit nonfinite;
 
     bit started;
     bit loaded;
@@ -141,6 +142,7 @@ package nqg_job_pkg;
       scales = new[length / BLOCK];
       elements = new[length];
       sum = 0;
+      nonfinite = 0;
       for (int b = 0; b < length / BLOCK; b++) begin
         for (int k = 0; k < BLOCK; k++) begin
           block[k] = x[BLOCK * b + k];
@@ -148,6 +150,7 @@ package nqg_job_pkg;
         scales[b] = block_scale(block);
         if (scales[b] == SCALE_NAN) begin
           sum = FP32_NAN;
+          nonfinite = 1;
           for (int k = 0; k < BLOCK; k++) begin
             elements[BLOCK * b + k] = 0;
           end
@@ -171,6 +174,8 @@ package nqg_job_pkg;
     int early_beats[$];
     bit missing_last;
     logic [15:0] expected[];
+    bit x_nonfinite;
+    bit r_nonfinite;
 
     bit started;
     longint first_cycle;
@@ -264,12 +269,20 @@ package nqg_job_pkg;
       return {expected[4 * beat + 3], expected[4 * beat + 2], expected[4 * beat + 1], expected[4 * beat]};
     endfunction
 
-    // Expected results against the vector's quantized elements, scales and r.
+    // ERROR bits 5:4 that the matrix raises when it finishes
+    function logic [1:0] nonfinite_flags();
+      return {r_nonfinite, x_nonfinite};
+    endfunction
+
+    // Expected results against the vector's quantized elements, scales and r,
+    // and the non-finite flags of the matrix.
     function void predict(vector_job vector);
       logic [31:0] partial;
       longint block_total;
       bit nan;
       int base;
+      x_nonfinite = vector.nonfinite;
+      r_nonfinite = 0;
       for (int row = 0; row < rows_total; row++) begin
         partial = 0;
         base = row * length;
@@ -283,6 +296,7 @@ package nqg_job_pkg;
           partial = fp32_add(partial, block_value(block_total, vector.scales[b], nan));
         end
         expected[row] = row_finish(partial, vector.norm, row_scales[row]);
+        r_nonfinite |= bf16_is_nonfinite(expected[row]);
       end
     endfunction
   endclass

@@ -269,6 +269,11 @@ package nqg_model_pkg;
     return upper;
   endfunction
 
+  // BF16 infinity or NaN
+  function automatic bit bf16_is_nonfinite(logic [15:0] value);
+    return value[14:7] == 8'hFF;
+  endfunction
+
   // BF16 to FP32, subnormal as zero
   function automatic logic [31:0] bf16_widen(logic [15:0] value);
     if (value[14:7] == 8'h00) begin

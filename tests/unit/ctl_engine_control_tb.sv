@@ -75,6 +75,10 @@ module ctl_engine_control_tb;
   logic        front_end_busy = 1'b0;
   logic        gemv_wake = 1'b0;
   logic        gemv_busy = 1'b0;
+  logic        scale_write = 1'b0;
+  logic        scale_buffer = 1'b0;
+  logic [7:0]  scale_data = '0;
+  logic        result_nonfinite = 1'b0;
 
   reset_sync u_core_reset (
     .clk    (clk),
@@ -132,6 +136,9 @@ module ctl_engine_control_tb;
     .r_valid           (r_valid),
     .front_end_wake    (front_end_wake),
     .front_end_busy    (front_end_busy),
+    .scale_write       (scale_write),
+    .scale_buffer      (scale_buffer),
+    .scale_data        (scale_data),
     .matrix_allow      (matrix_allow),
     .matrix_buffer     (matrix_buffer),
     .matrix_length     (matrix_length),
@@ -143,6 +150,7 @@ module ctl_engine_control_tb;
     .tail_done         (events[TAIL_DONE]),
     .tail_buffer       (tail_buffer),
     .matrix_done       (events[MATRIX_DONE]),
+    .result_nonfinite  (result_nonfinite),
     .w_tlast_early     (events[W_TLAST_EARLY]),
     .w_tlast_missing   (events[W_TLAST_MISSING]),
     .gemv_wake         (gemv_wake),
@@ -270,6 +278,70 @@ module ctl_engine_control_tb;
     events = '0;
     @(posedge clk);
   endtask
+
+  // write one block scale of a buffer, held for two gated cycles as a waiting write would be
+  task automatic write_scale(input bit buffer, input logic [7:0] value);
+    #1;
+    front_end_busy = 1'b1;
+    while (!clock_on) begin
+      @(posedge clk);
+    end
+    @(posedge gclk);
+    #1;
+    scale_write = 1'b1;
+    scale_buffer = buffer;
+    scale_data = value;
+    repeat (2) @(posedge gclk);
+    #1;
+    scale_write = 1'b0;
+    scale_buffer = !buffer;
+    scale_data = 8'hFF;
+    front_end_busy = 1'b0;
+    @(posedge clk);
+  endtask
+
+  // a one-block vector with the given block scale
+  task automatic load_scaled_vector(input logic [7:0] value);
+    bit buffer;
+    buffer = vector_buffer;
+    check(vector_allow, "vector refused");
+    fire(bit_of(VECTOR_START));
+    write_scale(buffer, value);
+    fire(bit_of(BLOCK_DONE) | bit_of(VECTOR_DONE));
+  endtask
+
+  // the finish of a matrix, with the result side's bit for it
+  task automatic finish_matrix(input bit nonfinite);
+    result_nonfinite = nonfinite;
+    fire(bit_of(MATRIX_DONE));
+    result_nonfinite = 1'b0;
+  endtask
+
+  // A non-finite flag may rise only at the edge that counts a finished matrix.
+  logic [ERROR_W-1:0] flags_seen = '0;
+  logic [7:0]         finished_seen = '0;
+
+  always @(negedge clk) begin
+    logic [ERROR_W-1:0] flags;
+    logic [7:0] finished;
+    flags = u_engine_control.error_flags;
+    finished = u_engine_control.matrices_finished;
+    if (rst_n && !rst && (flags[ERR_R_NONFINITE:ERR_X_NONFINITE]
+                          & ~flags_seen[ERR_R_NONFINITE:ERR_X_NONFINITE]) != '0) begin
+      check(finished != finished_seen, $sformatf("flags %b rose without a finished matrix", flags));
+    end
+    flags_seen = flags;
+    finished_seen = finished;
+  end
+
+  // record clears that reach the core while the root gate is closed
+  logic [1:0] closed_clears = '0;
+
+  always @(posedge clk) begin
+    if (!rst && u_engine_control.config_capture && !clock_on) begin
+      closed_clears |= u_engine_control.cfg_clear[ERR_R_NONFINITE:ERR_X_NONFINITE];
+    end
+  end
 
   // core copy against the APB registers
   task automatic check_copies(input string when);
@@ -577,6 +649,159 @@ module ctl_engine_control_tb;
       settle();
       expect_register(ADDR_STATUS, 32'h0000_0003, "STATUS after presetn at another ratio");
     end
+
+    // non-finite flags from the buffers' scales and the result side
+    $display("ctl_engine_control: non-finite flags");
+    clk_half = 454;
+    pclk_half = 5000;
+    pulse_resets(1'b1, 1'b1);
+    settle();
+    settle();
+    configure(32, 32, 5);
+    tail_buffer = 1'b0;
+    r_valid = 2'b11;
+
+    // vector n finite, vector n+1 non-finite loaded while matrix n runs, and the last column
+    // of n+1 in the cycle in which n finishes
+    load_scaled_vector(8'h7F);
+    fire(bit_of(MATRIX_START));
+    load_scaled_vector(8'hFF);
+    fire(bit_of(COLUMNS_DONE));
+    tail_buffer = 1'b0;
+    fire(bit_of(TAIL_DONE));
+    fire(bit_of(MATRIX_START));
+    fire(bit_of(COLUMNS_DONE) | bit_of(MATRIX_DONE));
+    settle();
+    expect_register(ADDR_ERROR, 32'h0000_0000, "ERROR after finite matrix n");
+    expect_register(ADDR_COUNTS, 32'h0000_0102, "COUNTS after matrix n");
+    tail_buffer = 1'b1;
+    fire(bit_of(TAIL_DONE));
+    settle();
+    expect_register(ADDR_ERROR, 32'h0000_0000, "ERROR before matrix n+1 finishes");
+    finish_matrix(1'b0);
+    settle();
+    expect_register(ADDR_ERROR, 32'h0000_0010, "ERROR after non-finite matrix n+1");
+    expect_register(ADDR_COUNTS, 32'h0000_0202, "COUNTS after matrix n+1");
+
+    // clear with the engine idle and the root gate closed
+    check(!clock_on, "gate open while idle");
+    write_register(ADDR_ERROR, 32'h0000_0010);
+    settle();
+    expect_register(ADDR_ERROR, 32'h0000_0000, "ERROR after clearing bit 4 while idle");
+
+    // three matrices between their last column and their finish; the buffer of the first is
+    // loaded again before it finishes
+    load_scaled_vector(8'hFF);
+    load_scaled_vector(8'h10);
+    fire(bit_of(MATRIX_START));
+    fire(bit_of(COLUMNS_DONE));
+    tail_buffer = 1'b0;
+    fire(bit_of(TAIL_DONE));
+    load_scaled_vector(8'h10);
+    fire(bit_of(MATRIX_START));
+    fire(bit_of(COLUMNS_DONE));
+    tail_buffer = 1'b1;
+    fire(bit_of(TAIL_DONE));
+    fire(bit_of(MATRIX_START));
+    fire(bit_of(COLUMNS_DONE));
+    tail_buffer = 1'b0;
+    fire(bit_of(TAIL_DONE));
+    check(u_engine_control.finishing_count == 2'd3, "three matrices not held");
+    finish_matrix(1'b0);
+    settle();
+    expect_register(ADDR_ERROR, 32'h0000_0010, "ERROR after the first of three");
+    write_register(ADDR_ERROR, 32'h0000_0030);
+    settle();
+    finish_matrix(1'b1);
+    settle();
+    expect_register(ADDR_ERROR, 32'h0000_0020, "ERROR after the second of three");
+    write_register(ADDR_ERROR, 32'h0000_0020);
+    settle();
+    expect_register(ADDR_ERROR, 32'h0000_0000, "ERROR after clearing bit 5");
+    finish_matrix(1'b1);
+    settle();
+    expect_register(ADDR_ERROR, 32'h0000_0020, "ERROR after the third of three");
+    expect_register(ADDR_COUNTS, 32'h0000_0505, "COUNTS after five matrices");
+    check(!clock_on, "gate open while idle");
+    write_register(ADDR_ERROR, 32'h0000_0020);
+    settle();
+    expect_register(ADDR_ERROR, 32'h0000_0000, "ERROR after clearing bit 5 while idle");
+    check(closed_clears == 2'b11, $sformatf("clears %b arrived with the gate closed", closed_clears));
+
+    // a clear and a new event of each flag in one cycle
+    load_scaled_vector(8'hFF);
+    fire(bit_of(MATRIX_START));
+    fire(bit_of(COLUMNS_DONE));
+    tail_buffer = 1'b1;
+    fire(bit_of(TAIL_DONE));
+    finish_matrix(1'b1);
+    settle();
+    expect_register(ADDR_ERROR, 32'h0000_0030, "ERROR with both flags");
+    load_scaled_vector(8'hFF);
+    fire(bit_of(MATRIX_START));
+    fire(bit_of(COLUMNS_DONE));
+    tail_buffer = 1'b0;
+    fire(bit_of(TAIL_DONE));
+    front_end_busy = 1'b1;
+    fork
+      begin
+        write_register(ADDR_ERROR, 32'h0000_0030);
+      end
+      begin
+        @(posedge u_engine_control.config_capture);
+        @(negedge clk);
+        events[MATRIX_DONE] = 1'b1;
+        result_nonfinite = 1'b1;
+        @(posedge gclk);
+        #1;
+        check(u_engine_control.matrices_finished == 8'd7, "matrix not counted in the clear cycle");
+        events[MATRIX_DONE] = 1'b0;
+        result_nonfinite = 1'b0;
+      end
+    join
+    front_end_busy = 1'b0;
+    settle();
+    expect_register(ADDR_ERROR, 32'h0000_0030, "ERROR bits 5:4 set again in their clear cycle");
+    write_register(ADDR_ERROR, 32'h0000_0020);
+    settle();
+    expect_register(ADDR_ERROR, 32'h0000_0010, "ERROR after clearing bit 5 alone");
+
+    // a finish pulse that waits for the gate counts once
+    write_register(ADDR_ERROR, 32'h0000_0010);
+    settle();
+    load_scaled_vector(8'h00);
+    fire(bit_of(MATRIX_START));
+    fire(bit_of(COLUMNS_DONE));
+    tail_buffer = 1'b1;
+    fire(bit_of(TAIL_DONE));
+    result_nonfinite = 1'b1;
+    fire_and_close(bit_of(MATRIX_DONE));
+    result_nonfinite = 1'b0;
+    settle();
+    expect_register(ADDR_ERROR, 32'h0000_0020, "ERROR after a finish in the last open cycle");
+    expect_register(ADDR_COUNTS, 32'h0000_0808, "COUNTS after eight matrices");
+    write_register(ADDR_ERROR, 32'h0000_0010);
+    settle();
+    expect_register(ADDR_ERROR, 32'h0000_0020, "ERROR bit 5 kept by a clear of bit 4");
+
+    // presetn keeps the flags in the core, and the APB side shows them again with the next word
+    pulse_resets(1'b0, 1'b1);
+    while (prst) begin
+      @(posedge pclk);
+    end
+    @(posedge pclk);
+    #1;
+    check(u_register_file.status_error == '0, "APB flags kept over presetn");
+    check(u_engine_control.error_flags[ERR_R_NONFINITE], "presetn cleared the core's flag");
+    settle();
+    expect_register(ADDR_ERROR, 32'h0000_0020, "ERROR after presetn and the next status word");
+
+    // rst_n clears them
+    pulse_resets(1'b1, 1'b0);
+    settle();
+    settle();
+    check(u_engine_control.error_flags == '0, "flags kept over rst_n");
+    expect_register(ADDR_ERROR, 32'h0000_0000, "ERROR after rst_n");
 
     if (errors == 0) begin
       $display("ctl_engine_control: PASS");

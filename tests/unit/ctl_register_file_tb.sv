@@ -103,7 +103,8 @@ module ctl_register_file_tb;
     if (config_capture && !rst) begin
       words_received++;
       last_config = config_word;
-      clears_received = clears_received | config_word[ERROR_W-1:0];
+      clears_received = clears_received | {config_word[CONFIG_CLEAR_NONFINITE +: NONFINITE_W],
+                                           config_word[CONFIG_CLEAR +: FRAMING_W]};
     end
   end
 
@@ -184,7 +185,14 @@ module ctl_register_file_tb;
   function automatic logic [CONFIG_W-1:0] expected_config(
     input logic enable, input logic [12:0] length, input logic [15:0] rows_total,
     input logic [31:0] epsilon, input logic [7:0] tag);
-    return {enable, length, rows_total, epsilon, tag, 4'b0000};
+    return {2'b00, enable, length, rows_total, epsilon, tag, 4'b0000};
+  endfunction
+
+  // a status word in its field order, flags 5:4 above the configured bit
+  function automatic logic [STATUS_W-1:0] status(
+    input logic configured, input logic busy, input logic [7:0] tag, input logic [7:0] started,
+    input logic [7:0] finished, input logic [ERROR_W-1:0] flags);
+    return {flags[5:4], configured, busy, tag, started, finished, flags[3:0]};
   endfunction
 
   initial begin
@@ -277,30 +285,53 @@ module ctl_register_file_tb;
     write_register(12'h014, 32'h0000_0004, 1'b0);
     write_register(12'h014, 32'hFFFF_FFF8, 1'b0);
     settle();
-    check(clears_received == 4'b1101, $sformatf("clears %b", clears_received));
-    check(last_config[3:0] == 4'b1100,
+    check(clears_received == 6'b111101, $sformatf("clears %b", clears_received));
+    check(last_config[3:0] == 4'b1100 && last_config[75:74] == 2'b11,
           "a clear request repeated in a later word");
     write_register(12'h000, 32'd1, 1'b0);
     settle();
-    check(last_config[3:0] == 4'b0000, "a clear request repeated after it was sent");
+    check(last_config[3:0] == 4'b0000 && last_config[75:74] == 2'b00,
+          "a clear request repeated after it was sent");
+    check(last_config[73:4] == expected_config(1'b1, 13'd32, 16'd32, 32'h3F80_0000, 8'd4) >> 4,
+          "a clear moved a configuration field");
+    clears_received = '0;
+    write_register(12'h014, 32'h0000_0020, 1'b0);
+    settle();
+    check(clears_received == 6'b100000 && last_config[75:74] == 2'b10,
+          $sformatf("clear of bit 5 alone: clears %b", clears_received));
+    write_register(12'h014, 32'h0000_0010, 1'b0);
+    settle();
+    check(last_config[75:74] == 2'b01 && last_config[3:0] == 4'b0000, "clear of bit 4 alone");
 
     // status: nothing shows until a word arrives, then it shows as sent
     $display("ctl_register_file: status words");
     read_register(12'h018, 32'd0, 1'b0);
     count = words_received;
-    send_status({1'b1, 1'b1, 8'hC3, 8'h12, 8'h34, 4'b1010});
+    send_status(status(1'b1, 1'b1, 8'hC3, 8'h12, 8'h34, 6'b001010));
     read_register(12'h018, 32'h0000_C307, 1'b0);
     read_register(12'h01C, 32'h0000_3412, 1'b0);
     read_register(12'h014, 32'h0000_000A, 1'b0);
     check(words_received == count, "configured status caused a configuration word");
 
+    // the non-finite flags read at 5:4 and are not taken for the configured bit
+    send_status(status(1'b1, 1'b0, 8'h5C, 8'h21, 8'h43, 6'b100000));
+    read_register(12'h014, 32'h0000_0020, 1'b0);
+    read_register(12'h018, 32'h0000_5C03, 1'b0);
+    read_register(12'h01C, 32'h0000_4321, 1'b0);
+    send_status(status(1'b1, 1'b0, 8'h5C, 8'h21, 8'h44, 6'b010001));
+    read_register(12'h014, 32'h0000_0011, 1'b0);
+    read_register(12'h01C, 32'h0000_4421, 1'b0);
+    settle();
+    check(words_received == count, "a status with flags 5:4 caused a configuration word");
+
     // a status with no configuration makes the APB side send one
-    send_status({1'b0, 1'b0, 8'h00, 8'h00, 8'h00, 4'b0000});
+    send_status(status(1'b0, 1'b0, 8'h00, 8'h00, 8'h00, 6'b110000));
     settle();
     check(words_received == count + 1, "no configuration sent for an unconfigured core");
     check(last_config == expected_config(1'b1, 13'd32, 16'd32, 32'h3F80_0000, 8'd4),
           "resent configuration");
     read_register(12'h018, 32'h0000_0001, 1'b0);
+    read_register(12'h014, 32'h0000_0030, 1'b0);
 
     // presetn alone: values return to reset, status hidden, reset word sent
     $display("ctl_register_file: presetn alone");

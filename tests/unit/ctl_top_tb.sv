@@ -93,17 +93,29 @@ module ctl_top_tb;
   int unsigned result_wrong = 0;
 
   bit started = 1'b0;
+  bit check_values = 1'b1;
+  int unsigned ready_limit = '1;
 
   always @(negedge clk) begin
+    r_tready = result_beats < ready_limit;
     if (started && r_tvalid && r_tready) begin
       result_beats++;
       if (r_tlast) begin
         result_last++;
       end
-      if (r_tdata != {4{16'h4200}}) begin
+      if (check_values && r_tdata != {4{16'h4200}}) begin
         $display("ctl_top: result %h at %0t ps", r_tdata, $time);
         result_wrong++;
       end
+    end
+  end
+
+  // record the non-finite events of each finished matrix
+  logic [1:0] finish_flags [$];
+
+  always @(posedge clk) begin
+    if (!u_dut.rst && u_dut.matrix_done) begin
+      finish_flags.push_back(u_dut.u_engine_control.error_events[ERR_R_NONFINITE:ERR_X_NONFINITE]);
     end
   end
 
@@ -151,12 +163,17 @@ module ctl_top_tb;
 
   // a vector of ones, d = 32, cut short by abort
   bit abort = 1'b0;
+  int special_beat = -1;
+  logic [15:0] special_value = 16'h7F80;
 
   task automatic send_vector();
     for (int beat = 0; beat < 8 && !abort; beat++) begin
       @(negedge clk);
       a_tvalid = 1'b1;
       a_tdata = {4{16'h3F80}};
+      if (beat == special_beat) begin
+        a_tdata[63:48] = special_value;
+      end
       a_tlast = beat == 7;
       while (!a_tready && !abort) begin
         @(negedge clk);
@@ -169,6 +186,8 @@ module ctl_top_tb;
   endtask
 
   // a 32 x 32 matrix of ones with unit row scales
+  int nan_weight_beat = -1;
+
   task automatic send_matrix();
     localparam int STRIP_BEATS = HEADER_BEATS + 32 / COLUMNS_PER_BEAT;
     localparam int MATRIX_BEATS = (32 / ROWS) * STRIP_BEATS;
@@ -176,6 +195,9 @@ module ctl_top_tb;
       @(negedge clk);
       w_tvalid = 1'b1;
       w_tdata = (beat % STRIP_BEATS < HEADER_BEATS) ? {16{16'h3F80}} : {32{8'h38}};
+      if (beat == nan_weight_beat) begin
+        w_tdata[7:0] = 8'h7F;
+      end
       w_tlast = beat == MATRIX_BEATS - 1;
       while (!w_tready) begin
         @(negedge clk);
@@ -313,6 +335,100 @@ module ctl_top_tb;
     expect_register(ADDR_COUNTS, 32'h0000_0202, "COUNTS after presetn");
     expect_register(ADDR_LENGTH, 32'd1024, "LENGTH after presetn");
     check(!a_tready, "vector accepted with ENABLE = 0 after presetn");
+
+    // non-finite vector n+1 loaded while matrix n runs; the runtime reads and clears after n
+    $display("ctl_top: non-finite flags");
+    write_register(ADDR_LENGTH, 32);
+    write_register(ADDR_ROWS_TOTAL, 32);
+    write_register(ADDR_CONTROL, 1);
+    settle();
+    check_values = 1'b0;
+    result_beats = 0;
+    result_last = 0;
+    finish_flags.delete();
+    ready_limit = 8;
+    fork
+      begin
+        send_vector();
+        special_beat = 7;
+        send_vector();
+        special_beat = -1;
+      end
+      repeat (2) send_matrix();
+    join
+    wait_results(8);
+    settle();
+    expect_register(ADDR_COUNTS, 32'h0000_0304, "COUNTS after matrix n");
+    expect_register(ADDR_ERROR, 32'h0000_0000, "ERROR after finite matrix n");
+    write_register(ADDR_ERROR, 32'h0000_0030);
+    settle();
+    ready_limit = '1;
+    wait_results(16);
+    settle();
+    expect_register(ADDR_COUNTS, 32'h0000_0404, "COUNTS after matrix n+1");
+    expect_register(ADDR_ERROR, 32'h0000_0030, "ERROR after non-finite matrix n+1");
+    check(finish_flags.size() == 2 && finish_flags[0] == 2'b00 && finish_flags[1] == 2'b11,
+          "flags not raised by the finish of matrix n+1");
+
+    // a NaN weight raises R_NONFINITE alone, and a clear with the gate closed reaches the flags
+    check(!u_dut.clock_on, "root gate open while idle");
+    write_register(ADDR_ERROR, 32'h0000_0030);
+    settle();
+    expect_register(ADDR_ERROR, 32'h0000_0000, "ERROR after a clear while idle");
+    nan_weight_beat = 30;
+    fork
+      send_vector();
+      send_matrix();
+    join
+    nan_weight_beat = -1;
+    wait_results(24);
+    settle();
+    expect_register(ADDR_ERROR, 32'h0000_0020, "ERROR after a NaN weight");
+    check(!u_dut.clock_on, "root gate open after a flagged matrix");
+    write_register(ADDR_ERROR, 32'h0000_0020);
+    settle();
+    expect_register(ADDR_ERROR, 32'h0000_0000, "ERROR after clearing bit 5 while idle");
+
+    // three matrices wait between their last column and their finish, one beat short of the
+    // first finish
+    finish_flags.delete();
+    ready_limit = 24 + 7;
+    fork
+      begin
+        special_beat = 0;
+        send_vector();
+        special_beat = -1;
+        send_vector();
+        special_beat = 3;
+        special_value = 16'hFFC0;
+        send_vector();
+        special_beat = -1;
+        special_value = 16'h7F80;
+      end
+      repeat (3) send_matrix();
+    join
+    repeat (200) @(posedge clk);
+    check(u_dut.u_engine_control.finishing_count == 2'd3, "three matrices not held");
+    check(u_dut.u_gemv.u_egress.produced_count == 2'd3, "three produced matrices not held");
+    ready_limit = '1;
+    wait_results(48);
+    settle();
+    check(finish_flags.size() == 3 && finish_flags[0] == 2'b11 && finish_flags[1] == 2'b00
+          && finish_flags[2] == 2'b11, "flags of three held matrices");
+    expect_register(ADDR_ERROR, 32'h0000_0030, "ERROR after three held matrices");
+
+    // presetn keeps the flags in the core; rst_n clears them
+    presetn = 1'b0;
+    #70000;
+    presetn = 1'b1;
+    settle();
+    expect_register(ADDR_ERROR, 32'h0000_0030, "ERROR after presetn");
+    rst_n = 1'b0;
+    #70000;
+    rst_n = 1'b1;
+    settle();
+    expect_register(ADDR_ERROR, 32'h0000_0000, "ERROR after rst_n");
+    check_values = 1'b1;
 
     settle();
     if (errors == 0) begin

@@ -15,6 +15,8 @@ module gemv_tb;
     bit special;
     int early_beat;
     bit drop_last;
+    bit nan_weight;
+    bit nan_vector;
   } matrix_config_t;
 
   typedef struct {
@@ -57,6 +59,7 @@ module gemv_tb;
   logic         tail_done;
   logic         tail_buffer;
   logic         matrix_done;
+  logic         result_nonfinite;
   logic         w_tlast_early;
   logic         w_tlast_missing;
   logic         pair_read;
@@ -113,6 +116,10 @@ module gemv_tb;
   int             gate_drop_percent = 0;
   int             abort_after = 0;
   int             run_start = 0;
+  bit             accepted_nonfinite = 0;
+  bit             finished_nonfinite [$];
+  int             nonfinite_count = 0;
+  int             stored_max = 0;
 
   // engine model state
   logic [1:0]     loaded;
@@ -186,6 +193,7 @@ module gemv_tb;
       vector_scales[m][b] = 8'($urandom_range(110, 140));
       if (c.special && b == 1) vector_scales[m][b] = 8'h00;
       if (c.special && m % 2 == 1 && b == blocks_per_row - 1) vector_scales[m][b] = 8'hFF;
+      if (c.nan_vector && b == 0) vector_scales[m][b] = 8'hFF;
     end
     if (c.special) begin
       for (int k = 0; k < 32 && k < c.d; k++) begin
@@ -200,6 +208,9 @@ module gemv_tb;
         weights[i][k] = random_e4m3(0);
         if (c.special && $urandom_range(0, 300) == 0) weights[i][k] = {1'($urandom), 7'h7F};
       end
+    end
+    if (c.nan_weight) begin
+      weights[c.rows_total - 1][c.d - 1] = 8'h7F;
     end
     beat_index = 0;
     for (int s = 0; s < strips; s++) begin
@@ -447,6 +458,13 @@ module gemv_tb;
       if (r_tvalid && presented < 0) presented = cycle;
       if (r_tvalid && r_tready) begin
         result_t e;
+        for (int lane = 0; lane < 4; lane++) begin
+          if (r_tdata[16*lane+7 +: 8] == 8'hFF) accepted_nonfinite = 1;
+        end
+        if (r_tlast) begin
+          finished_nonfinite.push_back(accepted_nonfinite);
+          accepted_nonfinite = 0;
+        end
         if (result_pointer >= expected.size()) begin
           $display("ERROR cycle %0d: unexpected result beat %h", cycle, r_tdata);
           errors++;
@@ -473,6 +491,22 @@ module gemv_tb;
         result_pointer++;
         presented = -1;
       end
+      if (matrix_done) begin
+        if (finished_nonfinite.size() == 0) begin
+          $display("ERROR cycle %0d: matrix_done before its last result beat", cycle);
+          errors++;
+        end else begin
+          bit nonfinite;
+          nonfinite = finished_nonfinite.pop_front();
+          if (result_nonfinite !== nonfinite) begin
+            $display("ERROR cycle %0d: result_nonfinite %b at matrix_done, accepted beats give %b",
+                     cycle, result_nonfinite, nonfinite);
+            errors++;
+          end
+          if (nonfinite) nonfinite_count++;
+        end
+      end
+      if (int'(dut.u_egress.produced_count) > stored_max) stored_max = int'(dut.u_egress.produced_count);
       held_valid <= r_tvalid && !r_tready;
       held_data <= r_tdata;
       held_last <= r_tlast;
@@ -483,6 +517,78 @@ module gemv_tb;
       end
     end
   end
+
+  // result FIFO alone, with beats placed in chosen cycles
+  logic        egress_beat_valid = 1'b0;
+  logic [63:0] egress_beat_data = '0;
+  logic        egress_beat_last = 1'b0;
+  logic        egress_reserve = 1'b0;
+  logic        egress_ready = 1'b1;
+  logic        egress_credit;
+  logic [63:0] egress_data;
+  logic        egress_valid;
+  logic        egress_last;
+  logic        egress_done;
+  logic        egress_nonfinite;
+  logic        egress_busy;
+  bit          egress_expected [$];
+  int          egress_finished = 0;
+
+  result_egress u_egress_alone (
+    .clk             (clk),
+    .gclk            (clk),
+    .rst             (rst),
+    .clock_on        (1'b1),
+    .beat_valid      (egress_beat_valid),
+    .beat_data       (egress_beat_data),
+    .beat_last       (egress_beat_last),
+    .strip_reserve   (egress_reserve),
+    .credit_ok       (egress_credit),
+    .r_tdata         (egress_data),
+    .r_tvalid        (egress_valid),
+    .r_tlast         (egress_last),
+    .r_tready        (egress_ready),
+    .matrix_done     (egress_done),
+    .result_nonfinite(egress_nonfinite),
+    .busy            (egress_busy)
+  );
+
+  always @(posedge clk) begin
+    if (!rst && egress_done) begin
+      if (egress_expected.size() == 0) begin
+        $display("ERROR egress: a finish with no matrix sent");
+        errors++;
+      end else if (egress_nonfinite !== egress_expected.pop_front()) begin
+        $display("ERROR egress: matrix %0d finishes with result_nonfinite %b", egress_finished,
+                 egress_nonfinite);
+        errors++;
+      end
+      egress_finished++;
+    end
+  end
+
+  // one matrix of four beats, one a cycle, with a NaN or an infinity in the given beat (4 for
+  // none); the next matrix may follow in the next cycle
+  task automatic egress_matrix(input int nan_beat);
+    egress_expected.push_back(nan_beat < 4);
+    for (int b = 0; b < 4; b++) begin
+      @(negedge clk);
+      egress_beat_valid = 1'b1;
+      egress_beat_data = {4{16'h3F80 + 16'(b)}};
+      if (b == nan_beat) begin
+        egress_beat_data[16*b +: 16] = (b % 2 == 0) ? 16'h7FC0 : 16'hFF80;
+      end
+      egress_beat_last = (b == 3);
+      egress_reserve = (b == 0);
+    end
+  endtask
+
+  task automatic egress_stop();
+    @(negedge clk);
+    egress_beat_valid = 1'b0;
+    egress_beat_last = 1'b0;
+    egress_reserve = 1'b0;
+  endtask
 
   // clear the state of the previous test
   task automatic clear(input string name);
@@ -506,6 +612,10 @@ module gemv_tb;
     columns_count = 0;
     running = 0;
     vector_next = 0;
+    accepted_nonfinite = 0;
+    finished_nonfinite.delete();
+    nonfinite_count = 0;
+    stored_max = 0;
     $display("RUN %s", name);
   endtask
 
@@ -591,6 +701,8 @@ module gemv_tb;
     c.special = 0;
     c.early_beat = -1;
     c.drop_last = 0;
+    c.nan_weight = 0;
+    c.nan_vector = 0;
     return c;
   endfunction
 
@@ -701,6 +813,70 @@ module gemv_tb;
         passed = 0;
       end
       report("special", passed);
+    end
+
+    // short matrices held back by the result stream, so that three wait for their finish, with
+    // non-finite results in some of them
+    if (only == "all" || only == "nonfinite") begin
+      for (int pass = 0; pass < 2; pass++) begin
+        clear("nonfinite");
+        for (int m = 0; m < 12; m++) begin
+          c = plain(32, 32);
+          c.nan_weight = (m % 4 == 1);
+          c.nan_vector = (m % 4 == 2) || (m == 7);
+          config_list.push_back(c);
+        end
+        w_valid_percent = 100;
+        r_ready_percent = (pass == 0) ? 5 : 60;
+        r_stall_period = (pass == 0) ? 30 : 0;
+        check_latency = 0;
+        go("nonfinite", 40000, passed);
+        $display("FIGURE result_store_max %0d", stored_max);
+        if (nonfinite_count != 7 || (pass == 0 && stored_max != 3)) begin
+          $display("ERROR nonfinite: %0d non-finite matrices of 7, at most %0d held", nonfinite_count,
+                   stored_max);
+          passed = 0;
+        end
+        report("nonfinite", passed);
+      end
+    end
+
+    // the per-matrix bits of the result FIFO: a non-finite beat in the cycle of the previous
+    // matrix's finish, and three matrices held
+    if (only == "all" || only == "egress") begin
+      int errors_before;
+      clear("egress");
+      errors_before = errors;
+      rst = 1'b1;
+      repeat (4) @(posedge clk);
+      rst <= 1'b0;
+      egress_ready = 1'b1;
+      egress_finished = 0;
+      egress_matrix(4);
+      egress_matrix(0);
+      egress_matrix(4);
+      egress_matrix(3);
+      egress_stop();
+      repeat (4) @(posedge clk);
+      #0.1;
+      egress_ready = 1'b0;
+      egress_matrix(1);
+      egress_matrix(4);
+      egress_matrix(2);
+      egress_stop();
+      repeat (8) @(posedge clk);
+      if (u_egress_alone.produced_count != 2'd3) begin
+        $display("ERROR egress: %0d matrices held, expected 3", u_egress_alone.produced_count);
+        errors++;
+      end
+      #0.1;
+      egress_ready = 1'b1;
+      repeat (40) @(posedge clk);
+      if (egress_finished != 7 || egress_busy) begin
+        $display("ERROR egress: %0d of 7 matrices finished", egress_finished);
+        errors++;
+      end
+      report("egress", errors == errors_before);
     end
 
     // random closures of the root gate while work is in flight
