@@ -160,45 +160,10 @@ $(RESULTS)/6_final.gds: $(KEYS)/final.key
 .PHONY: final
 final: $(RESULTS)/6_final.gds
 
-# Patched copy of the sources for release 1.2: rtl/, tb/ and tests/ as released, with the patches
-# of the non-finite flags applied. The copy is remade when a source or a patch changes.
-NONFINITE_SRC := build/nonfinite/src
-NONFINITE_PATCHES := eco/nonfinite/rtl.patch eco/nonfinite/tb.patch eco/nonfinite/units.patch
-NONFINITE_SOURCES = $(sort $(shell find rtl tb tests -type f))
-
-build/nonfinite/keys/src.key: FORCE
-	$(call write_key,$@,$(NONFINITE_SOURCES) $(wildcard $(NONFINITE_PATCHES)),$(NONFINITE_PATCHES))
-
-$(NONFINITE_SRC)/applied: build/nonfinite/keys/src.key
-	rm -rf $(NONFINITE_SRC)
-	mkdir -p $(NONFINITE_SRC)
-	cp -r rtl tb tests $(NONFINITE_SRC)/
-	for patch in $(NONFINITE_PATCHES); do \
-	  test -f $$patch || { echo "Patch $$patch is missing"; exit 1; }; \
-	  echo "Applying $$patch"; \
-	  patch -p1 --no-backup-if-mismatch -s -d $(NONFINITE_SRC) < $$patch || exit 1; \
-	done
-	touch $@
-
-.PHONY: nonfinite-src
-nonfinite-src: $(NONFINITE_SRC)/applied
-
 # leakage-recovery ECO on the closed database, from the parasitics of the block's sign-off
 SIGNOFF_OUT := $(BUILD)/signoff
 ECO_SIGNOFF_OUT := build/eco$(GRADE_SUFFIX)/signoff
 include eco/eco.mk
-
-# Release 1.2: the functional ECO of the non-finite flags on the Vt-recovered database and the
-# parasitics of its sign-off. NONFINITE=1 points the views and the own checks at its layout.
-NONFINITE ?=
-NONFINITE_SUFFIX := $(if $(NONFINITE),_nonfinite)
-NONFINITE_DIR := build/nonfinite$(GRADE_SUFFIX)
-NONFINITE_RESULTS := $(NONFINITE_DIR)/results
-NONFINITE_SYNTH := $(NONFINITE_DIR)/synth/$(DESIGN_NAME).v
-NONFINITE_DESIGN_JSON := design$(GRADE_SUFFIX)_nonfinite.json
-NONFINITE_CONFIG := $(CONFIG_NAME)-nonfinite
-NONFINITE_SIGNOFF_OUT := $(NONFINITE_DIR)/signoff
-include eco/nonfinite.mk
 
 # checks of the placed design
 .PHONY: check-floorplan check-floorplan-fails place-report picture equivalence early
@@ -225,15 +190,14 @@ check-floorplan-fails: $(RESULTS)/3_place.odb
 endif
 
 # The picture of the final layout for the documents must stay under 300 KB, so its colours are cut to 32.
-# With NONFINITE=1 the picture marks the cells that the functional ECO added.
-PICTURE_SOURCE ?= $(if $(NONFINITE),$(NONFINITE_RESULTS),$(ECO_RESULTS))
-PICTURE_MARK := $(if $(NONFINITE),$(NONFINITE_RESULTS)/cells_added.txt)
-PICTURE := doc/layout$(GRADE_SUFFIX)$(NONFINITE_SUFFIX).png
+PICTURE_SOURCE ?= $(ECO_RESULTS)
+PICTURE_MARK ?=
+PICTURE := doc/layout$(GRADE_SUFFIX).png
 picture: $(PICTURE_SOURCE)/6_final.gds
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_DEF=$(PICTURE_SOURCE)/6_final.def PICTURE_PNG=$(BUILD)/6_final$(NONFINITE_SUFFIX).png \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_DEF=$(PICTURE_SOURCE)/6_final.def PICTURE_PNG=$(BUILD)/6_final.png \
 	  PICTURE_WIDTH=800 PICTURE_MARK=$(PICTURE_MARK) PICTURE_MARK_OUT=$(BUILD)/6_final_marks.tsv \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/picture.tcl
-	python3 flow/scripts/palette.py $(BUILD)/6_final$(NONFINITE_SUFFIX).png $(PICTURE) 32 \
+	python3 flow/scripts/palette.py $(BUILD)/6_final.png $(PICTURE) 32 \
 	  $(if $(PICTURE_MARK),$(BUILD)/6_final_marks.tsv)
 	@size=$$(stat -c %s $(PICTURE)); test $$size -le 307200 || { echo "$(PICTURE) has $$size bytes, over 300 KB"; exit 1; }
 
@@ -248,9 +212,7 @@ early: $(RESULTS)/3_place.odb
 # one before, and the target fails at the end if any did; the own checks run with -k, so that one
 # failing check does not keep the others from running. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv from both whole runs, and SIGNOFF_FLAGS=--release judges the release bars.
-OWN_CHECKS ?= $(if $(NONFINITE),scan-shift reset-x vt-mix core-clocks clock-latency power-idle check-models \
-  nonfinite-equivalence,\
-  scan-shift reset-x vt-mix vt-mix-block core-clocks power-idle power-idle-block leakage check-models)
+OWN_CHECKS ?= scan-shift reset-x vt-mix vt-mix-block core-clocks power-idle power-idle-block leakage check-models
 
 .PHONY: signoff signoff-block signoff-eco own-checks
 # make signoff takes every grade in turn, or the one that GRADE names.
@@ -271,10 +233,6 @@ signoff-grade: $(SYNTH_NETLIST) $(RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory eco views || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	$(MAKE) --no-print-directory -k -j 3 own-checks || status=1; \
-	$(MAKE) --no-print-directory nonfinite || status=1; \
-	$(MAKE) --no-print-directory views NONFINITE=1 || status=1; \
-	$(MAKE) --no-print-directory signoff-nonfinite || status=1; \
-	$(MAKE) --no-print-directory -k -j 3 own-checks NONFINITE=1 || status=1; \
 	exit $$status
 
 signoff-block: $(SYNTH_NETLIST) $(RESULTS)/6_final.gds
@@ -282,19 +240,6 @@ signoff-block: $(SYNTH_NETLIST) $(RESULTS)/6_final.gds
 
 signoff-eco: $(SYNTH_NETLIST) $(ECO_RESULTS)/6_final.gds
 	signoff run signoff/$(CONFIG_NAME)-eco.toml -j $(NUM_CORES) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
-
-# The [frozen] table of the functional ECO's configuration lists the cells that its stage added,
-# removed and resized. Commit the file after a change of the stage.
-.PHONY: frozen-table
-frozen-table: $(NONFINITE_RESULTS)/6_final.gds
-	python3 scripts/frozen_except.py --start $(ECO_RESULTS)/6_final.def --added $(NONFINITE_RESULTS)/cells_added.txt \
-	  --removed $(NONFINITE_RESULTS)/cells_removed.txt --resized $(NONFINITE_RESULTS)/cells_resized.txt \
-	  --flops $(NONFINITE_RESULTS)/new_flops.tsv \
-	  --output signoff/$(NONFINITE_CONFIG).frozen.toml
-
-.PHONY: signoff-nonfinite
-signoff-nonfinite: $(NONFINITE_SYNTH) $(NONFINITE_RESULTS)/6_final.gds
-	signoff run signoff/$(NONFINITE_CONFIG).toml -j $(NUM_CORES) --out $(NONFINITE_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 own-checks: $(OWN_CHECKS)
 	@echo "Own checks: $(if $(strip $(OWN_CHECKS)),$(strip $(OWN_CHECKS)) passed,none listed)"
@@ -308,19 +253,19 @@ record: $(SYNTH_NETLIST) $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds
 
 # The project's own checks, on the ECO's layout by default. OWN_RESULTS=build/flow/results takes the
 # block as the flow closed it, and OWN_RESULTS=build/flow/results OWN_STAGE=3_place the placed design.
-OWN := build/own$(NONFINITE_SUFFIX)$(GRADE_SUFFIX)
-OWN_RESULTS ?= $(if $(NONFINITE),$(NONFINITE_RESULTS),$(ECO_RESULTS))
-OWN_CHAINS := $(if $(NONFINITE),$(NONFINITE_RESULTS),$(RESULTS))/scan_chains.txt
-OWN_DESIGN_JSON := $(if $(NONFINITE),$(NONFINITE_DESIGN_JSON),$(DESIGN_JSON))
-OWN_SYNTH := $(if $(NONFINITE),$(NONFINITE_SYNTH),$(SYNTH_NETLIST))
-OWN_CONFIG := $(if $(NONFINITE),$(NONFINITE_CONFIG),$(CONFIG_NAME)-eco)
-OWN_SIGNOFF_OUT := $(if $(NONFINITE),$(NONFINITE_SIGNOFF_OUT),$(ECO_SIGNOFF_OUT))
+OWN := build/own$(GRADE_SUFFIX)
+OWN_RESULTS ?= $(ECO_RESULTS)
+OWN_CHAINS := $(RESULTS)/scan_chains.txt
+OWN_DESIGN_JSON := $(DESIGN_JSON)
+OWN_SYNTH := $(SYNTH_NETLIST)
+OWN_CONFIG := $(CONFIG_NAME)-eco
+OWN_SIGNOFF_OUT := $(ECO_SIGNOFF_OUT)
 OWN_STAGE ?= 6_final
 OWN_NETLIST = $(OWN_RESULTS)/$(OWN_STAGE).v
 OWN_DEF = $(OWN_RESULTS)/$(OWN_STAGE).def
 OWN_THREADS := 4
-OWN_FAILS := $(if $(NONFINITE),clock-latency-fails,scan-shift-fails reset-x-fails reset-x-assert-fails vt-mix-fails \
-  core-clocks-fails power-idle-fails leakage-fails check-models-fails gds-time-fails)
+OWN_FAILS := scan-shift-fails reset-x-fails reset-x-assert-fails vt-mix-fails \
+  core-clocks-fails power-idle-fails leakage-fails check-models-fails gds-time-fails
 CELL_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 .PHONY: scan-shift reset-x vt-mix vt-mix-block core-clocks power-idle power-idle-block leakage \
@@ -438,28 +383,6 @@ power-idle-fails:
 	  | tee $(OWN)/power_fails.log
 	grep -q '^FAIL idle power: idle .* of full load' $(OWN)/power_fails.log
 	@echo "The idle power check refused idle and full load swapped, as it must"
-
-# Clock latency of every released sink at SS and FF after the functional ECO, against the released
-# database's sign-off, and the clock branch of each new flop. A sink may move by at most
-# CLOCK_CHANGE_PS.
-CLOCK_CHANGE_PS := 2
-.PHONY: clock-latency clock-latency-fails
-clock-latency:
-	@mkdir -p $(OWN)
-	python3 scripts/clock_latency_change.py --released $(ECO_SIGNOFF_OUT) --eco $(NONFINITE_SIGNOFF_OUT) \
-	  --def $(NONFINITE_RESULTS)/6_final.def --limit-ps $(CLOCK_CHANGE_PS) | tee $(OWN)/clock_latency.log
-
-# The check must refuse an ECO whose timing table has one released sink 10 ps later at SS.
-clock-latency-fails:
-	@mkdir -p $(OWN)
-	awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == "sink" && !done { $$4 = $$4 + 0.010; done = 1 } { print }' \
-	  $(NONFINITE_SIGNOFF_OUT)/timing/func/SS/sta.tsv > $(OWN)/planted_sta.tsv
-	! python3 scripts/clock_latency_change.py --released $(ECO_SIGNOFF_OUT) --eco $(NONFINITE_SIGNOFF_OUT) \
-	  --def $(NONFINITE_RESULTS)/6_final.def --limit-ps $(CLOCK_CHANGE_PS) --eco-table SS=$(OWN)/planted_sta.tsv \
-	  | tee $(OWN)/clock_latency_fails.log
-	planted=$$(awk -F'\t' '$$1 == "sink" { print $$3; exit }' $(OWN)/planted_sta.tsv); \
-	  grep -qF "SS clk: $$planted changed by +1" $(OWN)/clock_latency_fails.log
-	@echo "The clock latency check refused a sink planted 10 ps late, as it must"
 
 # hand-off views
 include flow/views.mk

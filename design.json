@@ -80,8 +80,8 @@
       "+test=registers +pclk_ns=0.6",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=reset_sweep +seed=1",
-      "+test=reset_sweep +seed=2"
+      "+test=reset_sweep +step=1",
+      "+test=nonfinite_all"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,11 +1,11 @@
 # Hand-off views
 
-VIEWS := build/views$(NONFINITE_SUFFIX)$(GRADE_SUFFIX)
+VIEWS := build/views$(GRADE_SUFFIX)
 VIEWS_THREADS := 4
 
-# The views come from the leakage-recovery ECO, or with NONFINITE=1 from the functional ECO of
-# release 1.2. VIEWS_SOURCE=build/flow/results takes the flow's final layout instead.
-VIEWS_SOURCE ?= $(if $(NONFINITE),$(NONFINITE_RESULTS),$(ECO_RESULTS))
+# The views come from the leakage-recovery ECO. VIEWS_SOURCE=build/flow/results takes the flow's
+# final layout instead.
+VIEWS_SOURCE ?= $(ECO_RESULTS)
 FINAL = $(VIEWS_SOURCE)/6_final
 VIEW := $(VIEWS)/$(DESIGN_NAME)
 VIEW_FILES := $(addprefix $(VIEW),.gds .lef _ss.lib _ff.lib .v .spef .sdc)
@@ -82,7 +82,7 @@ views-check:
 # commit the abstract, the models and the constraints, a grade's in a folder of its own and release
 # 1.2's beside the released ones
 COMMITTED_VIEWS := $(addprefix $(VIEW),.lef _ss.lib _ff.lib .sdc)
-COMMITTED_DIR := views$(if $(GRADE),/$(GRADE))$(if $(NONFINITE),/nonfinite)
+COMMITTED_DIR := views$(if $(GRADE),/$(GRADE))
 
 .PHONY: views-commit
 views-commit: views

@@ -1,12 +1,0 @@
-# nqg speed grade 1100 with the non-finite flags of release 1.2: the patched design description and the grade's modes
-design = "design_nonfinite.json"
-
-[[mode]]
-name = "func"
-sdc = ["flow/constraints/nqg_func.sdc"]
-vars = { CLK_PERIOD_PS = "909" }
-
-[[mode]]
-name = "shift"
-sdc = ["flow/constraints/nqg_shift.sdc"]
-vars = { CLK_PERIOD_PS = "909" }
