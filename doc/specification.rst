@@ -462,6 +462,97 @@ stitched by location after global placement. ``scan_en`` holds every clock gate 
 No chain ends on a synchronizer's first stage. In the RTL ``scan_out`` is tied low and
 ``scan_in`` is unread; the flow connects them.
 
+Power
+-----
+
+At full load (the testbench's workload: one 1024 x 1024 matrix streaming at 32 weights a
+cycle) release 1.2 spends 26.9 mW in standard cells at TT at 1.1 GHz and 29.4 mW in grade
+1200, beside 24.5 and 25.8 mW in the SRAMs. Revision 2 must bring the standard cells down by at
+least 15%, to 22.8 mW and 24.9 mW (rounded down), measured as ``power_mw - macro_power_mw`` at
+TT on the same workload window, with idle power no higher than release 1.2's (1.06 and 1.16
+mW). The breakdown below is read from release 1.2's sign-off power run, with each instance's
+power grouped by unit and by class.
+
+============================== ============== ==============
+class (standard cells, TT)     1.1 GHz, mW    grade 1200, mW
+============================== ============== ==============
+clock buffers and gates        4.55           4.91
+flops                          14.03          15.34
+combinational cells            8.35           9.14
+total                          26.94          29.38
+============================== ============== ==============
+
+Flops take more than half. A flop whose data holds still draws about 1.32 uW at 1.1 GHz (1.45
+uW in grade 1200) through its clock pin, and the clock tree about 0.43 uW (0.46 uW) for each
+sink. At full load, 4,100 of the 10,557 flops hold for most cycles: the front end's square sum
+and norm unit (1,395 flops) finish before the matrix streams, the result FIFO and output data
+(about 1,170 flops) load once per result beat, less than 1% of cycles, the FP32 partials (512)
+load each row once per block of 32 column pairs, the row scales (256) once per strip, and the
+activation slots of the broadcast (528) once per block.
+
+Leaf clock gates
+~~~~~~~~~~~~~~~~
+
+Each of these banks gets a leaf clock gate through the ``clock_gate`` wrapper, fed from the
+root gate's branch (``gclk``), so that a leaf gate is the level below the root gate. A gate
+sits beside its bank, and its enable comes from a flop or a shallow cone formed in a small
+module of its own, because the gate's clock pin arrives ahead of its sinks and the clock-gating
+setup check at SS takes that time from the period. Banks written in every cycle at full load
+(the weight pipeline, the lanes' products and block accumulators, the FP32 adder and
+multiplier stages) stay on their branch. A bank is gated only where its clock pins cost more
+than the gate and its enable.
+
+================================= ======= =================== ===================== =====================
+bank                              flops   loads at full load  predicted saving,     predicted saving,
+                                                              1.1 GHz, mW           grade 1200, mW
+================================= ======= =================== ===================== =====================
+result FIFO entries and output    1,169   one cycle in 128    1.80                  1.95
+data
+square sum                        688     never               1.05                  1.14
+norm unit                         707     never               1.08                  1.17
+FP32 partials, one gate a row     512     one cycle in 32     0.75                  0.82
+row scales                        256     one cycle in 17     0.37                  0.40
+activation slots                  528     one cycle in 16     0.70                  0.76
+total                                                         5.75                  6.24
+================================= ======= =================== ===================== =====================
+
+Each figure is the bank's clock-pin power and its share of the tree's power, times the share of
+cycles that it holds, less about 2 uW for each gate. Against the goals of 4.14 mW (1.1 GHz) and
+4.48 mW (grade 1200) the gates leave a margin of about 1.6 mW. The margin covers the tree's
+share, which only holds where the tree builder clusters each gate's sinks below it.
+
+Rules for every leaf gate:
+
+- The gate is open while the core reset is asserted, because the resets are synchronous and a
+  closed gate would keep its bank from taking the reset.
+- Its test enable is ``scan_en``, as for the root gate, so every flop shifts.
+- The gate is transparent: while its enable is low, no flop of its bank would change on an
+  edge of its branch, one-cycle strobes and error pulses included. A strobe caught under a
+  closed gate would otherwise stay high, and a consumer on another branch (the ``ERROR`` flags
+  on the ungated branch, for example) would count it in every cycle. Each gated module states
+  this by an assertion that holds in every cycle. A bank whose strobes cannot meet it keeps
+  them on its parent branch.
+- Where the enable is exact, a second assertion states that the gate opens only in cycles in
+  which the bank loads.
+- An event from a gated bank counts only while its own gate is open.
+
+Clock tree
+~~~~~~~~~~
+
+The tree builder draws on one stated family of buffers at each grade: the BUFx4 to BUFx12f
+buffers in RVT, with SLVT only where the slow corner's clock-pin slew limit needs it. The leaf
+gates are sinks of the root gate's tree, and each gate's sinks form a tree of their own below
+it. Insertion delay and skew keep the limits of section Clocks and resets, and the clock-pin
+slew keeps the constraints' limit at every corner.
+
+Leakage recovery
+~~~~~~~~~~~~~~~~
+
+The leakage-recovery ECO also downsizes cells by the workload's activity where their paths
+keep their margin, with local legalization and incremental routing, and adds no setup, hold,
+slew or DRC violation. Combinational cells take 8.4 mW at 1.1 GHz, so a 3% cut gives about
+0.25 mW, which is not counted in the margin above.
+
 RTL freeze
 ----------
 
