@@ -4,7 +4,7 @@ Runs
 Each row is a run of the flow that decided something; its record is the file named in the
 first column. Slack is in ps at the slow corner (setup) and the fast corner (hold), area in
 um2 of standard cells. A commit marked * is the one in which the scripts of a run landed; the
-run itself was made on th   e working tree before that commit.
+run itself was made on the working tree before that commit.
 
 ============================ ========= ========= ========= ========= ======== ========= === =====
 run                          commit    stage     setup WNS setup TNS hold WNS overflow  DRC area
@@ -45,4 +45,6 @@ again with the figures of run 13. Rows 16 are attempts 1 and 3 of run 16 on the 
 by sign-off's timing checks alone (attempt 2 had no sign-off run), and rows 17 the whole
 sign-off of the grafted ECO from a clean checkout. Run 09 is the 1.1 GHz block's layout timed at 833 ps by sign-off's slack check, and run 11 the
 grade's ECO with a sign-off run stopped after its slack, frozen and view checks. Run 12 (*12
-Cycle counts from pclk time at 909 ps and 833 ps*) measured the testbench and has no row here.
+Cycle counts from pclk time at 909 ps and 833 ps*) measured the testbench and has no row here, and
+run 18 (*18 Power of release 1.2 at full load*) read run 17's power checks as the baseline of
+revision 2.

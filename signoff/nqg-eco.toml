@@ -6,6 +6,13 @@ synth = "build/flow/synth/nqg.v"
 def = "build/eco/results/6_final.def"
 gds = "build/eco/results/6_final.gds"
 
+# Standard-cell power at full load (TT, the testbench's workload) at least 15% below release 1.2's
+# 26.9 mW, rounded down
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 22.8
+
 # A Vt swap changes the implant layers alone, so everything else stays as the block was closed.
 [frozen]
 start = "build/flow/results/6_final.def"

@@ -6,6 +6,13 @@ synth = "build/flow_1200/synth/nqg.v"
 def = "build/eco_1200/results/6_final.def"
 gds = "build/eco_1200/results/6_final.gds"
 
+# Standard-cell power at full load (TT, the testbench's workload) at least 15% below release 1.2's
+# 29.4 mW, rounded down
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 24.9
+
 # A Vt swap changes the implant layers alone, so everything else stays as the grade was closed.
 [frozen]
 start = "build/flow_1200/results/6_final.def"

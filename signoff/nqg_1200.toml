@@ -6,6 +6,11 @@ synth = "build/flow_1200/synth/nqg.v"
 def = "build/flow_1200/results/6_final.def"
 gds = "build/flow_1200/results/6_final.gds"
 
+# standard-cell power at full load (TT, the testbench's workload), recorded without a bound
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+
 # Drop-in boundary: the ports, pins, their order and the outline of the 1.1 GHz block's final layout.
 [frozen]
 start = "build/flow/results/6_final.def"
