@@ -212,7 +212,8 @@ early: $(RESULTS)/3_place.odb
 # one before, and the target fails at the end if any did; the own checks run with -k, so that one
 # failing check does not keep the others from running. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv from both whole runs, and SIGNOFF_FLAGS=--release judges the release bars.
-OWN_CHECKS ?= scan-shift reset-x vt-mix vt-mix-block core-clocks power-idle power-idle-block leakage check-models
+OWN_CHECKS ?= scan-shift reset-x vt-mix vt-mix-block core-clocks power-idle power-idle-block leakage check-models \
+  gate-activity
 
 .PHONY: signoff signoff-block signoff-eco own-checks
 # make signoff takes every grade in turn, or the one that GRADE names.
@@ -265,7 +266,8 @@ OWN_NETLIST = $(OWN_RESULTS)/$(OWN_STAGE).v
 OWN_DEF = $(OWN_RESULTS)/$(OWN_STAGE).def
 OWN_THREADS := 4
 OWN_FAILS := scan-shift-fails reset-x-fails reset-x-assert-fails vt-mix-fails \
-  core-clocks-fails power-idle-fails leakage-fails check-models-fails gds-time-fails
+  core-clocks-fails power-idle-fails leakage-fails check-models-fails gds-time-fails \
+  gate-activity-fails
 CELL_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 .PHONY: scan-shift reset-x vt-mix vt-mix-block core-clocks power-idle power-idle-block leakage \
@@ -383,6 +385,21 @@ power-idle-fails:
 	  | tee $(OWN)/power_fails.log
 	grep -q '^FAIL idle power: idle .* of full load' $(OWN)/power_fails.log
 	@echo "The idle power check refused idle and full load swapped, as it must"
+
+# Each clock gate's open rate against the load rate of its bank, from the activity of the ECO's
+# whole run: a gate that opens far more often than its bank changes fails.
+.PHONY: gate-activity gate-activity-fails
+gate-activity:
+	python3 scripts/gate_activity.py $(OWN_SIGNOFF_OUT)/activity/activity.tcl $(OWN_SIGNOFF_OUT)/layout/final.v
+
+# The check must refuse the same activity with one leaf gate held open.
+gate-activity-fails:
+	@mkdir -p $(OWN)
+	gate=$$(python3 tests/power/plant_open_gate.py $(OWN_SIGNOFF_OUT)/activity/activity.tcl $(OWN)/planted_activity.tcl) && \
+	  ! python3 scripts/gate_activity.py $(OWN)/planted_activity.tcl $(OWN_SIGNOFF_OUT)/layout/final.v \
+	  | tee $(OWN)/gate_activity_fails.log && \
+	  awk -v gate="$$gate" '$$1 == gate && $$NF == "FAIL" { found = 1 } END { exit !found }' $(OWN)/gate_activity_fails.log
+	@echo "The gate activity check refused a gate held open, as it must"
 
 # hand-off views
 include flow/views.mk
