@@ -484,42 +484,47 @@ total                          26.94          29.38
 
 Flops take more than half. A flop whose data holds still draws about 1.32 uW at 1.1 GHz (1.45
 uW in grade 1200) through its clock pin, and the clock tree about 0.43 uW (0.46 uW) for each
-sink. At full load, 4,100 of the 10,557 flops hold for most cycles: the front end's square sum
-and norm unit (1,395 flops) finish before the matrix streams, the result FIFO and output data
-(about 1,170 flops) load once per result beat, less than 1% of cycles, the FP32 partials (512)
-load each row once per block of 32 column pairs, the row scales (256) once per strip, and the
-activation slots of the broadcast (528) once per block.
+sink. At full load, 3,860 of the 10,557 flops hold for most cycles: the front end's square sum
+and norm unit (1,395 flops) finish before the matrix streams, the result FIFO's entries (1,040)
+load only when a beat waits behind a held ``r_tready``, the output data registers (129) four
+times a strip, each row of FP32 partials (32 flops) once per block of 16 beats, the row scales
+(256) once per strip, and the activation slots of the broadcast (528) two cycles in 16.
 
 Leaf clock gates
 ~~~~~~~~~~~~~~~~
 
 Each of these banks gets a leaf clock gate through the ``clock_gate`` wrapper, fed from the
-root gate's branch (``gclk``), so that a leaf gate is the level below the root gate. A gate
-sits beside its bank, and its enable comes from a flop or a shallow cone formed in a small
+bank's own branch: ``gclk`` below the root gate for every bank but the output data registers,
+whose gate is fed from ``clk`` as the skid buffers' gates are, because a second gate level in
+front of the result port's registers would take 76 to 121 ps at SS from the port's budget. A
+gate sits beside its bank, and its enable comes from a flop or a shallow cone formed in a small
 module of its own, because the gate's clock pin arrives ahead of its sinks and the clock-gating
-setup check at SS takes that time from the period. Banks written in every cycle at full load
-(the weight pipeline, the lanes' products and block accumulators, the FP32 adder and
-multiplier stages) stay on their branch. A bank is gated only where its clock pins cost more
-than the gate and its enable.
+setup check at SS takes that time from the period. An enable register runs on the gate's parent
+branch and holds the condition for the next edge, because a register below its own gate would
+never open it again. Banks written in every cycle at full load (the weight pipeline, the lanes'
+products and block accumulators, the FP32 adder and multiplier stages) stay on their branch. A
+bank is gated only where its clock pins cost more than the gate and its enable.
 
 ================================= ======= =================== ===================== =====================
 bank                              flops   loads at full load  predicted saving,     predicted saving,
                                                               1.1 GHz, mW           grade 1200, mW
 ================================= ======= =================== ===================== =====================
-result FIFO entries and output    1,169   one cycle in 128    1.80                  1.95
-data
-square sum                        688     never               1.05                  1.14
-norm unit                         707     never               1.08                  1.17
-FP32 partials, one gate a row     512     one cycle in 32     0.75                  0.82
-row scales                        256     one cycle in 17     0.37                  0.40
-activation slots                  528     one cycle in 16     0.70                  0.76
-total                                                         5.75                  6.24
+result FIFO entries               1,040   never               1.58                  1.73
+result output data (from ``clk``) 129     4 cycles in 513     0.19                  0.21
+square sum                        688     never               1.05                  1.16
+norm unit                         707     never               1.09                  1.19
+FP32 partials, one gate a row     512     1 cycle in 16       0.70                  0.77
+row scales                        256     1 cycle in 513      0.39                  0.43
+activation slots                  528     2 cycles in 16      0.70                  0.78
+total                             3,860                       5.70                  6.27
 ================================= ======= =================== ===================== =====================
 
-Each figure is the bank's clock-pin power and its share of the tree's power, times the share of
-cycles that it holds, less about 2 uW for each gate. Against the goals of 4.14 mW (1.1 GHz) and
-4.48 mW (grade 1200) the gates leave a margin of about 1.6 mW. The margin covers the tree's
-share, which only holds where the tree builder clusters each gate's sinks below it.
+Each figure is the bank's clock-pin power and half of the tree's power for each of its sinks
+(the leaf level's share, 0.215 uW at 1.1 GHz and 0.23 uW in grade 1200), times the share of
+cycles that it holds, less about 2 uW for each gate (a closed ICGx1 and its clock pin). Against
+the goals' 4.14 mW (1.1 GHz) and 4.48 mW (grade 1200) the gates leave a margin of about 1.6 and
+1.8 mW. Without any share of the tree the saving is 4.92 and 5.40 mW, still 0.78 and 0.92 mW
+above the goals.
 
 Rules for every leaf gate:
 
@@ -527,14 +532,38 @@ Rules for every leaf gate:
   closed gate would keep its bank from taking the reset.
 - Its test enable is ``scan_en``, as for the root gate, so every flop shifts.
 - The gate is transparent: while its enable is low, no flop of its bank would change on an
-  edge of its branch, one-cycle strobes and error pulses included. A strobe caught under a
-  closed gate would otherwise stay high, and a consumer on another branch (the ``ERROR`` flags
+  edge of its parent branch, one-cycle strobes and error pulses included. A strobe caught under
+  a closed gate would otherwise stay high, and a consumer on another branch (the ``ERROR`` flags
   on the ungated branch, for example) would count it in every cycle. Each gated module states
-  this by an assertion that holds in every cycle. A bank whose strobes cannot meet it keeps
-  them on its parent branch.
+  this by an assertion that holds in every cycle outside reset and shift. A bank whose strobes
+  cannot meet it keeps them on its parent branch. This holds for the staging-row and quantizer
+  gates of release 1.0 as well: their registers take explicit load enables, so that the gate
+  only saves power.
 - Where the enable is exact, a second assertion states that the gate opens only in cycles in
-  which the bank loads.
+  which the bank loads, outside reset and shift, where the gate is open by the two rules above.
+  The square sum's stages load in every cycle and are qualified by their valid bits, while their
+  inputs move as the staging rows fill, so its enable is the front end's activity (a beat in the
+  skid buffer or the rows, a block waiting or in the quantizer, a stage of the sum busy) and is
+  not exact.
 - An event from a gated bank counts only while its own gate is open.
+
+Open matrices
+~~~~~~~~~~~~~
+
+A matrix is open from its first header beat to its last accepted result beat, and the root gate
+stays open while any matrix is open. With 16 rows a strip and four results a beat, a strip
+gives 4 result beats and a matrix of M = 32 rows gives 8. Behind a held ``r_tready`` the result
+path stores 18 beats: 16 in the FIFO, one in the output register and one spare. The credit check
+admits a strip only when its 4 beats fit in the FIFO. Take d = 32 and M = 32, the smallest
+matrices. Matrices 1 and 2 are produced, filling the output register, the spare and 14 FIFO
+entries, and matrix 3 stops at its first strip's credit check. Once ``r_tready`` accepts 6 beats,
+matrix 3 reserves both of its strips and finishes its columns, and matrix 4's header is accepted
+while beats 7 and 8 of matrix 1 are still waiting. That is four open matrices. A fifth needs the
+credit of matrix 4's first strip, which matrix 1's finish must free first, so at most four
+matrices are open at once, and the counter of open matrices is three bits wide. The per-matrix
+store of non-finite result bits has three entries, for the matrices produced and not yet
+finished; its assertion ``result_store_room`` states that no beat arrives while all three are
+taken.
 
 Clock tree
 ~~~~~~~~~~
