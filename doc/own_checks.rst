@@ -5,7 +5,8 @@ The nqg engine is signed off by the sign-off command and by short checks of the 
 These measure the targets that the command does not: the scan chains of the laid-out netlist,
 the state of the control outputs after reset from an unknown start, the Vt mix, the utilization
 and clock trees of the core, idle against full-load power, leakage before and after the
-leakage recovery, and the hand-off timing models against flat timing. Each check is a
+leakage recovery, the clock gates' open rate against their banks' loads, and the hand-off timing
+models against flat timing. Each check is a
 script under ``scripts/``, has a make target of its own, prints its progress, and ends with one
 line that starts with ``PASS`` or ``FAIL`` and gives its figures. A check that cannot run, or
 whose input is missing, fails.
@@ -21,15 +22,6 @@ still being built. With ``GRADE=1200`` every check reads grade 1200's results an
 folders, writes to ``build/own_1200/`` and works at its period: the reset check and the power
 runs take 833 ps from the grade's design description, and the clock check reads the period from
 the constraints.
-
-With ``NONFINITE=1`` the checks judge the functional ECO of release 1.2 instead: they read
-``build/nonfinite/results/`` (or ``build/nonfinite_1200/results/`` with ``GRADE=1200``), its
-chain record and its whole sign-off run, take the patched RTL's design description and
-synthesis, and write to ``build/own_nonfinite/``. ``make own-checks NONFINITE=1`` runs
-``scan-shift``, ``reset-x``, ``vt-mix``, ``core-clocks``, ``clock-latency``, ``power-idle``,
-``check-models`` and ``nonfinite-equivalence`` on it. The last proves the ECO's final netlist
-equal to the patched RTL with the equivalence checker, with ``scan_en`` held low and the scan
-outputs left out.
 
 Each check also has a target that ends in ``-fails``. It feeds the check a wrong input and
 passes only when the check refuses it, so that you can see that the check still judges
@@ -47,7 +39,7 @@ target               reads                                       limit
 ``power-idle-block`` the block's whole run and an idle power run idle at most 15% of full load
 ``leakage``          both whole runs and an SS power run of each no more standard-cell leakage after the recovery
 ``check-models``     views, flat netlist and SPEF                see *Hand-off views*
-``clock-latency``    both whole runs of the ECO, its DEF         every released sink within 2 ps at SS and FF; prints new flops' branches
+``gate-activity``    activity and netlist of the ECO's whole run each gate opens at most 4 times as often as its bank's busiest flop changes
 ==================== =========================================== ========================================================================
 
 Scan shift
@@ -183,17 +175,17 @@ higher. ``scripts/leakage.py`` reads the four reports in pairs and fails when a 
 missing, names no corner, or shows more standard-cell leakage after the recovery than before.
 ``make leakage-fails`` gives it the block and the ECO the wrong way round.
 
-Clock latency after a functional ECO
-------------------------------------
+Clock gates against their banks
+-------------------------------
 
-``[frozen]`` holds the clock tree's cells and sinks, but not its wires, and the router may
-move a leaf wire that gains a new flop, and with it the arrival at the other sinks. The
-check reads the midway clock arrival of every register and SRAM clock pin from the timing
-tables of two whole sign-off runs, the released Vt-recovered database's and the functional
-ECO's, in func at SS and at FF, and compares them sink by sink. It prints the largest change
-for each clock and corner and fails where a released sink is gone, has changed clocks or has
-moved by more than 2 ps, about a quarter of the released hold slack at FF. For each new flop
-it follows the clock pin up the tree in the ECO's DEF, through buffers, to a clock gate or a
-clock port, and prints the branch and the leaf net. ``clock-latency-fails`` plants a sink 10 ps
-later in a copy of the ECO's SS table and passes only when the check refuses it.
-
+A clock gate that opens in cycles where its bank does not load costs power and changes no
+output, so no bench sees it. ``scripts/gate_activity.py`` reads the activity that the ECO's
+whole sign-off run gave its power check (``activity/activity.tcl``, toggles of every pin on the
+workload window) and the run's netlist. For each clock gate it follows the gated clock through
+the tree's buffers and inverters to the flops that it clocks, up to the next gate, and compares
+the share of cycles in which the gate passes an edge with the changes per cycle of the bank's
+busiest flop output. A gate fails when it opens in more than 5% of cycles and more than four
+times as often as that flop changes. The factor allows for loads that leave a bit as it was,
+since a data bit changes on about half of its loads. ``make gate-activity-fails`` plants the
+first closed leaf gate held open in a copy of the activity, and passes only when the check
+names that gate and fails.
