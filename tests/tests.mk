@@ -13,3 +13,11 @@ function-checks:
 # testbench alone
 bench:
 	signoff run signoff/nqg.toml --only lock,design,bench --out build/signoff-bench
+
+# directed tests of the whole engine, on rtl/ or on the sources in DIRECTED_RTL
+DIRECTED_BUILD ?= build/directed
+DIRECTED_RTL ?= rtl
+
+.PHONY: directed
+directed:
+	tests/directed/run_directed.sh $(abspath $(DIRECTED_BUILD)) $(abspath $(DIRECTED_RTL))
