@@ -125,6 +125,14 @@ $(RESULTS)/4_cts.odb: $(KEYS)/cts.key
 .PHONY: cts
 cts: $(RESULTS)/4_cts.odb
 
+# Power of the clock network after the tree, at TT with placement parasitics, with the activity of
+# a sign-off power run where its pin names match (POWER_ACTIVITY; the block's own by default)
+POWER_ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
+.PHONY: clock-power
+clock-power: $(RESULTS)/4_cts.odb
+	$(ORFS) RUN_SCRIPT=$(abspath flow/scripts/clock_power.tcl) RUN_LOG_NAME_STEM=4_clock_power \
+	  POWER_ACTIVITY=$(abspath $(POWER_ACTIVITY)) run
+
 # global route, where timing is judged before the detailed route starts
 $(KEYS)/grt.key: $(RESULTS)/4_cts.odb FORCE
 	$(call write_key,$@,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(FLOW_CONFIG_FILES) flow/settings/global_route.mk flow/scripts/parasitics.tcl,$(ORFS_DONT_USE) $(FLOW_SETTINGS) clk $(CLK_PERIOD_PS) ps)

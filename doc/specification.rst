@@ -538,7 +538,11 @@ Rules for every leaf gate:
   this by an assertion that holds in every cycle outside reset and shift. A bank whose strobes
   cannot meet it keeps them on its parent branch. This holds for the staging-row and quantizer
   gates of release 1.0 as well: their registers take explicit load enables, so that the gate
-  only saves power.
+  only saves power. The two slot gates of each skid buffer are the one exception. Every data
+  input meets a register with no logic in front of it (*Interface of the nqg engine*), so each
+  slot's gate is its load enable and the slot takes the port's data at every edge that the gate
+  passes. A slot holds stream data alone, with no strobe or flag, and has no reset, and its
+  assertion states that its gate opens only when it loads.
 - Where the enable is exact, a second assertion states that the gate opens only in cycles in
   which the bank loads, outside reset and shift, where the gate is open by the two rules above.
   The square sum's stages load in every cycle and are qualified by their valid bits, while their
@@ -568,11 +572,18 @@ taken.
 Clock tree
 ~~~~~~~~~~
 
-The tree builder draws on one stated family of buffers at each grade: the BUFx4 to BUFx12f
-buffers in RVT, with SLVT only where the slow corner's clock-pin slew limit needs it. The leaf
-gates are sinks of the root gate's tree, and each gate's sinks form a tree of their own below
-it. Insertion delay and skew keep the limits of section Clocks and resets, and the clock-pin
-slew keeps the constraints' limit at every corner.
+The tree builder draws on one stated family at both grades: the buffers BUFx4, BUFx4f, BUFx6f,
+BUFx8, BUFx10, BUFx12 and BUFx12f in SLVT. The leaf gates are sinks of the root gate's tree, and
+each gate's sinks form a subtree of their own below it. With the leaf gates in place, the same
+family in RVT gave 415 ps of insertion at SS after the tree at 1.1 GHz, against the limit of
+363.6 ps in section Clocks and resets, and 575 buffers; in LVT 358 ps, which the own check's
+comparison with sign-off raises by about 20 ps, and 631 buffers. In SLVT the tree took 296 ps
+and 363 buffers, and the least power of the three (4.91 mW against 5.47 mW in RVT, placement
+estimate at TT), because fewer and faster buffers drive the same sinks. SLVT is therefore what
+the insertion limit needs, not the slew limit: every family met the clock-pin slew of 60 ps at
+TT at the register pins. Grade 1200 also bounds the distance between tree cells at 70 um, because
+a leaf gate 110 um from its driver saw 82 ps of slew at its clock pin. The tree's SLVT buffers
+count as SLVT cells in the Vt mix.
 
 Leakage recovery
 ~~~~~~~~~~~~~~~~

@@ -3,7 +3,9 @@
 set block [ord::get_db_block]
 
 # Returns {net driver inversions} for each net below a clock net that drives register clock pins,
-# through the tree's buffers and inverters but not through clock gates.
+# through the tree's buffers and inverters but not through clock gates. A gate's clock pin is not
+# counted. The tree feeds the gates early, and a macro on a copy of such a leaf was clocked about
+# 95 ps ahead of the registers.
 proc clock_leaves {net inversions} {
   set leaves {}
   set drives_registers 0
@@ -11,7 +13,7 @@ proc clock_leaves {net inversions} {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[$iterm isClocked]} {
+    if {[$iterm isClocked] && ![string match ICG* $master]} {
       set drives_registers 1
     } elseif {[regexp {^(BUF|INV)} $master]} {
       set output [$inst findITerm Y]
