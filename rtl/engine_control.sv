@@ -61,6 +61,11 @@ module engine_control
   input  logic                     gemv_busy
 );
 
+  // Four matrices can be open behind a held r_tready: three between their last column beat and
+  // their last result beat, which the result FIFO's credits allow, and one in its columns.
+  localparam int MATRICES_OPEN_MAX = 4;
+  localparam int MATRICES_OPEN_W = $clog2(MATRICES_OPEN_MAX + 1);
+
   // core copy of the configuration
   logic                     configured;
   logic                     cfg_enable;
@@ -84,7 +89,7 @@ module engine_control
 
   // status
   logic                     vector_open;
-  logic [1:0]               matrices_open;
+  logic [MATRICES_OPEN_W-1:0] matrices_open;
   logic [7:0]               last_tag;
   logic [7:0]               vectors_started;
   logic [7:0]               matrices_finished;
@@ -266,7 +271,7 @@ module engine_control
       end else if (vector_done) begin
         vector_open <= 1'b0;
       end
-      matrices_open <= matrices_open + {1'b0, matrix_start} - {1'b0, matrix_done};
+      matrices_open <= matrices_open + MATRICES_OPEN_W'(matrix_start) - MATRICES_OPEN_W'(matrix_done);
       if (matrix_done) begin
         matrices_finished <= matrices_finished + 1'b1;
       end
@@ -345,7 +350,7 @@ module engine_control
     end else begin
       clock_on <= config_busy || status_busy || status_pending || status_differs
                || front_end_wake || front_end_busy || gemv_wake || gemv_busy
-               || vector_open || (matrices_open != 2'd0);
+               || vector_open || (matrices_open != '0);
     end
   end
 
@@ -353,10 +358,10 @@ module engine_control
   // edge, and with none left it clears, so the gate passes one more edge and then stops.
   gate_open_for_work: assert property (@(posedge clk) disable iff (rst)
     config_busy || status_busy || status_pending || status_differs || front_end_wake || front_end_busy
-    || gemv_wake || gemv_busy || vector_open || matrices_open != 2'd0 |=> clock_on);
+    || gemv_wake || gemv_busy || vector_open || matrices_open != '0 |=> clock_on);
   gate_closed_when_idle: assert property (@(posedge clk) disable iff (rst)
     !(config_busy || status_busy || status_pending || status_differs || front_end_wake || front_end_busy
-    || gemv_wake || gemv_busy || vector_open || matrices_open != 2'd0) |=> !clock_on);
+    || gemv_wake || gemv_busy || vector_open || matrices_open != '0) |=> !clock_on);
 
   // Check the sequencing on clk, in cycles that pass a gated edge.
   buffer_free_at_start: assert property (@(posedge clk) disable iff (rst)
@@ -364,7 +369,9 @@ module engine_control
   matrix_has_vector: assert property (@(posedge clk) disable iff (rst)
     clock_on && matrix_start |-> loaded[matrix_buffer]);
   matrices_open_bounded: assert property (@(posedge clk) disable iff (rst)
-    clock_on && matrix_start && !matrix_done |-> matrices_open != 2'd3);
+    clock_on && matrix_start && !matrix_done |-> matrices_open < MATRICES_OPEN_W'(MATRICES_OPEN_MAX));
+  matrices_open_filled: assert property (@(posedge clk) disable iff (rst)
+    matrix_done |-> matrices_open != '0);
   tail_after_columns: assert property (@(posedge clk) disable iff (rst)
     clock_on && tail_done |-> tail_pending[tail_buffer]);
 
