@@ -14,20 +14,28 @@
     "rtl/fp32_mul.sv",
     "rtl/fixed_to_fp32.sv",
     "rtl/fp32_to_bf16.sv",
+    "rtl/norm_unit_clock_enable.sv",
     "rtl/norm_unit.sv",
     "rtl/activation_ingress.sv",
     "rtl/block_quantizer.sv",
+    "rtl/square_sum_clock_enable.sv",
     "rtl/square_sum.sv",
+    "rtl/vector_descriptor_clock_enable.sv",
     "rtl/front_end.sv",
     "rtl/activation_store.sv",
     "rtl/scale_store.sv",
     "rtl/weight_ingress.sv",
+    "rtl/activation_slot_clock_enable.sv",
     "rtl/activation_broadcast.sv",
     "rtl/mac_lane.sv",
+    "rtl/row_scale_clock_enable.sv",
     "rtl/block_sum_bank.sv",
     "rtl/scale_accumulate.sv",
+    "rtl/partial_row_clock_enable.sv",
     "rtl/partial_bank.sv",
     "rtl/row_finish.sv",
+    "rtl/result_entry_clock_enable.sv",
+    "rtl/result_output_clock_enable.sv",
     "rtl/result_egress.sv",
     "rtl/gemv.sv",
     "rtl/register_file.sv",

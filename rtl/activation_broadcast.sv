@@ -7,6 +7,7 @@ module activation_broadcast
 ) (
   input  logic                                     gclk,
   input  logic                                     rst,
+  input  logic                                     scan_en,
 
   // matrix of the next column beats
   input  logic                                     matrix_allow,
@@ -48,6 +49,12 @@ module activation_broadcast
   logic [BLOCK_COUNT_W-1:0] block_total;
   logic [7:0]              slot_element [2][32];
   logic [7:0]              slot_scale [2];
+  logic [7:0]              slot_element_next [2][32];
+  logic [7:0]              slot_scale_next [2];
+  logic [1:0]              low_enable;
+  logic [1:0]              high_enable;
+  logic [1:0]              low_clock;
+  logic [1:0]              high_clock;
   logic [8*COLUMNS_PER_BEAT-1:0] element;
 
   assign block_total = matrix_length[LENGTH_W-1:5];
@@ -104,18 +111,78 @@ module activation_broadcast
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_comb begin
+    slot_element_next = slot_element;
+    slot_scale_next = slot_scale;
     if (low_pending) begin
       for (int k = 0; k < 16; k++) begin
-        slot_element[write_slot][k] <= pair_data[8*k +: 8];
+        slot_element_next[write_slot][k] = pair_data[8*k +: 8];
       end
-      slot_scale[write_slot] <= scale_data;
+      slot_scale_next[write_slot] = scale_data;
     end
     if (high_pending) begin
       for (int k = 0; k < 16; k++) begin
-        slot_element[write_slot][16 + k] <= pair_data[8*k +: 8];
+        slot_element_next[write_slot][16 + k] = pair_data[8*k +: 8];
       end
     end
+  end
+
+  // gate each half of each slot, which loads once in two blocks
+  activation_slot_clock_enable u_slot_enable (
+    .rst         (rst),
+    .low_pending (low_pending),
+    .high_pending(high_pending),
+    .write_slot  (write_slot),
+    .low_enable  (low_enable),
+    .high_enable (high_enable)
+  );
+
+  for (genvar slot = 0; slot < 2; slot++) begin : slot_gate
+    clock_gate u_low_gate (
+      .clk        (gclk),
+      .enable     (low_enable[slot]),
+      .test_enable(scan_en),
+      .gclk       (low_clock[slot])
+    );
+
+    clock_gate u_high_gate (
+      .clk        (gclk),
+      .enable     (high_enable[slot]),
+      .test_enable(scan_en),
+      .gclk       (high_clock[slot])
+    );
+
+    // Write each element from a process of its own, so that the two halves of a slot
+    // can take different clocks.
+    for (genvar k = 0; k < 32; k++) begin : element
+      if (k < 16) begin : low
+        always_ff @(posedge low_clock[slot]) begin
+          slot_element[slot][k] <= slot_element_next[slot][k];
+        end
+
+        low_gate_transparent: assert property (@(posedge gclk) disable iff (rst !== 1'b0)
+          !low_enable[slot] |-> slot_element_next[slot][k] === slot_element[slot][k]);
+      end else begin : high
+        always_ff @(posedge high_clock[slot]) begin
+          slot_element[slot][k] <= slot_element_next[slot][k];
+        end
+
+        high_gate_transparent: assert property (@(posedge gclk) disable iff (rst !== 1'b0)
+          !high_enable[slot] |-> slot_element_next[slot][k] === slot_element[slot][k]);
+      end
+    end
+
+    always_ff @(posedge low_clock[slot]) begin
+      slot_scale[slot] <= slot_scale_next[slot];
+    end
+
+    // check the scale against its gate, and that each gate opens only on its write
+    scale_gate_transparent: assert property (@(posedge gclk) disable iff (rst !== 1'b0)
+      !low_enable[slot] |-> slot_scale_next[slot] === slot_scale[slot]);
+    low_gate_exact: assert property (@(posedge gclk) disable iff (rst !== 1'b0)
+      low_enable[slot] && !rst |-> low_pending && write_slot == 1'(slot));
+    high_gate_exact: assert property (@(posedge gclk) disable iff (rst !== 1'b0)
+      high_enable[slot] && !rst |-> high_pending && write_slot == 1'(slot));
   end
 
   assign block_valid = valid[read_slot];

@@ -159,12 +159,14 @@ module activation_ingress
     beat_position <= beat_count;
   end
 
-  // Clock each staging row only when it loads, as most rows hold for many cycles.
+  // Clock each staging row only when it loads, as most rows hold for many cycles. The row
+  // also holds by its own load enable, so that the gate only saves power.
   for (genvar s = 0; s < 2; s++) begin : g_slot
     for (genvar p = 0; p < 8; p++) begin : g_row
       logic        row_load;
       logic        row_clock;
       logic [63:0] row_data;
+      logic [63:0] row_next;
 
       assign row_load = beat_valid && beat_slot == s[0] && beat_position == p[2:0];
 
@@ -175,11 +177,22 @@ module activation_ingress
         .gclk       (row_clock)
       );
 
+      assign row_next = row_load ? beat_data : row_data;
+
       always_ff @(posedge row_clock) begin
-        row_data <= beat_data;
+        row_data <= row_next;
       end
 
       assign staging[s][p] = row_data;
+
+      // check that a closed gate holds its row
+      row_gate_transparent: assert property (@(posedge gclk) disable iff (rst !== 1'b0 || scan_en)
+        !row_load |-> row_next === row_data);
+
+      // The exactness check is clocked on the row's own clock and not written with $past on gclk,
+      // because Verilator 5.046 gives $past inside this loop the value of another row.
+      row_gate_exact: assert property (@(posedge row_clock) disable iff (rst !== 1'b0 || scan_en)
+        row_load);
     end
   end
 

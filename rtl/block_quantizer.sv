@@ -78,6 +78,8 @@ module block_quantizer
   logic             decode_nonfinite;
   logic             decode_last;
   logic [63:0]      encoded;
+  logic [123:0]     decode_held;
+  logic [123:0]     decode_next;
 
   // output stage
   logic             decode_clock;
@@ -86,6 +88,8 @@ module block_quantizer
   logic             word_valid;
   logic             word_last;
   logic             word_vector_last;
+  logic [65:0]      word_held;
+  logic [65:0]      word_next;
   logic             scale_valid;
   logic [BLOCK_W-1:0] scale_count;
 
@@ -142,7 +146,8 @@ module block_quantizer
     end
   end
 
-  // The decode and output registers hold through a write stall on gated clocks.
+  // The decode and output registers hold through a write stall on gated clocks. Each also
+  // holds by its own load enable, so that the gates only save power.
   clock_gate u_decode_gate (
     .clk        (gclk),
     .enable     (issue),
@@ -150,15 +155,15 @@ module block_quantizer
     .gclk       (decode_clock)
   );
 
+  assign decode_held = {decode_sign, decode_fraction, decode_kind, decode_field,
+                        decode_group, decode_exponent, decode_nonfinite, decode_last};
+  assign decode_next = issue ? {input_sign, input_fraction, input_kind, input_field,
+                                group, block_exponent, block_nonfinite, block_last}
+                             : decode_held;
+
   always_ff @(posedge decode_clock) begin
-    decode_sign <= input_sign;
-    decode_fraction <= input_fraction;
-    decode_kind <= input_kind;
-    decode_field <= input_field;
-    decode_group <= group;
-    decode_exponent <= block_exponent;
-    decode_nonfinite <= block_nonfinite;
-    decode_last <= block_last;
+    {decode_sign, decode_fraction, decode_kind, decode_field,
+     decode_group, decode_exponent, decode_nonfinite, decode_last} <= decode_next;
   end
 
   // round to E4M3
@@ -263,10 +268,11 @@ module block_quantizer
     .gclk       (word_clock)
   );
 
+  assign word_held = {word_data, word_last, word_vector_last};
+  assign word_next = word_load ? {encoded, decode_group == 2'd3, decode_last} : word_held;
+
   always_ff @(posedge word_clock) begin
-    word_data <= encoded;
-    word_last <= decode_group == 2'd3;
-    word_vector_last <= decode_last;
+    {word_data, word_last, word_vector_last} <= word_next;
   end
 
   // The scale loads with the first word of its block, after the previous block has left.
@@ -320,5 +326,17 @@ module block_quantizer
   // known low, because from an unknown start rst is itself unknown for the first cycles.
   scale_free: assert property (@(posedge gclk) disable iff (rst !== 1'b0)
     word_load && decode_group == 2'd0 |-> !scale_valid);
+
+  // check that a closed gate holds its stage
+  decode_gate_transparent: assert property (@(posedge gclk) disable iff (rst !== 1'b0 || scan_en)
+    !issue |-> decode_next === decode_held);
+  word_gate_transparent: assert property (@(posedge gclk) disable iff (rst !== 1'b0 || scan_en)
+    !word_load |-> word_next === word_held);
+
+  // check that a gate passes an edge only for a load of its stage
+  decode_gate_exact: assert property (@(posedge decode_clock) disable iff (rst !== 1'b0 || scan_en)
+    issue);
+  word_gate_exact: assert property (@(posedge word_clock) disable iff (rst !== 1'b0 || scan_en)
+    word_load);
 
 endmodule

@@ -8,6 +8,7 @@ module block_sum_bank
 ) (
   input  logic                          gclk,
   input  logic                          rst,
+  input  logic                          scan_en,
 
   // lane sums
   input  logic [ROWS-1:0]               sum_load,
@@ -67,6 +68,9 @@ module block_sum_bank
   logic                          row_buffer;
   logic [ROW_W-1:0]              row;
   logic [15:0]                   gain [ROWS];
+  logic [15:0]                   gain_next [ROWS];
+  logic                          gain_enable;
+  logic                          gain_clock;
   logic [15:0]                   held_gain [ROWS];
 
   // carry the block's details to the bank load
@@ -131,15 +135,34 @@ module block_sum_bank
     end
   end
 
+  // gate the row scales, which load once a strip
+  row_scale_clock_enable u_gain_enable (
+    .rst         (rst),
+    .header_valid(header_valid),
+    .enable      (gain_enable)
+  );
+
+  clock_gate u_gain_gate (
+    .clk        (gclk),
+    .enable     (gain_enable),
+    .test_enable(scan_en),
+    .gclk       (gain_clock)
+  );
+
   // capture row scales
   // The index wraps at ROWS: with one header beat a strip, header_index is a constant 0 bit
   // and a plain sum would address past the array.
-  always_ff @(posedge gclk) begin
+  always_comb begin
+    gain_next = gain;
     if (header_valid) begin
       for (int i = 0; i < 16; i++) begin
-        gain[(16 * header_index + i) % ROWS] <= header_data[16*i +: 16];
+        gain_next[(16 * header_index + i) % ROWS] = header_data[16*i +: 16];
       end
     end
+  end
+
+  always_ff @(posedge gain_clock) begin
+    gain <= gain_next;
   end
 
   // hand out one row a cycle
@@ -181,5 +204,14 @@ module block_sum_bank
   assign tail_done = row_valid && row_last && row_last_strip && row_index == ROW_W'(ROWS - 1);
   assign tail_buffer = tail_done && row_buffer;
   assign busy = end_valid || active || row_valid;
+
+  // check that a closed gate holds the row scales, and that it opens only on a header
+  for (genvar i = 0; i < ROWS; i++) begin : gain_check
+    gain_gate_transparent: assert property (@(posedge gclk) disable iff (rst !== 1'b0)
+      !gain_enable |-> gain_next[i] === gain[i]);
+  end
+
+  gain_gate_exact: assert property (@(posedge gclk) disable iff (rst !== 1'b0)
+    gain_enable && !rst |-> header_valid);
 
 endmodule

@@ -60,6 +60,8 @@ module front_end
   logic [LENGTH_W-1:0] vector_length;
   logic [31:0]         vector_epsilon;
   logic                target_buffer;
+  logic                descriptor_enable;
+  logic                descriptor_clock;
 
   // staged block
   logic                block_ready;
@@ -164,6 +166,8 @@ module front_end
   square_sum u_square_sum (
     .gclk            (gclk),
     .rst             (rst),
+    .scan_en         (scan_en),
+    .ingress_busy    (ingress_busy),
     .vector_start    (vector_start),
     .square_valid    (square_valid),
     .square_fraction (square_fraction),
@@ -180,7 +184,20 @@ module front_end
   );
 
   // keep the vector's own length, epsilon and buffer
-  always_ff @(posedge gclk) begin
+  vector_descriptor_clock_enable u_descriptor_enable (
+    .rst         (rst),
+    .vector_start(vector_start),
+    .enable      (descriptor_enable)
+  );
+
+  clock_gate u_descriptor_gate (
+    .clk        (gclk),
+    .enable     (descriptor_enable),
+    .test_enable(scan_en),
+    .gclk       (descriptor_clock)
+  );
+
+  always_ff @(posedge descriptor_clock) begin
     if (vector_start) begin
       vector_length <= cfg_length;
       vector_epsilon <= cfg_epsilon;
@@ -224,6 +241,7 @@ module front_end
   norm_unit u_norm (
     .gclk     (gclk),
     .rst      (rst),
+    .scan_en  (scan_en),
     .start    (norm_start),
     .sum      (vector_sum),
     .length   (vector_length),
@@ -236,6 +254,14 @@ module front_end
     .r_value1 (r_value1),
     .busy     (norm_busy)
   );
+
+  // Check that the descriptor gate is closed while the descriptor holds and open only when it
+  // loads. The checks wait for rst to be known low, as rst is unknown for the first cycles, and
+  // stop during shift.
+  descriptor_gate_transparent: assert property (@(posedge gclk) disable iff (rst !== 1'b0 || scan_en)
+    !descriptor_enable |-> !vector_start);
+  descriptor_gate_exact: assert property (@(posedge gclk) disable iff (rst !== 1'b0 || scan_en)
+    descriptor_enable && !rst |-> vector_start);
 
   // report activity
   assign wake = ingress_wake;

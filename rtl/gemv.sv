@@ -162,6 +162,7 @@ module gemv
   ) u_broadcast (
     .gclk         (gclk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .matrix_allow (matrix_allow),
     .matrix_buffer(matrix_buffer),
     .matrix_length(matrix_length),
@@ -215,6 +216,7 @@ module gemv
   ) u_bank (
     .gclk             (gclk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .sum_load         (sum_load),
     .sum_next         (sum_next),
     .nan_next         (nan_next),
@@ -275,6 +277,8 @@ module gemv
     .ROW_W(ROW_W)
   ) u_partials (
     .gclk       (gclk),
+    .rst        (rst),
+    .scan_en    (scan_en),
     .read_index (read_index),
     .read_data  (read_data),
     .write      (partial_write),
@@ -309,6 +313,7 @@ module gemv
     .gclk            (gclk),
     .rst             (rst),
     .clock_on        (clock_on),
+    .scan_en         (scan_en),
     .beat_valid      (beat_valid),
     .beat_data       (result_beat),
     .beat_last       (result_last),

@@ -5,6 +5,7 @@ module norm_unit
 (
   input  logic                gclk,
   input  logic                rst,
+  input  logic                scan_en,
   // one vector's square sum, held until ready
   input  logic                start,
   input  logic [31:0]         sum,
@@ -41,6 +42,13 @@ module norm_unit
   logic [3:0]  count;
   logic        accept;
   logic        write;
+  logic        working;
+  logic        released;
+  logic        load;
+
+  // leaf clock
+  logic        norm_enable;
+  logic        norm_clock;
 
   // descriptor of the vector in work
   logic        sum_sign;
@@ -122,8 +130,31 @@ module norm_unit
   // state machine
   assign accept = (state == IDLE) && start;
   assign write = (state == HOLD) && !r_valid[buffer_held];
+  assign working = (state != IDLE) && (state != HOLD);
+  assign released = |(r_release & r_valid);
 
-  always_ff @(posedge gclk) begin
+  // A register of the unit loads only in these cases, and the gate opens for exactly these.
+  assign load = accept || write || working || released;
+
+  norm_unit_clock_enable u_enable (
+    .rst      (rst),
+    .idle     (state == IDLE),
+    .holding  (state == HOLD),
+    .start    (start),
+    .buffer   (buffer_held),
+    .r_valid  (r_valid),
+    .r_release(r_release),
+    .enable   (norm_enable)
+  );
+
+  clock_gate u_gate (
+    .clk        (gclk),
+    .enable     (norm_enable),
+    .test_enable(scan_en),
+    .gclk       (norm_clock)
+  );
+
+  always_ff @(posedge norm_clock) begin
     if (rst) begin
       state <= IDLE;
       count <= '0;
@@ -200,7 +231,7 @@ module norm_unit
   assign sum_zero = sum[30:23] == 8'd0;
 
   // capture the vector
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge norm_clock) begin
     if (accept) begin
       sum_sign <= sum[31];
       sum_exp <= sum[30:23];
@@ -216,7 +247,7 @@ module norm_unit
   // divisor multiples, for d / 32 at capture and for the significand of t at setup
   assign multiple_base = (state == IDLE) ? {16'd0, divisor} : {1'b1, t[22:0]};
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge norm_clock) begin
     if (accept || (state == SETUP)) begin
       multiple1 <= multiple_base;
       multiple3 <= (28'(multiple_base) << 1) + 28'(multiple_base);
@@ -270,7 +301,7 @@ module norm_unit
   end
 
   // division registers
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge norm_clock) begin
     if (accept) begin
       remainder <= {17'd0, dividend[34:28]};
       quotient <= dividend[27:0];
@@ -315,7 +346,7 @@ module norm_unit
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge norm_clock) begin
     if (state == ROUND) begin
       q <= q_value;
     end
@@ -323,7 +354,7 @@ module norm_unit
 
   // add epsilon
   fp32_add u_add (
-    .clk(gclk),
+    .clk(norm_clock),
     .a  (q),
     .b  (epsilon_held),
     .sum(t)
@@ -333,7 +364,7 @@ module norm_unit
   assign t_exp = t[30:23];
   assign t_odd = t_exp[0];
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge norm_clock) begin
     if (state == SETUP) begin
       root_exp_base <= 8'd190 - 8'(({1'b0, t_exp} + {8'd0, t_odd}) >> 1);
       root_nan <= ((t_exp == 8'hFF) && (t[22:0] != 23'd0)) || (t[31] && (t_exp != 8'd0));
@@ -362,7 +393,7 @@ module norm_unit
   end
 
   // Root keeps 3 x root + 1 beside the root, so the digit 3 trial needs no adder in front.
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge norm_clock) begin
     if (state == SETUP) begin
       digit <= 4'd0;
       root <= '0;
@@ -415,14 +446,14 @@ module norm_unit
   end
 
   // output register
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge norm_clock) begin
     if (state == FINISH) begin
       r_held <= r_result;
     end
   end
 
   // r per buffer
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge norm_clock) begin
     if (write && !buffer_held) begin
       r_value0 <= r_held;
     end
@@ -432,7 +463,7 @@ module norm_unit
   end
 
   // A write waits for a clear valid bit, so a release in the same cycle is stale and the write wins.
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge norm_clock) begin
     if (rst) begin
       r_valid <= 2'b00;
     end else begin
@@ -446,5 +477,19 @@ module norm_unit
       end
     end
   end
+
+  // Check that a closed gate holds the unit, and that it opens only when a register loads.
+  // The checks wait for rst to be known low, as rst is unknown for the first cycles, and stop
+  // during shift.
+  norm_gate_transparent: assert property (@(posedge gclk) disable iff (rst !== 1'b0 || scan_en)
+    !norm_enable |-> !load);
+  norm_gate_exact: assert property (@(posedge gclk) disable iff (rst !== 1'b0 || scan_en)
+    norm_enable && !rst |-> load);
+
+  // The adder is a two-stage pipeline, which settles on the second edge after its inputs change.
+  // Check that its inputs held over the last two edges whenever the gate is closed.
+  norm_gate_settles_add: assert property (@(posedge gclk) disable iff (rst !== 1'b0 || scan_en)
+    !norm_enable |-> {q, epsilon_held} === $past({q, epsilon_held})
+    && $past({q, epsilon_held}) === $past({q, epsilon_held}, 2));
 
 endmodule

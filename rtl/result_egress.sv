@@ -9,6 +9,7 @@ module result_egress
   input  logic        gclk,
   input  logic        rst,
   input  logic        clock_on,
+  input  logic        scan_en,
 
   // result beats from the row tail, never stalled
   input  logic        beat_valid,
@@ -34,6 +35,9 @@ module result_egress
   localparam int STRIP_BEATS = ROWS / 4;
 
   logic [64:0]          entry [DEPTH];
+  logic [64:0]          entry_next [DEPTH];
+  logic                 entry_enable;
+  logic                 entry_clock;
   logic [POINTER_W-1:0] read_pointer;
   logic [POINTER_W-1:0] write_pointer;
   logic [POINTER_W:0]   count;
@@ -45,6 +49,8 @@ module result_egress
   logic                 push;
   logic                 spare_valid;
   logic [64:0]          spare_entry;
+  logic                 output_enable;
+  logic                 output_clock;
   logic                 drain;
   logic                 done_event;
   logic                 done_pending;
@@ -80,10 +86,32 @@ module result_egress
     end
   end
 
-  always_ff @(posedge gclk) begin
+  // gate the entries, which load only on a push
+  result_entry_clock_enable u_entry_enable (
+    .rst        (rst),
+    .clock_on   (clock_on),
+    .beat_valid (beat_valid),
+    .spare_valid(spare_valid),
+    .empty      (empty),
+    .enable     (entry_enable)
+  );
+
+  clock_gate u_entry_gate (
+    .clk        (gclk),
+    .enable     (entry_enable),
+    .test_enable(scan_en),
+    .gclk       (entry_clock)
+  );
+
+  always_comb begin
+    entry_next = entry;
     if (push) begin
-      entry[write_pointer] <= {beat_last, beat_data};
+      entry_next[write_pointer] = {beat_last, beat_data};
     end
+  end
+
+  always_ff @(posedge entry_clock) begin
+    entry <= entry_next;
   end
 
   // Count beats of admitted strips that have not reached the output register, so a
@@ -117,7 +145,26 @@ module result_egress
     end
   end
 
-  always_ff @(posedge clk) begin
+  // gate the output data on the ungated branch
+  result_output_clock_enable u_output_enable (
+    .rst        (rst),
+    .clock_on   (clock_on),
+    .beat_valid (beat_valid),
+    .spare_valid(spare_valid),
+    .empty      (empty),
+    .enable     (output_enable)
+  );
+
+  clock_gate u_output_gate (
+    .clk        (clk),
+    .enable     (output_enable),
+    .test_enable(scan_en),
+    .gclk       (output_clock)
+  );
+
+  // Keep the loads as conditions of the register: a separate next-state form let synthesis
+  // put two more levels between r_tready and r_tdata.
+  always_ff @(posedge output_clock) begin
     if (drain && spare_valid) begin
       r_tdata <= spare_entry[63:0];
     end else if (drain && send) begin
@@ -180,5 +227,16 @@ module result_egress
     clock_on && beat_valid |-> produced_count != 2'd3);
   result_store_filled: assert property (@(posedge clk) disable iff (rst)
     matrix_done |-> produced_count != 2'd0);
+
+  // check that a closed gate holds its bank, and that the entry gate opens only on a push
+  for (genvar k = 0; k < DEPTH; k++) begin : entry_check
+    entry_gate_transparent: assert property (@(posedge gclk) disable iff (rst !== 1'b0)
+      !entry_enable |-> entry_next[k] === entry[k]);
+  end
+
+  entry_gate_exact: assert property (@(posedge gclk) disable iff (rst !== 1'b0)
+    entry_enable && !rst |-> push);
+  output_gate_transparent: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !output_enable |-> !send && !(drain && spare_valid));
 
 endmodule

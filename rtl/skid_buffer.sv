@@ -57,7 +57,8 @@ module skid_buffer #(
     end
   end
 
-  // Each slot is clocked only when it loads, so the port data meets a flop directly.
+  // Each slot is clocked only when it loads, so the port data meets a flop directly. The gate
+  // is therefore the slot's load enable and cannot be transparent; a slot holds data alone.
   assign load0 = push && !write_slot;
   assign load1 = push && write_slot;
 
@@ -85,5 +86,12 @@ module skid_buffer #(
 
   assign out_valid = count != 2'd0;
   assign out_data = read_slot ? slot1 : slot0;
+
+  // Check that a gate passes an edge only for a load of its slot. The checks wait for rst to be
+  // known low, as rst is unknown for the first cycles.
+  slot0_gate_exact: assert property (@(posedge gclk0) disable iff (rst !== 1'b0 || scan_en)
+    load0);
+  slot1_gate_exact: assert property (@(posedge gclk1) disable iff (rst !== 1'b0 || scan_en)
+    load1);
 
 endmodule

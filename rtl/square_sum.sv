@@ -5,6 +5,8 @@ module square_sum
 (
   input  logic            gclk,
   input  logic            rst,
+  input  logic            scan_en,
+  input  logic            ingress_busy,
   input  logic            vector_start,
 
   // decoded elements
@@ -27,8 +29,13 @@ module square_sum
   localparam int TERM_W = 43;
   localparam int GROUP_W = 46;
 
+  // leaf clock
+  logic                   square_enable;
+  logic                   square_clock;
+
   // squares
   logic                   product_valid;
+  logic [7:0][15:0]       product_next;
   logic [7:0][15:0]       product;
   logic [7:0][4:0]        product_distance;
   logic                   product_first;
@@ -53,8 +60,10 @@ module square_sum
   logic [SQUARE_SUM_W-1:0] block_base;
   logic [SQUARE_SUM_W-1:0] block_sum_word;
   logic [SQUARE_SUM_W-1:0] block_carry_word;
+  logic [SQUARE_SUM_W-1:0] block_sum_next;
   logic [SQUARE_SUM_W-1:0] block_sum;
   logic                    convert_valid;
+  logic signed [10:0]      convert_exponent_next;
   logic signed [10:0]      convert_exponent;
   logic                    convert_nan;
   logic                    convert_last;
@@ -66,6 +75,7 @@ module square_sum
   logic [1:0]              added_valid;
   logic [1:0]              added_last;
   logic [31:0]             add_result;
+  logic [31:0]             running_sum_next;
   logic [31:0]             running_sum;
 
   // three-input carry-save adder
@@ -108,10 +118,31 @@ module square_sum
     return carry ? {second_majority[SQUARE_SUM_W-2:0], 1'b0} : second_sum;
   endfunction
 
+  // gate the unit between vectors
+  square_sum_clock_enable u_enable (
+    .gclk        (gclk),
+    .rst         (rst),
+    .ingress_busy(ingress_busy),
+    .enable      (square_enable)
+  );
+
+  clock_gate u_gate (
+    .clk        (gclk),
+    .enable     (square_enable),
+    .test_enable(scan_en),
+    .gclk       (square_clock)
+  );
+
   // The stage registers load every cycle and are qualified by their valid bits.
 
   // square the significands
-  always_ff @(posedge gclk) begin
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      product_next[i] = square_zero[i] ? 16'd0 : {1'b1, square_fraction[i]} * {1'b1, square_fraction[i]};
+    end
+  end
+
+  always_ff @(posedge square_clock) begin
     if (rst) begin
       product_valid <= 1'b0;
     end else begin
@@ -119,10 +150,8 @@ module square_sum
     end
   end
 
-  always_ff @(posedge gclk) begin
-    for (int i = 0; i < 8; i++) begin
-      product[i] <= square_zero[i] ? 16'd0 : {1'b1, square_fraction[i]} * {1'b1, square_fraction[i]};
-    end
+  always_ff @(posedge square_clock) begin
+    product <= product_next;
     product_distance <= square_distance;
     product_first <= square_first;
     product_end <= square_end;
@@ -148,7 +177,7 @@ module square_sum
     level_carry[4] = carry_save_carry(level_sum[2], level_carry[2], level_sum[3]);
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge square_clock) begin
     if (rst) begin
       reduced_valid <= 1'b0;
     end else begin
@@ -156,7 +185,7 @@ module square_sum
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge square_clock) begin
     reduced[0] <= level_sum[4];
     reduced[1] <= level_carry[4];
     reduced[2] <= level_carry[3];
@@ -174,13 +203,13 @@ module square_sum
   assign block_carry_word = carry_save_total(block_base, SQUARE_SUM_W'(reduced[0]), SQUARE_SUM_W'(reduced[1]),
                                         SQUARE_SUM_W'(reduced[2]), 1'b1);
 
-  always_ff @(posedge gclk) begin
-    if (reduced_valid) begin
-      block_sum <= block_sum_word + block_carry_word;
-    end
+  assign block_sum_next = reduced_valid ? block_sum_word + block_carry_word : block_sum;
+
+  always_ff @(posedge square_clock) begin
+    block_sum <= block_sum_next;
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge square_clock) begin
     if (rst) begin
       convert_valid <= 1'b0;
     end else begin
@@ -188,8 +217,10 @@ module square_sum
     end
   end
 
-  always_ff @(posedge gclk) begin
-    convert_exponent <= $signed({2'b00, reduced_exponent, 1'b0}) - 11'sd295;
+  assign convert_exponent_next = $signed({2'b00, reduced_exponent, 1'b0}) - 11'sd295;
+
+  always_ff @(posedge square_clock) begin
+    convert_exponent <= convert_exponent_next;
     convert_nan <= reduced_nonfinite;
     convert_last <= reduced_last;
   end
@@ -199,14 +230,14 @@ module square_sum
     .WIDTH (SQUARE_SUM_W),
     .SIGNED(0)
   ) u_convert (
-    .clk     (gclk),
+    .clk     (square_clock),
     .value   (block_sum),
     .exponent(convert_exponent),
     .nan     (convert_nan),
     .result  (block_value)
   );
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge square_clock) begin
     if (rst) begin
       converted_valid <= '0;
       added_valid <= '0;
@@ -216,7 +247,7 @@ module square_sum
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge square_clock) begin
     converted_last <= {converted_last[0], convert_last};
     added_last <= {added_last[0], converted_last[1]};
   end
@@ -224,18 +255,24 @@ module square_sum
   // Blocks reach the adder at least four cycles apart, so the sum is written back before
   // the next block needs it and the adder's two-cycle latency needs no bypass.
   fp32_add u_add (
-    .clk(gclk),
+    .clk(square_clock),
     .a  (running_sum),
     .b  (block_value),
     .sum(add_result)
   );
 
-  always_ff @(posedge gclk) begin
+  always_comb begin
     if (vector_start) begin
-      running_sum <= '0;
+      running_sum_next = '0;
     end else if (added_valid[1]) begin
-      running_sum <= add_result;
+      running_sum_next = add_result;
+    end else begin
+      running_sum_next = running_sum;
     end
+  end
+
+  always_ff @(posedge square_clock) begin
+    running_sum <= running_sum_next;
   end
 
   // offer the vector sum straight from the adder, then from the register
@@ -248,5 +285,47 @@ module square_sum
   // an unknown start rst is itself unknown for the first cycles.
   adder_free: assert property (@(posedge gclk) disable iff (rst !== 1'b0)
     converted_valid[1] |-> added_valid == 2'b00);
+
+  // The gate opens while the ingress is busy, because only then can a group issue or a staged
+  // element change. Check that every group and vector start comes with a busy ingress.
+  square_inputs_from_ingress: assert property (@(posedge gclk) disable iff (rst !== 1'b0 || scan_en)
+    square_valid || vector_start |-> ingress_busy);
+
+  // Check that a closed gate holds the unit: every register would load its present value.
+  square_gate_holds_squares: assert property (@(posedge gclk) disable iff (rst !== 1'b0 || scan_en)
+    !square_enable |-> product_valid == square_valid && product === product_next
+    && product_distance === square_distance && product_first === square_first
+    && product_end === square_end && product_exponent === square_exponent
+    && product_nonfinite === square_nonfinite && product_last === square_last);
+  square_gate_holds_reduction: assert property (@(posedge gclk) disable iff (rst !== 1'b0 || scan_en)
+    !square_enable |-> reduced_valid == product_valid && reduced[0] === level_sum[4]
+    && reduced[1] === level_carry[4] && reduced[2] === level_carry[3]
+    && reduced_first === product_first && reduced_end === product_end
+    && reduced_exponent === product_exponent && reduced_nonfinite === product_nonfinite
+    && reduced_last === product_last);
+  square_gate_holds_block: assert property (@(posedge gclk) disable iff (rst !== 1'b0 || scan_en)
+    !square_enable |-> block_sum === block_sum_next && convert_valid == (reduced_valid && reduced_end)
+    && convert_exponent === convert_exponent_next && convert_nan === reduced_nonfinite
+    && convert_last === reduced_last);
+  square_gate_holds_sum: assert property (@(posedge gclk) disable iff (rst !== 1'b0 || scan_en)
+    !square_enable |-> converted_valid == {converted_valid[0], convert_valid}
+    && added_valid == {added_valid[0], converted_valid[1]}
+    && converted_last === {converted_last[0], convert_last}
+    && added_last === {added_last[0], converted_last[1]} && running_sum === running_sum_next);
+
+  // Both FP32 units are two-stage pipelines, which settle on the second edge after their inputs
+  // change. Check that their inputs held over the last two edges whenever the gate is closed.
+  square_gate_settles_convert: assert property (@(posedge gclk) disable iff (rst !== 1'b0 || scan_en)
+    !square_enable |-> {block_sum, convert_exponent, convert_nan}
+                       === $past({block_sum, convert_exponent, convert_nan})
+    && $past({block_sum, convert_exponent, convert_nan})
+       === $past({block_sum, convert_exponent, convert_nan}, 2));
+  square_gate_settles_add: assert property (@(posedge gclk) disable iff (rst !== 1'b0 || scan_en)
+    !square_enable |-> {running_sum, block_value} === $past({running_sum, block_value})
+    && $past({running_sum, block_value}) === $past({running_sum, block_value}, 2));
+
+  // check that the sum is offered only while the gate is open
+  sum_while_open: assert property (@(posedge gclk) disable iff (rst !== 1'b0 || scan_en)
+    sum_valid |-> square_enable);
 
 endmodule

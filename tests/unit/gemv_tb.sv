@@ -539,6 +539,7 @@ module gemv_tb;
     .gclk            (clk),
     .rst             (rst),
     .clock_on        (1'b1),
+    .scan_en         (1'b0),
     .beat_valid      (egress_beat_valid),
     .beat_data       (egress_beat_data),
     .beat_last       (egress_beat_last),

@@ -32,6 +32,7 @@ module norm_unit_tb;
   norm_unit dut (
     .gclk     (gclk),
     .rst      (rst),
+    .scan_en  (1'b0),
     .start    (start),
     .sum      (sum),
     .length   (length),
