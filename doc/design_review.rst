@@ -284,11 +284,11 @@ alone, a back-pressured last beat counted once, at most three status transfers b
 gate closes after a flagged matrix, an infinity in the first and the last block at d = 4096,
 and the widths of both words.
 
-Two weaknesses of the released design were found while the change was worked, and are left
-as they are: the assertion ``matrices_open_bounded`` fails when four matrices of d = 32 and
-M = 32 are queued behind a held ``r_tready`` (the count wraps, with no functional effect seen,
-because ``gemv_busy`` keeps the gate open), and the unit bench script counted a bench that did
-not build as passed (mended).
+Two weaknesses of the released design were found while the change was worked, and are left as
+they are: the assertion ``matrices_open_bounded`` fails when four matrices of d = 32 and M = 32
+are queued behind a held ``r_tready`` (the count wraps, with no functional effect seen, because
+``gemv_busy`` keeps the gate open; revision 2 widens the count, finding 31), and the unit bench
+script counted a bench that did not build as passed (mended).
 
 Review of the 1.2 GHz speed grade
 ---------------------------------
@@ -366,3 +366,112 @@ ps. Its cases were worked from the requirements and the grade's description alon
      - The ECO keeps flops and the clock network as they are, swaps only where hold at FF
        does not get worse, and sign-off times the ECO database at FF.
      - Sign-off slack of ``nqg_1200-eco``, run 11
+
+Review of revision 2 (release 2.0)
+----------------------------------
+
+The plan of revision 2 (the non-finite flags folded into the RTL, the open-matrix counter, and
+standard-cell power at full load 15% lower) was reviewed once against the requirements and the
+rest of the plan, which gave findings 20 to 23. The specification's power section, written
+from release 1.2's power breakdown (*18 Power of release 1.2 at full load*), was then read by
+a reviewer who had only the requirements, the plan and the specification, and who worked the
+cases of findings 24 to 31 through them before the RTL changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or outcome
+     - Covered by
+   * - 20
+     - Matrix A streams with the root gate open and vector B ends with a bad ``a_tlast``. A
+       one-cycle error register under a closed leaf gate stays 1, the ``ERROR`` logic counts
+       a new event in every cycle, and a write of 1 never clears the flag.
+     - high
+     - Every leaf gate is transparent, stated by an assertion in each gated module; the
+       front end's error strobes stay on the root branch, where the root gate's
+       qualification counts them once.
+     - Directed ``error_under_gate`` and ``events_from_gated_banks``; the transparency
+       assertions in every bench run
+   * - 21
+     - The fold changes the locked testbench, so a landing without the fold, a later edit of a
+       locked file, or a 1.x release rebuilt beside the new lock fails the lock check.
+     - medium
+     - The fold is the revision's first commit; new tests go into new files (the directed
+       bench); a 1.x release is rebuilt from its own commit and compared by final DEF and
+       view sums.
+     - CI's lock check; the rebuild of release 1.2 in the release notes
+   * - 22
+     - Goals of 22.9 and 25.0 mW would pass a cut of 14.9%.
+     - low
+     - Goals of 22.8 and 24.9 mW, rounded down, from the same workload window.
+     - The goals of ``nqg-eco`` and ``nqg_1200-eco`` in their whole runs
+   * - 23
+     - A mutant that only holds a gate open changes no port and no bench catches it.
+     - low
+     - Each enable is formed in a module of its own; exact enables carry an assertion that
+       the gate opens only when its bank loads; the own check ``gate-activity`` compares each
+       gate's open rate with its bank's changes.
+     - The mutant draw over the revision's RTL; ``gate-activity-fails``
+   * - 24
+     - One gate below the root gate for the result FIFO and the output data would put two
+       gate levels (76 to 121 ps at SS) in front of the result port's registers, out of about
+       196 ps of their budget at 833 ps.
+     - medium
+     - The output data registers (``r_tdata``, the spare entry) take a gate of their own fed
+       from ``clk``, as the skid buffers' gates are; the FIFO entries keep theirs on ``gclk``.
+     - Sign-off's port budgets and port-register skew at both grades
+   * - 25
+     - The staging-row, quantizer and skid-buffer gates of release 1.0 are load enables: at
+       the first x beat only row (0,0) opens, and rows (0,1) to (0,7) would take new data on
+       an ungated edge.
+     - medium
+     - The staging rows and the quantizer's registers take explicit load enables. The skid
+       buffers' slots cannot, because every data input meets a register with no logic in
+       front of it; they hold stream data alone, and their assertions state that each gate
+       opens only when its slot loads.
+     - Transparency and exactness assertions in ``activation_ingress``, ``block_quantizer``
+       and ``skid_buffer``, each seen to fail on the release 1.0 data path and on a gate tied
+       open
+   * - 26
+     - The square sum's stages load every cycle under valid bits, and their inputs move while
+       the rows fill, so an enable from the valid bits is not transparent in the first cycles
+       of a vector.
+     - medium
+     - The enable is the ingress's busy term and nine edges after it, not exact; transparency
+       assertions on every stage and on the adder's and converter's inputs.
+     - The square-sum assertions in every bench run, seen to fail with a settle count of 8
+   * - 27
+     - Downsizing by activity reaches the clock tree first, and a BUFx12f cut to BUFx4 adds
+       37 to 61 ps, most of the skew limit at 833 ps.
+     - medium
+     - The ECO never resizes clock-tree cells or clock gates.
+     - Own ``core-clocks`` on both ECO databases; sign-off's clock and slack checks
+   * - 28
+     - A gate open in reset, or in shift, breaks an assertion that it opens only when its bank
+       loads, and transparency does not hold in shift.
+     - low
+     - Both assertions are off in reset and in shift.
+     - Every bench run and the reset sweeps
+   * - 29
+     - An enable register clocked below its own gate never reopens it, so a second vector
+       would wait for r forever.
+     - low
+     - An enable register runs on its gate's parent branch.
+     - Unit bench of the norm unit with several vectors; the testbench's random runs
+   * - 30
+     - The table's load rates for the partials, row scales and slots, its count of held flops
+       and its tree share were wrong.
+     - low
+     - Rates of 1 in 16, 1 in 513 and 2 in 16, 3,901 flops with the descriptor, and the tree
+       share stated as half of each sink's 0.43 uW.
+     - The whole runs' power checks and ``gate-activity``
+   * - 31
+     - The plan asked for the width of the open-matrix counter to be derived in the
+       specification, and it was not.
+     - low
+     - At most four matrices are open (section Open matrices); the counter is three bits.
+     - Directed ``open_matrices``, which fails on release 1.2's RTL

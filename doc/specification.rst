@@ -484,11 +484,12 @@ total                          26.94          29.38
 
 Flops take more than half. A flop whose data holds still draws about 1.32 uW at 1.1 GHz (1.45
 uW in grade 1200) through its clock pin, and the clock tree about 0.43 uW (0.46 uW) for each
-sink. At full load, 3,860 of the 10,557 flops hold for most cycles: the front end's square sum
+sink. At full load, 3,901 of the 10,557 flops hold for most cycles: the front end's square sum
 and norm unit (1,395 flops) finish before the matrix streams, the result FIFO's entries (1,040)
 load only when a beat waits behind a held ``r_tready``, the output data registers (129) four
 times a strip, each row of FP32 partials (32 flops) once per block of 16 beats, the row scales
-(256) once per strip, and the activation slots of the broadcast (528) two cycles in 16.
+(256) once per strip, the activation slots of the broadcast (528) two cycles in 16, and the
+front end's copy of the vector's descriptor (41) once per vector.
 
 Leaf clock gates
 ~~~~~~~~~~~~~~~~
@@ -503,7 +504,10 @@ setup check at SS takes that time from the period. An enable register runs on th
 branch and holds the condition for the next edge, because a register below its own gate would
 never open it again. Banks written in every cycle at full load (the weight pipeline, the lanes'
 products and block accumulators, the FP32 adder and multiplier stages) stay on their branch. A
-bank is gated only where its clock pins cost more than the gate and its enable.
+bank is gated only where its clock pins cost more than the gate and its enable. Smaller banks that
+also hold at full load stay ungated in this revision: the row finish's delayed factors and
+packed rows (112 flops), the engine control's descriptors and counts (about 100) and the
+block-sum bank's block exponents (29), together about 0.4 mW by the same figures.
 
 ================================= ======= =================== ===================== =====================
 bank                              flops   loads at full load  predicted saving,     predicted saving,
@@ -516,14 +520,15 @@ norm unit                         707     never               1.09              
 FP32 partials, one gate a row     512     1 cycle in 16       0.70                  0.77
 row scales                        256     1 cycle in 513      0.39                  0.43
 activation slots                  528     2 cycles in 16      0.70                  0.78
-total                             3,860                       5.70                  6.27
+front-end descriptor              41      never               0.06                  0.07
+total                             3,901                       5.76                  6.34
 ================================= ======= =================== ===================== =====================
 
 Each figure is the bank's clock-pin power and half of the tree's power for each of its sinks
 (the leaf level's share, 0.215 uW at 1.1 GHz and 0.23 uW in grade 1200), times the share of
 cycles that it holds, less about 2 uW for each gate (a closed ICGx1 and its clock pin). Against
 the goals' 4.14 mW (1.1 GHz) and 4.48 mW (grade 1200) the gates leave a margin of about 1.6 and
-1.8 mW. Without any share of the tree the saving is 4.92 and 5.40 mW, still 0.78 and 0.92 mW
+1.9 mW. Without any share of the tree the saving is 4.97 and 5.46 mW, still 0.83 and 0.98 mW
 above the goals.
 
 Rules for every leaf gate:
@@ -546,28 +551,42 @@ Rules for every leaf gate:
 - Where the enable is exact, a second assertion states that the gate opens only in cycles in
   which the bank loads, outside reset and shift, where the gate is open by the two rules above.
   The square sum's stages load in every cycle and are qualified by their valid bits, while their
-  inputs move as the staging rows fill, so its enable is the front end's activity (a beat in the
-  skid buffer or the rows, a block waiting or in the quantizer, a stage of the sum busy) and is
-  not exact.
+  inputs move as the staging rows fill, so its enable is not exact: it is the front end's
+  ingress busy (a beat in the skid buffer or the rows, a block waiting or in the quantizer) and
+  a count of nine edges after the ingress was last busy, which is how long a change of the staged
+  elements takes to pass every stage, the two-stage converter and adder included. The count runs
+  on ``gclk``.
 - An event from a gated bank counts only while its own gate is open.
 
 Open matrices
 ~~~~~~~~~~~~~
 
-A matrix is open from its first header beat to its last accepted result beat, and the root gate
-stays open while any matrix is open. With 16 rows a strip and four results a beat, a strip
-gives 4 result beats and a matrix of M = 32 rows gives 8. Behind a held ``r_tready`` the result
-path stores 18 beats: 16 in the FIFO, one in the output register and one spare. The credit check
-admits a strip only when its 4 beats fit in the FIFO. Take d = 32 and M = 32, the smallest
-matrices. Matrices 1 and 2 are produced, filling the output register, the spare and 14 FIFO
-entries, and matrix 3 stops at its first strip's credit check. Once ``r_tready`` accepts 6 beats,
-matrix 3 reserves both of its strips and finishes its columns, and matrix 4's header is accepted
-while beats 7 and 8 of matrix 1 are still waiting. That is four open matrices. A fifth needs the
-credit of matrix 4's first strip, which matrix 1's finish must free first, so at most four
-matrices are open at once, and the counter of open matrices is three bits wide. The per-matrix
-store of non-finite result bits has three entries, for the matrices produced and not yet
-finished; its assertion ``result_store_room`` states that no beat arrives while all three are
-taken.
+A matrix is open from the acceptance of its first header beat to the acceptance of its last
+result beat, and the root gate stays open while any matrix is open. The weight stream carries
+one matrix at a time, so at most one open matrix is still taking column beats, and every other
+open matrix has had all of its strips admitted and waits only for its results. A strip's last
+column beat is accepted only when the result FIFO has room for the strip's 4 beats, so the beats
+of admitted strips that have not reached the output register never exceed the FIFO's 16
+entries. The output register and its spare entry hold two more, so at most 18 beats of admitted
+strips wait for ``r_tready`` at any time. Results leave in matrix order, and a matrix gives M/4
+beats, at least 8 because M is at least 32. Of the matrices past their last column beat, the
+oldest keeps at least its last beat and each younger one keeps all of its beats. Three of them
+need at least 1 + 8 + 8 = 17 waiting beats, and a fourth would need 25. At most three matrices
+therefore wait for their results, at most four are open, and the counter of open matrices is
+three bits wide.
+
+The bound is reached with d = 32 and M = 32 when ``r_tready`` falls with the last beat of
+matrix 1 in the output register. The first beat of matrix 2 goes to the spare entry, and its
+other 7 beats and the 8 of matrix 3 fill 15 FIFO entries. Matrix 4 then starts and stops at the
+last column beat of its first strip, where the credit check finds 15 beats committed against a
+limit of 12. The activation buffers do not lower the bound, because a buffer is released at its
+matrix's last column beat, and neither does r, because a new r waits only for an earlier
+matrix's last row to leave the block-sum bank. The status crossing admits and holds no matrix.
+The same count bounds both stores of non-finite bits: at most three matrices lie between their
+last column beat and their finish (three entries in ``engine_control``), and at most three have
+produced their last beat without finishing (three entries in ``result_egress``). While three are
+produced and unfinished no beat can arrive, since a fourth matrix's first strip would need 1 + 8
++ 8 + 4 = 21 waiting beats.
 
 Clock tree
 ~~~~~~~~~~
