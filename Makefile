@@ -181,21 +181,12 @@ place-report: $(RESULTS)/3_place.odb
 check-floorplan: $(RESULTS)/3_place.odb
 	$(ORFS) RUN_SCRIPT=$(abspath flow/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan run
 
-# The check must refuse settings that ask for another utilization, or for a grade another core
-# outline, and say why.
-ifeq ($(GRADE),)
-check-floorplan-fails: $(RESULTS)/3_place.odb
-	! $(ORFS) RUN_SCRIPT=$(abspath flow/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan_fails \
-	  CORE_UTILIZATION=60 run
-	grep -q '^FAIL utilization: setting 60%' $(LOGS)/check_floorplan_fails.log
-	@echo "The floorplan check refused a utilization of 60%, as it must"
-else
+# The check must refuse a core 0.27 um lower than the fixed outline, and say why.
 check-floorplan-fails: $(RESULTS)/3_place.odb
 	! $(ORFS) RUN_SCRIPT=$(abspath flow/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan_fails \
 	  CORE_AREA='2.052 2.160 155.520 129.600' run
 	grep -q '^FAIL outline: die .* fixed at' $(LOGS)/check_floorplan_fails.log
 	@echo "The floorplan check refused a core 0.27 um lower than the fixed outline, as it must"
-endif
 
 # The picture of the final layout for the documents must stay under 300 KB, so its colours are cut to 32.
 PICTURE_SOURCE ?= $(ECO_RESULTS)
@@ -273,7 +264,7 @@ OWN_STAGE ?= 6_final
 OWN_NETLIST = $(OWN_RESULTS)/$(OWN_STAGE).v
 OWN_DEF = $(OWN_RESULTS)/$(OWN_STAGE).def
 OWN_THREADS := 4
-OWN_FAILS := scan-shift-fails reset-x-fails reset-x-assert-fails vt-mix-fails \
+OWN_FAILS := scan-shift-fails reset-x-fails reset-x-assert-fails reset-x-gates-fails vt-mix-fails \
   core-clocks-fails power-idle-fails leakage-fails check-models-fails gds-time-fails \
   gate-activity-fails
 CELL_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -318,6 +309,17 @@ reset-x-assert-fails:
 	grep -q '^RTL: .* assertion failures, the first reset_x_tb.dut.u_engine_control.reset_x_planted at' \
 	  $(OWN)/reset_assert/fails.log
 	@echo "The reset check failed on an assertion that fires after reset, as it must"
+
+# The check must fail on a copy of the final netlist whose square-sum gate has its enable tied to 0,
+# so that the bank below it never takes the reset.
+RESET_X_SHUT_GATE := u_front_end.u_square_sum.u_gate.u_icg
+reset-x-gates-fails:
+	python3 tests/reset/tie_gate_enable.py $(OWN_NETLIST) $(RESET_X_SHUT_GATE) $(OWN)/reset_gates/gate_shut.v
+	! python3 scripts/reset_x.py --design $(DESIGN_JSON) --build $(OWN)/reset_gates --netlist $(OWN)/reset_gates/gate_shut.v \
+	  --threads $(OWN_THREADS) | tee $(OWN)/reset_gates/fails.log
+	grep -q '^  FAIL $(subst .,\.,$(RESET_X_SHUT_GATE)): .* flops with reset unknown after reset' $(OWN)/reset_gates/fails.log
+	grep -q '^netlist gate_shut.v: a gated bank did not take its reset' $(OWN)/reset_gates/fails.log
+	@echo "The reset check failed on a clock gate held shut through reset, as it must"
 
 # Vt mix of the ECO's netlist against both targets, and of the block as closed, for the record
 vt-mix:

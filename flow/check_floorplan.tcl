@@ -37,8 +37,8 @@ set start [expr {100.0 * ($cells + $macros) / $core_area}]
 set aspect [expr {[$core dx] / double([$core dy])}]
 set outline_text "core [um [$core dx]] by [um [$core dy]] um, [format %.3f $aspect]:1, long side north"
 
-# A speed grade takes the 1.1 GHz block's die and core as fixed coordinates, and its netlist may
-# start above 53% of that core. Utilization after the tree and repair stays at most 70%.
+# Both grades take release 1.0's die and core as fixed coordinates, and a netlist may start above
+# the 53% that sized that core. Utilization after the tree and repair stays at most 70%.
 if {$::env(CORE_UTILIZATION) eq ""} {
   set outline {0 0 157.562 131.963 2.052 2.160 155.520 129.870}
   set placed [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]] \
@@ -51,7 +51,7 @@ if {$::env(CORE_UTILIZATION) eq ""} {
     }
   }
   verdict outline $same "die [lrange $placed 0 3] and core [lrange $placed 4 7] um, set to [lrange $settings 0 3] and [lrange $settings 4 end], fixed at [lrange $outline 0 3] and [lrange $outline 4 7]"
-  verdict utilization [expr {$start <= 70.0}] "netlist of the first synthesis at [format %.2f $start]% of the fixed core (1.1 GHz block: $target%)"
+  verdict utilization [expr {$start <= 70.0}] "netlist of the first synthesis at [format %.2f $start]% of the fixed core (release 1.0: $target%)"
 } else {
   verdict utilization [expr {$::env(CORE_UTILIZATION) == $target}] "setting $::env(CORE_UTILIZATION)%, target $target%"
   verdict utilization [expr {abs($start - $target) < 0.5}] "netlist of the first synthesis at [format %.2f $start]% of the core"

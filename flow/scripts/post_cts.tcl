@@ -74,6 +74,15 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -digits 1
 
+# Keep each port's own net as it is: repair would otherwise hang a load of the port's buffer on
+# the port's net, where it meets the port with no buffer in front of it (r_tready, once).
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$bterm getSigType] ni {POWER GROUND CLOCK}} {
+    $net setDoNotTouch 1
+  }
+}
+
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
