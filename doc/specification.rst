@@ -556,6 +556,9 @@ Rules for every leaf gate:
   a count of nine edges after the ingress was last busy, which is how long a change of the staged
   elements takes to pass every stage, the two-stage converter and adder included. The count runs
   on ``gclk``.
+  The count restarts at nine while the reset is asserted. The output data gate is not exact
+  either: it also stays open while a full spare entry waits behind a held ``r_tready``, so that
+  its enable never reads ``r_tready``, the block's tightest input.
 - An event from a gated bank counts only while its own gate is open.
 
 Open matrices
