@@ -16,18 +16,27 @@ module reset_x_tb;
   logic rst_n = 1'b0;
   logic presetn = 1'b0;
 
+  logic [255:0] w_tdata = '0;
+  logic w_tvalid = 1'b0;
+  logic w_tlast = 1'b0;
   logic w_tready;
+  logic [63:0] a_tdata = '0;
+  logic a_tvalid = 1'b0;
+  logic a_tlast = 1'b0;
   logic a_tready;
   logic [63:0] r_tdata;
   logic r_tvalid;
   logic r_tlast;
+  logic r_tready = 1'b1;
   logic apb_psel = 1'b0;
   logic apb_penable = 1'b0;
   logic apb_pwrite = 1'b0;
   logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
   logic [31:0] apb_prdata;
   logic apb_pready;
   logic apb_pslverr;
+  logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
   // Streams stay idle and the result stream is ready, so no output changes but through reset.
@@ -36,28 +45,28 @@ module reset_x_tb;
     .rst_n(rst_n),
     .pclk(pclk),
     .presetn(presetn),
-    .w_tdata('0),
-    .w_tvalid(1'b0),
-    .w_tlast(1'b0),
+    .w_tdata(w_tdata),
+    .w_tvalid(w_tvalid),
+    .w_tlast(w_tlast),
     .w_tready(w_tready),
-    .a_tdata('0),
-    .a_tvalid(1'b0),
-    .a_tlast(1'b0),
+    .a_tdata(a_tdata),
+    .a_tvalid(a_tvalid),
+    .a_tlast(a_tlast),
     .a_tready(a_tready),
     .r_tdata(r_tdata),
     .r_tvalid(r_tvalid),
     .r_tlast(r_tlast),
-    .r_tready(1'b1),
+    .r_tready(r_tready),
     .apb_psel(apb_psel),
     .apb_penable(apb_penable),
     .apb_pwrite(apb_pwrite),
     .apb_paddr(apb_paddr),
-    .apb_pwdata('0),
+    .apb_pwdata(apb_pwdata),
     .apb_prdata(apb_prdata),
     .apb_pready(apb_pready),
     .apb_pslverr(apb_pslverr),
     .scan_en(1'b0),
-    .scan_in('0),
+    .scan_in(scan_in),
     .scan_out(scan_out)
   );
 
@@ -128,6 +137,8 @@ module reset_x_tb;
   initial begin
     int reset_clk_cycles;
     realtime reset_ns;
+    string state_file;
+    bit inputs_unknown;
 
     // The minimum length is counted from the first edge of the opened root gate, which comes
     // three clk cycles after rst_n falls: two synchronizer stages and the gate's enable register.
@@ -138,6 +149,16 @@ module reset_x_tb;
     if (reset_clk_cycles > 0 && reset_ns < RESET_PCLK_CYCLES * PCLK_PERIOD_NS) begin
       reset_ns = RESET_PCLK_CYCLES * PCLK_PERIOD_NS;
     end
+
+    // For a reference state, every input but the clocks, the resets and scan_en is unknown
+    // throughout, and the run ends once the state is written.
+    inputs_unknown = $test$plusargs("inputs_unknown");
+    if (inputs_unknown) begin
+      {w_tdata, w_tvalid, w_tlast, a_tdata, a_tvalid, a_tlast, r_tready} = 'x;
+      {apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata, scan_in} = 'x;
+      $display("Every data input unknown");
+    end
+
     if (reset_clk_cycles == 0) begin
       $display("Both resets left released from an unknown start");
       rst_n = 1'b1;
@@ -146,8 +167,20 @@ module reset_x_tb;
       $display("Both resets asserted from an unknown start for %0.1f ns", reset_ns);
     end
 
-    // release each reset at an edge of its own clock
+    // Dump the design while both resets are still asserted, so that the state after reset can be
+    // compared flop by flop between runs. Only this one time step is written.
     #(reset_ns);
+    if ($value$plusargs("state_file=%s", state_file)) begin
+      $dumpfile(state_file);
+      $dumpvars(0, dut);
+      $dumpoff;
+      $display("State at the end of reset written to %s at %0d ps", state_file, longint'($realtime * 1000.0));
+    end
+    if (inputs_unknown) begin
+      $finish;
+    end
+
+    // release each reset at an edge of its own clock
     watching = 1'b1;
     fork
       begin
