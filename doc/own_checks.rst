@@ -87,6 +87,22 @@ antecedent does not match. The script prints each failing assertion with its tim
 release time of each reset. The simulator's command stands in ``tools/sim.mk``, which the
 script runs through make.
 
+On each netlist the check also shows that every clock gate's bank takes its reset. It traces
+each gate's output, and each clock port, through the tree's buffers and inverters to the flops
+that it clocks, up to the next gate, and maps each flop to its RTL register by name. A flop
+counts as having a reset when its register is known at the end of the reset in the RTL run and
+the flop is known in a second netlist run in which every gate passes every edge and every data
+input is unknown (``tests/reset/icg_open_model.sv``). The RTL run alone is not enough, because
+an ``if`` on an unknown condition can leave a register without a reset known there. The state is
+sampled once, at the end of the reset, and every flop with a reset must be known in the run
+with the real gates. The script prints each gate's bank, its flops, those with a reset and those
+known, and fails on a flop with a reset left unknown, on a gate that clocks no flop and on a flop
+that no clock port reaches. In revision 2 only the root gate, the norm unit's gate and the square
+sum's gate clock flops with a reset (1,545 of 10,562 flops), so for the other 46 gates the check
+shows only that their banks are found.
+
+``make reset-x-gates-fails`` ties the square sum's gate enable to 0 in a copy of the final
+netlist (``tests/reset/tie_gate_enable.py``), and the check must fail on that gate's bank.
 ``make reset-x-fails`` runs the same simulation with neither reset asserted, and the check must
 fail because the outputs stay unknown. ``make reset-x-assert-fails`` simulates a copy of
 ``rtl/engine_control.sv`` in place of the original, with an assertion added that fails at every
