@@ -160,7 +160,8 @@ module activation_ingress
   end
 
   // Clock each staging row only when it loads, as most rows hold for many cycles. The row
-  // also holds by its own load enable, so that the gate only saves power.
+  // also holds by its own load enable, so that the gate only saves power, and the gate is open
+  // in reset as every leaf gate is.
   for (genvar s = 0; s < 2; s++) begin : g_slot
     for (genvar p = 0; p < 8; p++) begin : g_row
       logic        row_load;
@@ -172,7 +173,7 @@ module activation_ingress
 
       clock_gate u_gate (
         .clk        (gclk),
-        .enable     (row_load),
+        .enable     (rst || row_load),
         .test_enable(scan_en),
         .gclk       (row_clock)
       );
@@ -192,7 +193,7 @@ module activation_ingress
       // The exactness check is clocked on the row's own clock and not written with $past on gclk,
       // because Verilator 5.046 gives $past inside this loop the value of another row.
       row_gate_exact: assert property (@(posedge row_clock) disable iff (rst !== 1'b0 || scan_en)
-        row_load);
+        row_load || $past(rst));
     end
   end
 

@@ -147,10 +147,11 @@ module block_quantizer
   end
 
   // The decode and output registers hold through a write stall on gated clocks. Each also
-  // holds by its own load enable, so that the gates only save power.
+  // holds by its own load enable, so that the gates only save power, and the gates are open in
+  // reset as every leaf gate is.
   clock_gate u_decode_gate (
     .clk        (gclk),
-    .enable     (issue),
+    .enable     (rst || issue),
     .test_enable(scan_en),
     .gclk       (decode_clock)
   );
@@ -263,7 +264,7 @@ module block_quantizer
 
   clock_gate u_word_gate (
     .clk        (gclk),
-    .enable     (word_load),
+    .enable     (rst || word_load),
     .test_enable(scan_en),
     .gclk       (word_clock)
   );
@@ -335,8 +336,8 @@ module block_quantizer
 
   // check that a gate passes an edge only for a load of its stage
   decode_gate_exact: assert property (@(posedge decode_clock) disable iff (rst !== 1'b0 || scan_en)
-    issue);
+    issue || $past(rst));
   word_gate_exact: assert property (@(posedge word_clock) disable iff (rst !== 1'b0 || scan_en)
-    word_load);
+    word_load || $past(rst));
 
 endmodule

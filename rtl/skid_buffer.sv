@@ -58,20 +58,21 @@ module skid_buffer #(
   end
 
   // Each slot is clocked only when it loads, so the port data meets a flop directly. The gate
-  // is therefore the slot's load enable and cannot be transparent; a slot holds data alone.
+  // is therefore the slot's load enable and cannot be transparent; a slot holds data alone. The
+  // gates are open in reset as every leaf gate is, which loads nothing that counts.
   assign load0 = push && !write_slot;
   assign load1 = push && write_slot;
 
   clock_gate u_gate0 (
     .clk        (clk),
-    .enable     (load0),
+    .enable     (rst || load0),
     .test_enable(scan_en),
     .gclk       (gclk0)
   );
 
   clock_gate u_gate1 (
     .clk        (clk),
-    .enable     (load1),
+    .enable     (rst || load1),
     .test_enable(scan_en),
     .gclk       (gclk1)
   );
@@ -90,8 +91,8 @@ module skid_buffer #(
   // Check that a gate passes an edge only for a load of its slot. The checks wait for rst to be
   // known low, as rst is unknown for the first cycles.
   slot0_gate_exact: assert property (@(posedge gclk0) disable iff (rst !== 1'b0 || scan_en)
-    load0);
+    load0 || $past(rst));
   slot1_gate_exact: assert property (@(posedge gclk1) disable iff (rst !== 1'b0 || scan_en)
-    load1);
+    load1 || $past(rst));
 
 endmodule
