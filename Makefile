@@ -241,6 +241,13 @@ signoff-block: $(SYNTH_NETLIST) $(RESULTS)/6_final.gds
 signoff-eco: $(SYNTH_NETLIST) $(ECO_RESULTS)/6_final.gds
 	signoff run signoff/$(CONFIG_NAME)-eco.toml -j $(NUM_CORES) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
+# The [frozen] table of the ECO's configuration lists the cells that resizing moved. Commit the file
+# after a change of the ECO or of the block.
+.PHONY: frozen-table
+frozen-table: $(ECO_RESULTS)/6_final.gds
+	python3 scripts/eco_frozen.py --start $(RESULTS)/6_final.def --resized $(ECO_LOGS)/resized.tsv \
+	  --output signoff/$(CONFIG_NAME)-eco.frozen.toml
+
 own-checks: $(OWN_CHECKS)
 	@echo "Own checks: $(if $(strip $(OWN_CHECKS)),$(strip $(OWN_CHECKS)) passed,none listed)"
 

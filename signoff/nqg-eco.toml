@@ -1,6 +1,7 @@
-include = ["signoff/nqg.limits.toml", "signoff/grade_1100.toml", "signoff/nqg.common.toml"]
+include = ["signoff/nqg.limits.toml", "signoff/grade_1100.toml", "signoff/nqg.common.toml",
+  "signoff/nqg-eco.frozen.toml"]
 
-# the block after leakage recovery: Vt swaps in place on the closed database
+# the block after leakage recovery: Vt swaps in place and downsizing by activity on the closed database
 [files]
 synth = "build/flow/synth/nqg.v"
 def = "build/eco/results/6_final.def"
@@ -12,14 +13,6 @@ gds = "build/eco/results/6_final.gds"
 figure = "standard_cell_power_mw"
 value = "power_mw - macro_power_mw"
 max = 22.8
-
-# A Vt swap changes the implant layers alone, so everything else stays as the block was closed.
-[frozen]
-start = "build/flow/results/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9",
-  "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
-reason = "leakage recovery swaps the Vt flavour of cells in place"
 
 # hand-off views, committed and held equal to the ones built from this database
 [[rebuilt]]
