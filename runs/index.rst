@@ -36,6 +36,8 @@ run                          commit    stage     setup WNS setup TNS hold WNS ov
 16_clock_latency (3, 1200)   f140e74 * slack     +4.8      0         +8.7     n/a       n/a 8,650
 17_grafted_eco (1.1)         805ff37   sign-off  +7.2      0         +7.9     0         0   8,644
 17_grafted_eco (1200)        805ff37   sign-off  +4.8      0         +8.7     0         0   8,650
+19_revision2 (1.1)           3667c9f * sign-off  +19.2     0         +6.2     0         0   n/a
+19_revision2 (1200)          3667c9f * sign-off  +7.4      0         +9.6     0         0   n/a
 ============================ ========= ========= ========= ========= ======== ========= === =====
 
 Rows 14 and 15 are the functional ECO of release 1.2 (``nqg-nonfinite`` and
@@ -47,4 +49,5 @@ sign-off of the grafted ECO from a clean checkout. Run 09 is the 1.1 GHz block's
 grade's ECO with a sign-off run stopped after its slack, frozen and view checks. Run 12 (*12
 Cycle counts from pclk time at 909 ps and 833 ps*) measured the testbench and has no row here, and
 run 18 (*18 Power of release 1.2 at full load*) read run 17's power checks as the baseline of
-revision 2.
+revision 2. Rows 19 are revision 2's first layouts, whose whole runs were stopped after the power
+check; their setup figure is the flow's final report and their hold the sign-off's at FF.
