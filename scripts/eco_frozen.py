@@ -15,12 +15,13 @@ def main():
 
     print(f"Reading {args.resized}")
     try:
-        rows = list(csv.DictReader(open(args.resized), delimiter="\t"))
+        reader = csv.DictReader(open(args.resized), delimiter="\t")
+        rows = list(reader)
     except OSError as error:
         print(f"FAIL frozen table: {error}")
         sys.exit(1)
-    if not rows or set(rows[0]) != {"instance", "from", "to", "moved"}:
-        print(f"FAIL frozen table: {args.resized} has no rows or unexpected columns")
+    if set(reader.fieldnames or []) != {"instance", "from", "to", "moved"}:
+        print(f"FAIL frozen table: {args.resized} has no header or unexpected columns")
         sys.exit(1)
     moved = sorted(row["instance"] for row in rows if row["moved"] == "yes")
     if any(row["moved"] not in ("yes", "no") for row in rows):
