@@ -1,6 +1,33 @@
 Releases
 ========
 
+Rebuilding a release
+--------------------
+
+Each release is rebuilt from a checkout of its own commit, with ``build/`` a link to an empty
+folder, and compared with its release record by the SHA-256 sums of its final DEFs and views. A
+release's sign-off lock is that of its time, so its lock check is not repeated beside a later
+lock. Whole sign-off runs are not needed for a rebuild: each ECO reads the parasitics and timing
+tables that sign-off's slack check writes, which ``--only slack`` gives alone.
+
+======= ========== ===========================================================================
+release commit     commands (``GRADE=1200`` on each for grade 1200)
+======= ========== ===========================================================================
+1.0     f614394    ``make final``; ``signoff run signoff/nqg.toml --only slack --out
+                   build/flow/signoff``; ``make eco views``
+1.1     9c241fd    as release 1.0, with ``GRADE=1200`` and the grade's configuration
+                   ``signoff/nqg_1200.toml`` and folders ``build/flow_1200``
+1.2     805ff37    as release 1.0 or 1.1, then ``signoff run signoff/nqg-eco.toml --only slack
+                   --out build/eco/signoff`` (``nqg_1200-eco``, ``build/eco_1200/signoff``),
+                   ``make nonfinite`` and ``make views NONFINITE=1``
+2.0     see below  ``make signoff``, which also runs every whole sign-off and own check
+======= ========== ===========================================================================
+
+Release 1.2 was rebuilt so from commit 805ff37 after revision 2's closure runs (*20 Release 1.2
+rebuilt from its commit*). Its blocks, Vt-recovered databases and functional ECOs gave the final
+DEFs of releases 1.0, 1.1 and 1.2 at both grades, and every view had the sum that its release
+record gives below.
+
 Release 1.2
 -----------
 

@@ -50,4 +50,5 @@ grade's ECO with a sign-off run stopped after its slack, frozen and view checks.
 Cycle counts from pclk time at 909 ps and 833 ps*) measured the testbench and has no row here, and
 run 18 (*18 Power of release 1.2 at full load*) read run 17's power checks as the baseline of
 revision 2. Rows 19 are revision 2's first layouts, whose whole runs were stopped after the power
-check; their setup figure is the flow's final report and their hold the sign-off's at FF.
+check; their setup figure is the flow's final report and their hold the sign-off's at FF. Run
+20 (*20 Release 1.2 rebuilt from its commit*) rebuilt release 1.2 and has no row here.
