@@ -30,41 +30,20 @@ nqg-eco,bench_latency_max,15
 nqg-eco,bench_load_end_ns,30983
 nqg-eco,bench_load_start_ns,1139
 nqg-eco,bench_matrix_cycles,32832
-nqg-eco,cell_area_um2,8614.05
+nqg-eco,cell_area_um2,8789.82
 nqg-eco,core_area_um2,19599.4
 nqg-eco,die_area_um2,20792.4
-nqg-eco,excepted_endpoints,408
+nqg-eco,excepted_endpoints,424
 nqg-eco,exceptions,14
-nqg-eco,hold_slack_ns,0.007912
+nqg-eco,hold_slack_ns,0.008406
 nqg-eco,max_delays_ns,0.909
 nqg-eco,period_ns,0.909
-nqg-eco,power_mw,51.3742
-nqg-eco,setup_slack_ns,0.009397
-nqg-eco,synth_cells,49963
-nqg-eco,timed_endpoints,42800
-nqg-eco,wire_length_um,279479
-nqg-nonfinite,bench_cycles,32832
-nqg-nonfinite,bench_idle_after_end_ns,31371
-nqg-nonfinite,bench_idle_after_start_ns,31008
-nqg-nonfinite,bench_idle_end_ns,1137
-nqg-nonfinite,bench_idle_start_ns,774
-nqg-nonfinite,bench_latency_max,15
-nqg-nonfinite,bench_load_end_ns,30983
-nqg-nonfinite,bench_load_start_ns,1139
-nqg-nonfinite,bench_matrix_cycles,32832
-nqg-nonfinite,cell_area_um2,8643.55
-nqg-nonfinite,core_area_um2,19599.4
-nqg-nonfinite,die_area_um2,20792.4
-nqg-nonfinite,excepted_endpoints,424
-nqg-nonfinite,exceptions,14
-nqg-nonfinite,hold_slack_ns,0.007934
-nqg-nonfinite,max_delays_ns,0.909
-nqg-nonfinite,period_ns,0.909
-nqg-nonfinite,power_mw,51.4098
-nqg-nonfinite,setup_slack_ns,0.007234
-nqg-nonfinite,synth_cells,49767
-nqg-nonfinite,timed_endpoints,42888
-nqg-nonfinite,wire_length_um,283107
+nqg-eco,power_mw,44.7365
+nqg-eco,setup_slack_ns,0.00682
+nqg-eco,standard_cell_power_mw,20.2635
+nqg-eco,synth_cells,52140
+nqg-eco,timed_endpoints,42960
+nqg-eco,wire_length_um,294041
 nqg_1200,bench_cycles,32832
 nqg_1200,bench_idle_after_end_ns,28786
 nqg_1200,bench_idle_after_start_ns,28453
@@ -96,38 +75,17 @@ nqg_1200-eco,bench_latency_max,15
 nqg_1200-eco,bench_load_end_ns,28430
 nqg_1200-eco,bench_load_start_ns,1082
 nqg_1200-eco,bench_matrix_cycles,32832
-nqg_1200-eco,cell_area_um2,8621.61
+nqg_1200-eco,cell_area_um2,8836.35
 nqg_1200-eco,core_area_um2,19599.4
 nqg_1200-eco,die_area_um2,20792.4
-nqg_1200-eco,excepted_endpoints,408
+nqg_1200-eco,excepted_endpoints,424
 nqg_1200-eco,exceptions,14
-nqg_1200-eco,hold_slack_ns,0.008425
+nqg_1200-eco,hold_slack_ns,0.008086
 nqg_1200-eco,max_delays_ns,0.833
 nqg_1200-eco,period_ns,0.833
-nqg_1200-eco,power_mw,55.1691
-nqg_1200-eco,setup_slack_ns,0.00593
-nqg_1200-eco,synth_cells,51047
-nqg_1200-eco,timed_endpoints,42800
-nqg_1200-eco,wire_length_um,281083
-nqg_1200-nonfinite,bench_cycles,32832
-nqg_1200-nonfinite,bench_idle_after_end_ns,28786
-nqg_1200-nonfinite,bench_idle_after_start_ns,28453
-nqg_1200-nonfinite,bench_idle_end_ns,1080
-nqg_1200-nonfinite,bench_idle_start_ns,746
-nqg_1200-nonfinite,bench_latency_max,15
-nqg_1200-nonfinite,bench_load_end_ns,28430
-nqg_1200-nonfinite,bench_load_start_ns,1082
-nqg_1200-nonfinite,bench_matrix_cycles,32832
-nqg_1200-nonfinite,cell_area_um2,8649.63
-nqg_1200-nonfinite,core_area_um2,19599.4
-nqg_1200-nonfinite,die_area_um2,20792.4
-nqg_1200-nonfinite,excepted_endpoints,424
-nqg_1200-nonfinite,exceptions,14
-nqg_1200-nonfinite,hold_slack_ns,0.008704
-nqg_1200-nonfinite,max_delays_ns,0.833
-nqg_1200-nonfinite,period_ns,0.833
-nqg_1200-nonfinite,power_mw,55.2082
-nqg_1200-nonfinite,setup_slack_ns,0.004787
-nqg_1200-nonfinite,synth_cells,51677
-nqg_1200-nonfinite,timed_endpoints,42888
-nqg_1200-nonfinite,wire_length_um,285039
+nqg_1200-eco,power_mw,47.9142
+nqg_1200-eco,setup_slack_ns,0.005575
+nqg_1200-eco,standard_cell_power_mw,22.0871
+nqg_1200-eco,synth_cells,53668
+nqg_1200-eco,timed_endpoints,42960
+nqg_1200-eco,wire_length_um,293635
