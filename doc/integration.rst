@@ -4,7 +4,9 @@ Integration of the nqg engine
 The nqg engine is one hard block in ASAP7, closed at 1.1 GHz with about 56,000 placed cells and
 five SRAMs. The accelerator's top level places it 128 times, one instance per HBM3E
 pseudo-channel. The views that you place are described in *Hand-off views*, and the ports and
-registers in *Interface of the nqg engine*.
+registers in *Interface of the nqg engine*. Section Release 2.0 gives what the current release
+changes; the sections after it give the figures of the release that each names, release 1.0's
+where none is named.
 
 Each figure names the run it comes from. Run 08 is the whole sign-off of the database after leakage
 recovery, which is the released block (its record is *08 Leakage recovery and its sign-off*), and
@@ -50,6 +52,56 @@ models carry, and a top level built for release 1.0 cannot take the grade withou
 of the engines' clock pins. The grade's hold margin inside the block is no smaller than release
 1.0's, so nothing more has to be added at the top for hold. The drop figures are estimates for
 the same reasons as release 1.0's (see Power grid and IR drop).
+
+Release 2.0: revision 2
+-----------------------
+
+Release 2.0 is revision 2 of both grades, laid out again from its own RTL: release 1.2's
+function, the open-matrix count mended, and 26 leaf clock gates that bring the standard cells'
+power at full load about a quarter below release 1.2's. Results, throughput (32,832 cycles) and
+first-beat latency (15 cycles) are those of release 1.2. The figures come from run 21 (*21
+Release 2.0: whole runs from a clean checkout*), the whole sign-off of ``nqg-eco`` and
+``nqg_1200-eco`` and their own checks.
+
+For the runtime nothing changes: registers, flags and their rules are release 1.2's.
+
+For the top-level owner:
+
+- The LEF of each grade is byte for byte release 1.0's: same outline, pins, pin order,
+  blockages and supply straps.
+- The timing models are new (``views/`` and ``views/1200/``) and have the same 1,808 arcs. The
+  clock tree is new and, at 1.1 GHz, about 80 ps shorter at SS, so the arcs move far more than
+  in release 1.2. Compared entry by entry at the smallest load and slew at SS, the ``clk`` arcs
+  at 1.1 GHz move by up to 111 ps in setup (``scan_en``), 112 ps in hold (``a_tdata[35]``) and
+  106 ps in clock-to-output (``w_tready``, earlier), and at 1200 by up to 80, 78 and 57 ps; the
+  ``pclk`` arcs move by up to 167 ps at 1.1 GHz and 150 ps at 1200. Time your top level with
+  release 2.0's models and balance the engine's clock pins on them.
+- Clock latency: the mean ``clk`` arrival at SS moves from 334.4 to 254.3 ps at 1.1 GHz and from
+  235.5 to 257.6 ps at 1200. Both grades' trees are now built from SLVT buffers, so the two
+  grades arrive within 4 ps of each other. The clock-pin slew at TT is 42.6 and 44.0 ps, within
+  60 ps.
+- Hold inside the block at FF is +8.4 ps at 1.1 GHz, more than release 1.2's +7.9 ps, and +8.1
+  ps at 1200, 0.6 ps less than release 1.2's +8.7 ps. At grade 1200 keep 0.6 ps more hold margin
+  at the engine's ports than for release 1.2.
+- The scan chains were stitched again: 688, 689, 690, 689, 689, 691 and nine of 689 flops on
+  ``clk`` (chains 0 to 14) and 225 on ``pclk`` at both grades. The longest load is 691 shifts,
+  one more than before, and chain 5's length is odd, so its ``scan_out`` comes out inverted.
+- Power at full load falls from 51.4 to 44.7 mW at 1.1 GHz and from 55.2 to 47.9 mW at 1200,
+  so one engine draws about 64 and 68 mA at 0.70 V, and 128 engines about 8.2 and 8.8 A (9.4 and
+  10.1 A before). The static drop of the block is 1.02% and 1.09% on VDD, as before, so the share
+  left to the top level is unchanged. Idle power is in the table below.
+- Port budgets, the power grid and the SRAM views are those of the released grades.
+
+========================================= ======================= =======================
+figure                                    1.1 GHz: 1.2, 2.0       1200: 1.2, 2.0
+========================================= ======================= =======================
+worst setup inside the block, SS          +7.2, +6.8 ps           +4.8, +5.6 ps
+worst hold inside the block, FF           +7.9, +8.4 ps           +8.7, +8.1 ps
+``clk`` port registers from the mean, SS  8.4, 8.4 ps             8.1, 10.0 ps
+power at full load, TT                    51.4, 44.7 mW           55.2, 47.9 mW
+standard cells at full load, TT           26.9, 20.3 mW           29.4, 22.1 mW
+static drop of the block, VDD             1.03%, 1.02%            1.09%, 1.09%
+========================================= ======================= =======================
 
 Release 1.2: non-finite flags
 -----------------------------

@@ -1,6 +1,54 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 is revision 2 of both grades: the same ports, outline, pins and LEF as release 1.0,
+with release 1.2's non-finite flags in the RTL, the open-matrix count three bits wide, and 26 leaf
+clock gates that bring the standard cells' power at full load from 26.9 to 20.3 mW at 1.1 GHz and
+from 29.4 to 22.1 mW at 1200 (the specification's section Power). Both grades were built by ``make
+final``, ``make signoff-block``, ``make eco views`` and ``make signoff-eco`` in a clean checkout
+of commit f081105, moved to commit a99bb26 before the ECO's whole runs; that move added only the
+ECO configurations' generated frozen tables and the committed views (run 21, *21 Release 2.0:
+whole runs from a clean checkout*). The final DEFs are e8d04a14... (block) and 1adca7a5... (ECO)
+at 1.1 GHz, and 5bf4dbaa... and 612b5b61... at 1200.
+
+Release 2.0 is not signed off. Both ECO configurations end their whole runs in SIGNOFF OPEN, 29
+passed, and the one open item is the mutant score, 23 of 30 caught in the general draw over
+revision 2's RTL (2 more proved equivalent) against 26. Their power goals pass (20.26 mW against
+22.8 mW, 22.09 mW against 24.9 mW). RELEASE_RUNS
+
+Views
+~~~~~
+
+``make views`` (with ``GRADE=1200`` for the grade) builds every view from the ECO database into
+``build/views/`` or ``build/views_1200/``. The LEF, both Liberty models and the SDC are committed
+in ``views/`` and ``views/1200/``, where they replace release 1.2's, and each ECO configuration
+holds them equal to fresh builds. Sizes and sums were read with ``stat -c %s`` and ``sha256sum``
+in the build of run 21.
+
+============== ============ ========== ================================================================ =========
+file           grade             bytes SHA-256                                                          committed
+============== ============ ========== ================================================================ =========
+``nqg.gds``    1.1 GHz      71,985,546 a9652aa960bcb95004316241453b17dcc618864a01a8d37bc96fa8e7966f76fa no
+``nqg.gds``    1200         73,505,956 3df964a2400a2460a60d3189008cfd02daa8ef49067e69883825d776469bce8b no
+``nqg.lef``    1.1 GHz          80,235 28e094b29e9f7aefdf5faec6df86845b6b661faf359fdd0dfd429e4c66b02c69 yes
+``nqg.lef``    1200             80,235 28e094b29e9f7aefdf5faec6df86845b6b661faf359fdd0dfd429e4c66b02c69 yes
+``nqg_ss.lib`` 1.1 GHz       1,393,301 6dde7a577cfb0e46af6f27a017b53731fc5ced7f4463d6a6c10371a5bc0bf23f yes
+``nqg_ss.lib`` 1200          1,410,665 7574c3d4f25e248539b6baefb4388680d3ffece9745ad9ad2bff69a83dbe0d7f yes
+``nqg_ff.lib`` 1.1 GHz       1,392,086 80547a03062a18c60e9b7e6f8ca97a224ef2476f5f7cf59a451f4fd189efbe58 yes
+``nqg_ff.lib`` 1200          1,412,314 6505fcea7de67d658ca176bcbc1160e1eca5680d397b10c669c28185ea2ab7f1 yes
+``nqg.v``      1.1 GHz       7,656,070 a93edb42b54571698a01cb68cb18333674026d9bceae675f5bc28b8b620c8c9b no
+``nqg.v``      1200          7,795,219 0180931bb53795677a781d1b2422cfa90a8436a7075a6032fd3c5617fd84d460 no
+``nqg.spef``   1.1 GHz      56,175,891 cb31da3121d12852f4507f0ba0c2a875b0b02c190e53a67c37e0e992b740c319 no
+``nqg.spef``   1200         56,076,673 48e9717f127ab41bce4dfed90985c65cf962c4bec3bc77477cc1671a216c5d61 no
+``nqg.sdc``    1.1 GHz         276,315 7e122d54a7143f4d01656c70b7c32c07ed03b7bdea45d860ab0c2e7bf41afee8 yes
+``nqg.sdc``    1200            266,717 3962adba78d833f7a698e720e2ceb5a6c87c942b61ff414df07028c1c8903639 yes
+============== ============ ========== ================================================================ =========
+
+Both LEFs are byte for byte release 1.0's.
+
 Rebuilding a release
 --------------------
 
