@@ -413,6 +413,37 @@ module nqg_directed_tb;
     previous_r_last = r_tlast;
   end
 
+  // A staging row changes only at a beat of its own slot and place, so that a block stays
+  // whole until the quantizer releases its slot. The rows are read inside the front end, as
+  // the quantizer has read the first group by the time a wrong load can land, and no port
+  // shows it.
+  bit staging_checks_on = 1'b0;
+  int staging_row_loads = 0;
+  logic [63:0] row_seen [2][8];
+  bit row_beat [2][8];
+
+  always @(negedge clk) begin
+    logic [63:0] row_now;
+    bit beat_here;
+    for (int s = 0; s < 2; s++) begin
+      for (int p = 0; p < 8; p++) begin
+        row_now = dut.u_front_end.u_ingress.staging[s][p];
+        beat_here = dut.u_front_end.u_ingress.beat_valid === 1'b1 && dut.u_front_end.u_ingress.beat_slot == 1'(s)
+                    && dut.u_front_end.u_ingress.beat_position == 3'(p);
+        if (staging_checks_on && rst_n && row_now !== row_seen[s][p]) begin
+          if (row_beat[s][p]) begin
+            staging_row_loads++;
+          end else begin
+            fail($sformatf("staging row %0d of slot %0d changed from %h to %h with no beat of its own", p, s,
+                           row_seen[s][p], row_now));
+          end
+        end
+        row_seen[s][p] = row_now;
+        row_beat[s][p] = beat_here;
+      end
+    end
+  end
+
   //--------------------------------------------------------------------------
   // APB master, driven on the falling edge and sampled on the rising edge
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
@@ -1029,6 +1060,45 @@ module nqg_directed_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // A matrix reads its own vector's buffer while the vector loads at the full rate, so its
+  // reads hold back the quantizer's writes while the next block fills the other staging slot.
+  // The weights start later each time, and the blocks come back to back or a few cycles apart.
+  task automatic test_staging_rows();
+    vector_job vector;
+    matrix_job matrix;
+    int lengths[2] = '{64, 256};
+    int pauses[3] = '{0, 1, 5};
+
+    staging_checks_on = 1'b1;
+    foreach (lengths[l]) begin
+      configure(lengths[l], 32, EPSILON_RESET, 8'(8'h70 + l));
+      foreach (pauses[p]) begin
+        progress($sformatf("d = %0d, %0d idle cycles between blocks, weights 0 to 40 cycles after x", lengths[l],
+                           pauses[p]));
+        for (int offset = 0; offset <= 40; offset++) begin
+          make_pair(vector, matrix, lengths[l], 32, 8'(8'h70 + l), 110 + offset % 30, 8);
+          block_pause[vector.id] = pauses[p];
+          vector.quantize();
+          matrix.predict(vector);
+          @(negedge clk);
+          a_queue.push_back(vector);
+          a_watch.push_back(vector);
+          r_watch.push_back(matrix);
+          repeat (offset) @(negedge clk);
+          w_queue.push_back(matrix);
+          w_watch.push_back(matrix);
+          wait_traffic(20000, $sformatf("d = %0d, weights %0d cycles after x", lengths[l], offset));
+        end
+      end
+      check_idle(8'(8'h70 + l), 6'd0, $sformatf("staging at d = %0d", lengths[l]));
+    end
+    progress($sformatf("%0d staging row loads checked", staging_row_loads));
+    if (staging_row_loads == 0) begin
+      fail("no staging row load was seen");
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
   initial begin
     realtime limit_ns;
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1058,6 +1128,7 @@ module nqg_directed_tb;
       "error_under_gate": test_error_under_gate();
       "reset_with_gates": test_reset_with_gates();
       "events_from_gated_banks": test_events_from_gated_banks();
+      "staging_rows": test_staging_rows();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (traffic_pending()) begin

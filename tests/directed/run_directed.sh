@@ -5,7 +5,7 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${1:-$root/build/directed}
 rtl=${2:-$root/rtl}
-tests=${DIRECTED_TESTS:-"open_matrices error_under_gate reset_with_gates events_from_gated_banks"}
+tests=${DIRECTED_TESTS:-"open_matrices error_under_gate reset_with_gates events_from_gated_banks staging_rows"}
 mkdir -p "$build"
 cd "$root"
 
