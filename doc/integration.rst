@@ -101,6 +101,8 @@ worst hold inside the block, FF           +7.9, +8.4 ps           +8.7, +8.1 ps
 power at full load, TT                    51.4, 44.7 mW           55.2, 47.9 mW
 standard cells at full load, TT           26.9, 20.3 mW           29.4, 22.1 mW
 static drop of the block, VDD             1.03%, 1.02%            1.09%, 1.09%
+idle power, standard cells, TT            1.06, 0.85 mW           1.16, 0.92 mW
+idle against full load                    3.9%, 4.2%              4.0%, 4.2%
 ========================================= ======================= =======================
 
 Release 1.2: non-finite flags

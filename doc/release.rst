@@ -17,7 +17,9 @@ at 1.1 GHz, and 5bf4dbaa... and 612b5b61... at 1200.
 Release 2.0 is not signed off. Both ECO configurations end their whole runs in SIGNOFF OPEN, 29
 passed, and the one open item is the mutant score, 23 of 30 caught in the general draw over
 revision 2's RTL (2 more proved equivalent) against 26. Their power goals pass (20.26 mW against
-22.8 mW, 22.09 mW against 24.9 mW). RELEASE_RUNS
+22.8 mW, 22.09 mW against 24.9 mW). ``signoff run --release`` was started on both ECO configurations on the
+build of run 21 and had not ended when this was written, so its outcome is not recorded; the
+release bars allow nothing open, so the mutant score decides it.
 
 Views
 ~~~~~

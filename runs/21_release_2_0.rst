@@ -20,17 +20,17 @@ most two whole runs at a time.
 Layout and ECO
 --------------
 
-====================================== ======================= =======================
-figure                                 1.1 GHz                 1200
-====================================== ======================= =======================
-setup after the tree / global route    +13.8 / +13.4 ps        +13.7 / -6.8 ps
-setup, flow's final report             +18.5 ps                +18.0 ps
-core utilization, flow's report        61%                     62%
-Vt swaps                               8,552                   9,094
-resizes (moved)                        0 (0)                   966 (79)
-standard cells at TT, block / ECO      20.48 / 20.26 mW        22.39 / 22.09 mW
-final DEF, block / ECO                 e8d04a14... / 1adca7a5... 5bf4dbaa... / 612b5b61...
-====================================== ======================= =======================
+====================================== ========================== ==========================
+figure                                 1.1 GHz                    1200
+====================================== ========================== ==========================
+setup after the tree / global route    +13.8 / +13.4 ps           +13.7 / -6.8 ps
+setup, flow's final report             +18.5 ps                   +18.0 ps
+core utilization, flow's report        61%                        62%
+Vt swaps                               8,552                      9,094
+resizes (moved)                        0 (0)                      966 (79)
+standard cells at TT, block / ECO      20.48 / 20.26 mW           22.39 / 22.09 mW
+final DEF, block / ECO                 e8d04a14... / 1adca7a5...  5bf4dbaa... / 612b5b61...
+====================================== ========================== ==========================
 
 At 1.1 GHz the resizing took back its only round: 15 endpoints in the row finish's factor
 multiplier (``u_gemv.u_finish.u_factor.product[24:30]``) and one lane accumulator lost slack
@@ -83,9 +83,41 @@ cells and an SLVT tree, so it leaks more than release 1.2 at 1.1 GHz.
 Own checks
 ----------
 
-OWNCHECKS
+The own checks ran in the same checkout, with ``OWN_THREADS=4``, after the ECO's whole runs:
+
+==================== ============================================ ============================================
+check                1.1 GHz                                      1200
+==================== ============================================ ============================================
+``scan-shift``       PASS: 16 chains, 10,562 flops                PASS: 16 chains, 10,562 flops
+``reset-x``          PASS on the RTL and both netlists, 49 gates' PASS on the RTL and both netlists, 49 gates'
+                     banks, 1,545 flops with a reset all known    banks, 1,545 flops with a reset all known
+``vt-mix``           PASS: SLVT 2.7%, RVT 92.1% of 57,911 cells   PASS: SLVT 3.1%, RVT 90.4% of 59,368 cells
+``vt-mix-block``     PASS: SLVT 4.9%, RVT 78.1%                   PASS: SLVT 6.2%, RVT 76.0%
+``core-clocks``      PASS: utilization 61.3%, ``clk`` insertion   PASS: utilization 61.5%, ``clk`` insertion
+                     275.3 ps, skew 24.2 ps                       276.9 ps, skew 25.1 ps
+``gate-activity``    PASS: 49 gates                               PASS: 49 gates
+``power-idle``       PASS: idle 0.852 mW, 4.2% of 20.26 mW        PASS: idle 0.920 mW, 4.2% of 22.09 mW
+``check-models``     PASS: within 5.0 ps optimistic and 18.0 ps   FAIL: setup at ``a_tvalid`` 8.8 ps optimistic
+                     pessimistic at SS and FF                     at SS, 5.7 ps at FF
+``power-idle-block`` not run: the block's whole run has no report not run: the block's whole run has no report
+``leakage``          not run, as above; TT figures from the       not run, as above; TT figures from the
+                     instance lists are in the table above        instance lists are in the table above
+==================== ============================================ ============================================
+
+Idle power is below release 1.2's 1.06 and 1.16 mW. The idle window leaves the leaf gates closed
+behind the closed root gate, so the gates change little there; the lower figure comes from the
+tree's fewer buffers and the port logic. At grade 1200 the timing model is 8.8 ps optimistic at
+the setup of ``a_tvalid``, which keeps 16.2 ps of slack in flat timing at SS; the item stands in
+``signoff/pending``. The cause was not found in this run: ``a_tvalid`` meets the skid buffer's
+slot gates, whose enable gained the reset term in revision 2, and the models' clock-gating arcs
+are one suspect.
 
 Release runs
 ------------
 
-RELEASERUNS
+``signoff run signoff/nqg-eco.toml --release`` and ``signoff run signoff/nqg_1200-eco.toml
+--release`` were started on this build after the whole runs, the first at 19:12 beside the grade
+1200 whole run and the second at 19:30, with four threads each. Neither had ended when this
+record was written: the first had passed 23 checks (lock, rebuilt, frozen, slack, clocks, bench
+among them) and the second 16, with coverage, mutants, power and DRC still running. The release
+bars allow no open item, so the mutant score decides the outcome; it is not recorded here.

@@ -38,6 +38,8 @@ run                          commit    stage     setup WNS setup TNS hold WNS ov
 17_grafted_eco (1200)        805ff37   sign-off  +4.8      0         +8.7     0         0   8,650
 19_revision2 (1.1)           3667c9f * sign-off  +19.2     0         +6.2     0         0   n/a
 19_revision2 (1200)          3667c9f * sign-off  +7.4      0         +9.6     0         0   n/a
+21_release_2_0 (1.1)         a99bb26   sign-off  +6.8      0         +8.4     0         0   8,790
+21_release_2_0 (1200)        a99bb26   sign-off  +5.6      0         +8.1     0         0   8,836
 ============================ ========= ========= ========= ========= ======== ========= === =====
 
 Rows 14 and 15 are the functional ECO of release 1.2 (``nqg-nonfinite`` and
@@ -51,4 +53,5 @@ Cycle counts from pclk time at 909 ps and 833 ps*) measured the testbench and ha
 run 18 (*18 Power of release 1.2 at full load*) read run 17's power checks as the baseline of
 revision 2. Rows 19 are revision 2's first layouts, whose whole runs were stopped after the power
 check; their setup figure is the flow's final report and their hold the sign-off's at FF. Run
-20 (*20 Release 1.2 rebuilt from its commit*) rebuilt release 1.2 and has no row here.
+20 (*20 Release 1.2 rebuilt from its commit*) rebuilt release 1.2 and has no row here. Rows 21
+are the whole runs of release 2.0's ECO configurations from a clean checkout.
