@@ -21,3 +21,12 @@ DIRECTED_RTL ?= rtl
 .PHONY: directed
 directed:
 	tests/directed/run_directed.sh $(abspath $(DIRECTED_BUILD)) $(abspath $(DIRECTED_RTL))
+
+# the locked testbench under the clock gate rules, and the planted faults that the rules must catch;
+# outside CI, since the sign-off bench takes no bound checkers
+.PHONY: gate-rules gate-rules-fails
+gate-rules:
+	tests/bench/run_gate_rules.sh
+
+gate-rules-fails:
+	tests/bench/run_gate_faults.sh
