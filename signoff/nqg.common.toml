@@ -122,3 +122,12 @@ sources.VSS = [
   ["M9", 144.452, 14.924], ["M9", 144.452, 40.469], ["M9", 144.452, 66.015], ["M9", 144.452, 91.561], ["M9", 144.452, 117.106],
   ["M9", 155.252, 14.924], ["M9", 155.252, 40.469], ["M9", 155.252, 66.015], ["M9", 155.252, 91.561], ["M9", 155.252, 117.106],
 ]
+
+# The testbench again, with checkers bound to every clock gate cell (tests/bench/gate_rules.sv): a
+# gate passes an edge only with its enable or scan_en high, every gate is open in reset, the square
+# sum's gate closes after the activation traffic, and the staging rows never load more often than
+# activation beats arrive. Power-only faults break these rules and no port.
+[[extra_bench]]
+top = "nqg_tb"
+files = ["tb/nqg_model_pkg.sv", "tb/nqg_job_pkg.sv", "tests/bench/gate_rules.sv", "tb/nqg_tb.sv"]
+plusargs = ["+test=workload", "+test=registers +pclk_ns=0.6", "+test=core_reset", "+test=random +seed=1"]

@@ -4,6 +4,12 @@ package gate_rules_pkg;
 
   int gates_seen = 0;
   int square_sum_gates = 0;
+  int staging_row_gates = 0;
+
+  // Activation beats accepted at the port since rst_n rose, and staging rows loaded once the
+  // datapath's reset has ended. Each beat leaves the skid buffer once and loads exactly one row.
+  int beats_accepted = 0;
+  int rows_loaded = 0;
 
   // True where text holds part.
   function automatic bit holds(string text, string part);
@@ -45,6 +51,7 @@ module gate_rules (
 
   string where;
   bit square_sum;
+  bit staging_row;
   logic open_next = 1'b0;
   int reset_edges = 0;
   int released_edges = 0;
@@ -58,10 +65,14 @@ module gate_rules (
   initial begin
     where = $sformatf("%m");
     square_sum = holds(where, "u_square_sum.u_gate");
+    staging_row = holds(where, "u_ingress.g_slot[") && holds(where, "u_gate");
     gates_seen++;
     if (square_sum) begin
       square_sum_gates++;
       $display("gate rules: square sum gate at %s", where);
+    end
+    if (staging_row) begin
+      staging_row_gates++;
     end
   end
 
@@ -78,6 +89,17 @@ module gate_rules (
     passed_edge = 1'b1;
     if ($realtime > 0.0 && open_next !== 1'b1) begin
       $fatal(1, "gate rules: %s passed an edge with its enable %b and scan_en %b low", where, ENA, nqg_tb.scan_en);
+    end
+
+    // Rule: once the datapath's reset has ended, a staging row's gate passes an edge only to load
+    // the row from a beat, so that the rows loaded never outnumber the beats accepted.
+    if (staging_row && nqg_tb.rst_n && !nqg_tb.scan_en && released_edges >= RELEASE_CLK_EDGES
+        && released_pclk_edges >= RELEASE_PCLK_EDGES) begin
+      rows_loaded++;
+      if (rows_loaded > beats_accepted) begin
+        $fatal(1, "gate rules: %s passed an edge for staging row load %0d with only %0d activation beats accepted",
+               where, rows_loaded, beats_accepted);
+      end
     end
   end
 
@@ -135,10 +157,28 @@ module gate_rules_census;
 
   initial begin
     #1;
-    $display("gate rules: %0d clock gates watched", gates_seen);
-    if (gates_seen == 0 || square_sum_gates != 1) begin
-      $fatal(1, "gate rules: %0d gates and %0d square sum gates found", gates_seen, square_sum_gates);
+    $display("gate rules: %0d clock gates watched, %0d of them staging rows'", gates_seen, staging_row_gates);
+    if (gates_seen == 0 || square_sum_gates != 1 || staging_row_gates != 16) begin
+      $fatal(1, "gate rules: %0d gates, %0d square sum gates and %0d staging row gates found", gates_seen,
+             square_sum_gates, staging_row_gates);
     end
+  end
+
+  // Count the activation beats that the next rising edge accepts, on the falling edge, where the
+  // testbench's stream has settled; the count starts again with each core reset.
+  always @(negedge nqg_tb.clk) begin
+    if (!nqg_tb.rst_n) begin
+      beats_accepted = 0;
+      rows_loaded = 0;
+    end else if (nqg_tb.a_tvalid === 1'b1 && nqg_tb.a_tready === 1'b1) begin
+      beats_accepted++;
+    end
+  end
+
+  // report the counts at the end of the run
+  final begin
+    $display("gate rules: %0d staging row loads, %0d activation beats accepted since the last core reset",
+             rows_loaded, beats_accepted);
   end
 
 endmodule
