@@ -39,7 +39,7 @@ include tests/tests.mk
 # write_key: records the contents of a stage's inputs, and touches the key only when they change
 define write_key
 	@mkdir -p $(dir $(1))
-	@new=$(1).new.$$$$; { printf '%s\n' '$(strip $(3))'; sha256sum $(2); } > $$new && \
+	@new=$(1).new.$$$$; { printf '%s\n' '$(strip $(3))'; scripts/content_sums.sh $(2); } > $$new && \
 	  if cmp -s $$new $(1); then rm $$new; else mv $$new $(1); echo "Inputs of $(notdir $(1:.key=)) changed"; fi
 endef
 
