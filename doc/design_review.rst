@@ -414,8 +414,12 @@ cases of findings 24 to 31 through them before the RTL changed.
      - low
      - Each enable is formed in a module of its own; exact enables carry an assertion that
        the gate opens only when its bank loads; the own check ``gate-activity`` compares each
-       gate's open rate with its bank's changes.
-     - The mutant draw over the revision's RTL; ``gate-activity-fails``
+       gate's open rate with its bank's changes; the testbench with checkers bound to every
+       clock gate (``tests/bench/gate_rules.sv``) runs as the sign-off configurations' extra
+       bench, so that a gate held open, closed in reset or opened for a load that no beat made
+       stops a run.
+     - The mutant draw over the revision's RTL (26 of 30 caught with the extra bench, run 22);
+       ``gate-activity-fails``; ``make gate-rules-fails``
    * - 24
      - One gate below the root gate for the result FIFO and the output data would put two
        gate levels (76 to 121 ps at SS) in front of the result port's registers, out of about

@@ -81,6 +81,16 @@ count from the mean arrival of the routed tree, and the SPEF is read once more a
 output loads that they set. ``scan_en`` is left free, as in the layout flow, so the scan ports
 have arcs too.
 
+The model writer leaves out every timing arc from one output pin of a cell to another. In the kit
+only the full adder ``FAx1`` has one, from the carry output to the sum, and flat timing counts it.
+At grade 1200 ``a_tvalid``'s worst setup path at SS runs through it, so the model promised 8.8 ps
+more slack than flat timing (run 21). After writing the model, the session therefore times every
+input with those arcs and with them switched off (``set_disable_timing``), and adds the
+difference to that input's setup or hold table, per clock and edge, as one shift over the whole
+table. It stops with an error if an output's arrival differs, since clock-to-output tables have
+no early and late sides to shift apart, or if the number of shifted tables differs from the
+number of differences found. In release 2.0 only ``a_tvalid``'s tables moved (run 22).
+
 Each model contains:
 
 - setup and hold at every data input, against ``clk`` or ``pclk``,
@@ -158,27 +168,37 @@ switch together, and OpenSTA does not. Flat timing in the router gave the slacks
 at the APB inputs within 0.1 ps. The check ends with ``PASS models`` or ``FAIL models`` for each
 corner.
 
-The largest differences on the ECO's views were:
+The largest differences on release 2.0's views (run 22) were:
 
-====== ====== ========================= ==========================
-corner figure optimistic                pessimistic
-====== ====== ========================= ==========================
-SS     setup  0.2 ps (``w_tdata[255]``) 8.5 ps (``apb_paddr[11]``)
-SS     hold   0.1 ps (``apb_psel``)     16.4 ps (``apb_penable``)
-SS     output 0.2 ps (``r_tdata[0]``)   1.0 ps (``a_tready``)
-FF     setup  none                      4.5 ps (``apb_paddr[11]``)
-FF     hold   none                      8.1 ps (``apb_penable``)
-FF     output 0.1 ps (``apb_pready``)   0.4 ps (``r_tvalid``)
-====== ====== ========================= ==========================
+====== ======= ================================= ===============================
+grade  corner  optimistic                        pessimistic
+====== ======= ================================= ===============================
+1.1    SS      0.1 ps (setup ``apb_paddr[11]``,  7.8 ps (hold ``apb_penable``)
+               hold ``apb_psel``, output
+               ``r_tlast``)
+1.1    FF      0.1 ps (setup ``w_tdata[127]``,   3.5 ps (hold ``apb_penable``)
+               output ``apb_prdata[0]``)
+1200   SS      0.1 ps (hold ``apb_pwrite``)      10.2 ps (setup ``apb_pwrite``)
+1200   FF      0.1 ps (hold ``apb_psel``,        5.4 ps (setup ``apb_pwrite``)
+               output ``apb_prdata[0]``)
+====== ======= ================================= ===============================
 
-On the streams every figure agreed within 1 ps. ``make check-models-fails`` adds 30 ps to the
-setup tables of ``w_tdata[0]`` and takes 10 ps off the hold tables of ``w_tdata[1]`` in a copy of
-the SS model, and fails unless the check refuses that copy for both arcs.
+Before the shift for the adder's arc, grade 1200's models were 8.8 ps (SS) and 5.7 ps (FF)
+optimistic at the setup of ``a_tvalid`` (run 21).
+
+The sampled bits of the data streams agree within 1 ps at both grades. At 1.1 GHz the shift leaves
+``a_tvalid``'s hold at SS 6.7 ps pessimistic (5.4 ps before it). ``make check-models-fails`` adds
+30 ps to the setup tables of ``w_tdata[0]`` and takes 10 ps off the hold tables of ``w_tdata[1]``
+in a copy of the SS model, and fails unless the check refuses that copy for both arcs.
 
 What is not checked
 -------------------
 
 - The model check compares 31 of the 511 ports. Scan ports and resets are not compared.
+- The shift for the adder's arc is measured at the smallest input and clock slew and applied to
+  every entry of the table, so at other slews it is an approximation. Its two stops (an output
+  that differs, a count of tables that does not add up) have not been seen to stop on a wrong
+  input.
 - Pin access of the top level's router to the abstract has not been tried.
 - The SRAMs are the kit's ``fakeram_256x64`` and ``fakeram7_256x32``, which have no layout. Their
   cells in ``nqg.gds`` are empty, so the GDS cannot be checked for DRC or LVS inside the macros.

@@ -76,6 +76,18 @@ For the top-level owner:
   106 ps in clock-to-output (``w_tready``, earlier), and at 1200 by up to 80, 78 and 57 ps; the
   ``pclk`` arcs move by up to 167 ps at 1.1 GHz and 150 ps at 1200. Time your top level with
   release 2.0's models and balance the engine's clock pins on them.
+- The models now carry the delay of the full adder's carry-to-sum arc, which the model writer
+  leaves out (run 22, *22 Mutant benches, models and the blocks' whole runs*). Only ``a_tvalid``'s
+  tables moved: at grade 1200 its setup at SS by +7.65 ps (rise) and +8.91 ps (fall) and at FF by
+  +0.30 and +5.71 ps; at 1.1 GHz its hold by up to +1.27 ps. The model check now finds every
+  sampled arc within 0.1 ps optimistic of flat timing at both grades and corners. Take the models
+  committed with run 22, not those of run 21.
+- The models' ``minimum_period`` on ``clk`` at SS is 920.4 ps at 1.1 GHz and 842.4 ps at 1200,
+  above each grade's period (release 1.2's model gave 911.2 ps at 1.1 GHz). It is the worst
+  register-to-register path as the model writer's timer reads it on the views' SPEF: -11.4 and
+  -9.4 ps (at 1200 in the square sum's adders and the result data; 1.1 GHz's paths were not
+  read), where sign-off's timing reads +6.8 and +5.6 ps on the same layout. The cause of the difference was not found. Take the period from the
+  specification, not from the attribute, and time the instance flat (below).
 - Clock latency: the mean ``clk`` arrival at SS moves from 334.4 to 254.3 ps at 1.1 GHz and from
   235.5 to 257.6 ps at 1200. Both grades' trees are now built from SLVT buffers, so the two
   grades arrive within 4 ps of each other. The clock-pin slew at TT is 42.6 and 44.0 ps, within

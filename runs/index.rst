@@ -40,6 +40,10 @@ run                          commit    stage     setup WNS setup TNS hold WNS ov
 19_revision2 (1200)          3667c9f * sign-off  +7.4      0         +9.6     0         0   n/a
 21_release_2_0 (1.1)         a99bb26   sign-off  +6.8      0         +8.4     0         0   8,790
 21_release_2_0 (1200)        a99bb26   sign-off  +5.6      0         +8.1     0         0   8,836
+22_mutant_benches (nqg)      d808d7d   sign-off  +23.8     0         +8.4     0         0   8,790
+22_mutant_benches (nqg_1200) d808d7d   sign-off  +25.7     0         +8.6     0         0   8,855
+22_mutant_benches (1.1 ECO)  4cad103   sign-off  +6.8      0         +8.4     0         0   8,790
+22_mutant_benches (1200 ECO) 4cad103   sign-off  +5.6      0         +8.1     0         0   8,836
 ============================ ========= ========= ========= ========= ======== ========= === =====
 
 Rows 14 and 15 are the functional ECO of release 1.2 (``nqg-nonfinite`` and
@@ -54,4 +58,6 @@ run 18 (*18 Power of release 1.2 at full load*) read run 17's power checks as th
 revision 2. Rows 19 are revision 2's first layouts, whose whole runs were stopped after the power
 check; their setup figure is the flow's final report and their hold the sign-off's at FF. Run
 20 (*20 Release 1.2 rebuilt from its commit*) rebuilt release 1.2 and has no row here. Rows 21
-are the whole runs of release 2.0's ECO configurations from a clean checkout.
+are the whole runs of release 2.0's ECO configurations from a clean checkout. Rows 22 are the four whole
+runs of release 2.0 that end in SIGNOFF PASS, in the same checkout moved to the commits named
+(*22 Mutant benches, models and the blocks' whole runs*).

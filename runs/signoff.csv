@@ -8,19 +8,20 @@ nqg,bench_latency_max,15
 nqg,bench_load_end_ns,30983
 nqg,bench_load_start_ns,1139
 nqg,bench_matrix_cycles,32832
-nqg,cell_area_um2,8614.05
+nqg,cell_area_um2,8789.82
 nqg,core_area_um2,19599.4
 nqg,die_area_um2,20792.4
-nqg,excepted_endpoints,408
+nqg,excepted_endpoints,424
 nqg,exceptions,14
-nqg,hold_slack_ns,0.007912
+nqg,hold_slack_ns,0.008406
 nqg,max_delays_ns,0.909
 nqg,period_ns,0.909
-nqg,power_mw,51.5551
-nqg,setup_slack_ns,0.020513
-nqg,synth_cells,49963
-nqg,timed_endpoints,42800
-nqg,wire_length_um,279479
+nqg,power_mw,44.9487
+nqg,setup_slack_ns,0.023759
+nqg,standard_cell_power_mw,20.4757
+nqg,synth_cells,52140
+nqg,timed_endpoints,42960
+nqg,wire_length_um,294041
 nqg-eco,bench_cycles,32832
 nqg-eco,bench_idle_after_end_ns,31371
 nqg-eco,bench_idle_after_start_ns,31008
@@ -53,19 +54,20 @@ nqg_1200,bench_latency_max,15
 nqg_1200,bench_load_end_ns,28430
 nqg_1200,bench_load_start_ns,1082
 nqg_1200,bench_matrix_cycles,32832
-nqg_1200,cell_area_um2,8621.61
+nqg_1200,cell_area_um2,8855.45
 nqg_1200,core_area_um2,19599.4
 nqg_1200,die_area_um2,20792.4
-nqg_1200,excepted_endpoints,408
+nqg_1200,excepted_endpoints,424
 nqg_1200,exceptions,14
-nqg_1200,hold_slack_ns,0.008425
+nqg_1200,hold_slack_ns,0.008553
 nqg_1200,max_delays_ns,0.833
 nqg_1200,period_ns,0.833
-nqg_1200,power_mw,55.4103
-nqg_1200,setup_slack_ns,0.02155
-nqg_1200,synth_cells,51047
-nqg_1200,timed_endpoints,42800
-nqg_1200,wire_length_um,281083
+nqg_1200,power_mw,48.2124
+nqg_1200,setup_slack_ns,0.025712
+nqg_1200,standard_cell_power_mw,22.3853
+nqg_1200,synth_cells,53668
+nqg_1200,timed_endpoints,42960
+nqg_1200,wire_length_um,293515
 nqg_1200-eco,bench_cycles,32832
 nqg_1200-eco,bench_idle_after_end_ns,28786
 nqg_1200-eco,bench_idle_after_start_ns,28453
