@@ -21,7 +21,8 @@ Their power goals pass (20.26 mW against 22.8 mW, 22.09 mW against 24.9 mW). The
 passes there with the testbench's clock gate rules as an extra bench, which a release does not
 count. ``signoff run --release`` on run 21's build (commit a99bb26) ended in SIGNOFF FAIL on both
 ECO configurations, 30 checks passed and the mutant score failed (23 of 30 by the testbench
-alone); the release runs at commit 4cad103 are recorded in run 22.
+alone); the release runs at commit 4cad103 ended the same way (run 22). Release 2.0 therefore passes
+every release bar but the mutant score, 23 of 30 by the testbench alone against 26.
 
 Views
 ~~~~~

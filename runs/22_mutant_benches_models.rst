@@ -176,5 +176,16 @@ Release runs of release 2.0
 ---------------------------
 
 ``signoff run signoff/nqg_1200-eco.toml --release`` and ``signoff run signoff/nqg-eco.toml
---release`` were started in the same checkout at 4cad103 after the whole runs (00:10 and 00:59,
-four threads each); their outcome is added here when they end.
+--release`` ran in the same checkout at 4cad103 after the whole runs, with four threads each:
+
+::
+
+   SIGNOFF FAIL nqg_1200-eco (not signed off): 30 passed; failed: mutants; not applicable:
+   antenna, levels, faults
+   SIGNOFF FAIL nqg-eco (not signed off): 30 passed; failed: mutants; not applicable: antenna,
+   levels, faults
+
+At a release only the testbench counts, and it caught 23 of 30 of the general draw with 2 more
+proved equivalent (76.7%, 85% needed), as in run 21; survivors 1, 6 and 15, which the gate rules'
+bench catches, survive there, and mutant 29 is proved equivalent at the ports again. Every other
+check passed, the views' ``rebuilt`` check on the new models among them.

@@ -50,14 +50,14 @@ Rows 14 and 15 are the functional ECO of release 1.2 (``nqg-nonfinite`` and
 ``nqg_1200-nonfinite``): run 14 its stage on the working tree with a sign-off timing run, and run
 15 its whole sign-off from a clean checkout, in which the four released configurations were run
 again with the figures of run 13. Rows 16 are attempts 1 and 3 of run 16 on the working tree, timed
-by sign-off's timing checks alone (attempt 2 had no sign-off run), and rows 17 the whole
-sign-off of the grafted ECO from a clean checkout. Run 09 is the 1.1 GHz block's layout timed at 833 ps by sign-off's slack check, and run 11 the
-grade's ECO with a sign-off run stopped after its slack, frozen and view checks. Run 12 (*12
-Cycle counts from pclk time at 909 ps and 833 ps*) measured the testbench and has no row here, and
-run 18 (*18 Power of release 1.2 at full load*) read run 17's power checks as the baseline of
-revision 2. Rows 19 are revision 2's first layouts, whose whole runs were stopped after the power
-check; their setup figure is the flow's final report and their hold the sign-off's at FF. Run
-20 (*20 Release 1.2 rebuilt from its commit*) rebuilt release 1.2 and has no row here. Rows 21
-are the whole runs of release 2.0's ECO configurations from a clean checkout. Rows 22 are the four whole
-runs of release 2.0 that end in SIGNOFF PASS, in the same checkout moved to the commits named
-(*22 Mutant benches, models and the blocks' whole runs*).
+by sign-off's timing checks alone (attempt 2 had no sign-off run), and rows 17 the whole sign-off
+of the grafted ECO from a clean checkout. Run 09 is the 1.1 GHz block's layout timed at 833 ps by
+sign-off's slack check, and run 11 the grade's ECO with a sign-off run stopped after its slack,
+frozen and view checks. Run 12 (*12 Cycle counts from pclk time at 909 ps and 833 ps*) measured the
+testbench and has no row here, and run 18 (*18 Power of release 1.2 at full load*) read run 17's
+power checks as the baseline of revision 2. Rows 19 are revision 2's first layouts, whose whole
+runs were stopped after the power check; their setup figure is the flow's final report and their
+hold the sign-off's at FF. Run 20 (*20 Release 1.2 rebuilt from its commit*) rebuilt release 1.2
+and has no row here. Rows 21 are the whole runs of release 2.0's ECO configurations from a clean
+checkout. Rows 22 are the four whole runs of release 2.0 that end in SIGNOFF PASS, in the same
+checkout moved to the commits named (*22 Mutant benches, models and the blocks' whole runs*).
