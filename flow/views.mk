@@ -46,13 +46,21 @@ $(VIEW).sdc: $$(FINAL).gds $(VIEWS_KEY)
 	cp $(FINAL).sdc $@
 	$(STRIP_VERSION) $@
 
-# abstract and parasitics of the routed database
-$(VIEW).lef $(VIEW).spef &: $$(FINAL).gds $(VIEWS_KEY) flow/scripts/write_abstract.tcl
+# abstract of the routed database
+$(VIEW).lef: $$(FINAL).gds $(VIEWS_KEY) flow/scripts/write_abstract.tcl
 	@mkdir -p $(VIEWS)/logs
 	$(VIEWS_ORFS) RUN_SCRIPT=$(abspath flow/scripts/write_abstract.tcl) RUN_LOG_NAME_STEM=abstract run
-	test -s $(VIEW).lef
-	test -s $(VIEW).spef
-	$(STRIP_VERSION) $(VIEW).lef
+	test -s $@
+	$(STRIP_VERSION) $@
+
+# Parasitics of the routed database, extracted by OpenROAD from the final DEF as sign-off extracts
+# them (see the tools' notes), and read by the models and their check.
+$(VIEW).spef: $$(FINAL).gds $(VIEWS_KEY) flow/scripts/extract_views.tcl
+	@mkdir -p $(VIEWS)/logs
+	rm -f $@
+	$(VIEWS_ORFS) OPENROAD_EXE=$(shell command -v openroad) \
+	  RUN_SCRIPT=$(abspath flow/scripts/extract_views.tcl) RUN_LOG_NAME_STEM=extraction run
+	test -s $@
 
 # Write the timing models from the functional constraints without their driving cells, because the
 # model would count the input driver into every arc.
