@@ -272,7 +272,7 @@ OWN_NETLIST = $(OWN_RESULTS)/$(OWN_STAGE).v
 OWN_DEF = $(OWN_RESULTS)/$(OWN_STAGE).def
 OWN_THREADS := 4
 OWN_FAILS := scan-shift-fails reset-x-fails reset-x-assert-fails reset-x-gates-fails vt-mix-fails \
-  core-clocks-fails power-idle-fails leakage-fails check-models-fails gds-time-fails \
+  core-clocks-fails power-idle-fails leakage-fails check-models-fails model-shift-fails gds-time-fails \
   gate-activity-fails
 CELL_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 

@@ -149,3 +149,22 @@ check-models-fails: $(MODEL_CHECK)/ss_flat.tcl $(VIEW).lef $(VIEW)_ss.lib
 	grep '^FAIL models ss: .*setup at w_tdata\[0\] is .* ps pessimistic' $(MODEL_CHECK)/ss_damaged.log
 	grep '^FAIL models ss: .*hold at w_tdata\[1\] is .* ps optimistic' $(MODEL_CHECK)/ss_damaged.log
 	@echo "The model check refused an SS model with a setup arc 30 ps too high and a hold arc 10 ps too low, as it must"
+
+# The model step must stop on each planted fault of its script: outputs whose arrival moves between
+# its two timings, and fewer tables shifted than it found.
+MODEL_FAULTS := $(VIEWS)/model_faults
+# model_fault: fault, message that the log must hold
+define model_fault
+	! $(VIEWS_ORFS) LOG_DIR=$(abspath $(MODEL_FAULTS)) CORNERS=slow MODEL_FAULT=$(1) \
+	  MODEL_SDC=$(abspath $(MODEL_SDC)) MODEL_LIB=$(abspath $(MODEL_FAULTS))/$(1).lib \
+	  RUN_SCRIPT=$(abspath flow/scripts/write_timing_model.tcl) RUN_LOG_NAME_STEM=$(1) run
+	grep -q 'Planted fault: $(1)' $(MODEL_FAULTS)/$(1).log
+	grep -q '$(2)' $(MODEL_FAULTS)/$(1).log
+endef
+
+.PHONY: model-shift-fails
+model-shift-fails: $$(FINAL).gds $(VIEW).spef $(MODEL_SDC)
+	@mkdir -p $(MODEL_FAULTS)
+	$(call model_fault,output,The model leaves out delay at outputs)
+	$(call model_fault,table,Shifted [0-9]* constraint tables of the model. not [0-9]*)
+	@echo "The model step stopped on both planted faults, as it must"

@@ -31,6 +31,19 @@ read_spef $views/$design.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# A planted fault shows that the two stops below work (make model-shift-fails):
+#   output  times the second pass with 20 fF more load on r_tvalid, as an arc left out on its path
+#           would move its arrival, so the outputs' figures differ between the passes
+#   table   renames the first port whose tables are to be shifted in the written model, as a model
+#           whose port names differ from the design's would, so fewer tables are shifted than found
+set fault [expr {[info exists ::env(MODEL_FAULT)] ? $::env(MODEL_FAULT) : ""}]
+if {$fault ni {"" output table}} {
+  error "Unknown planted fault '$fault'"
+}
+if {$fault ne ""} {
+  puts "Planted fault: $fault"
+}
+
 # write the model
 set model $::env(MODEL_LIB)
 puts "Writing $model at the $model_corner corner"
@@ -115,6 +128,10 @@ dict for {type arcs} $cell_types {
     incr disabled [llength $cells]
   }
 }
+if {$fault eq "output"} {
+  set_load -pin_load 20 [get_ports r_tvalid]
+  incr disabled
+}
 set without_arcs [expr {$disabled ? [port_figures] : $with_arcs}]
 
 # differences in ps that the model must take: setup and hold at inputs, arrivals at outputs
@@ -157,6 +174,17 @@ if {[llength $output_misses]} {
 set file [open $model]
 set lines [split [read $file] \n]
 close $file
+if {$fault eq "table"} {
+  if {![dict size $shifts]} {
+    error "No table is to be shifted, so the planted fault has no port to rename"
+  }
+  set renamed [lindex [dict keys $shifts] 0]
+  set at [lsearch -regexp $lines "^\\s*pin\\(\"[string map {[ \\[ ] \\]} $renamed]\"\\)"]
+  if {$at < 0} {
+    error "The model has no pin $renamed to rename for the planted fault"
+  }
+  lset lines $at [string map [list "\"$renamed\"" "\"${renamed}_renamed\""] [lindex $lines $at]]
+}
 set port ""
 set related ""
 set type ""
