@@ -54,13 +54,16 @@ $(VIEW).lef: $$(FINAL).gds $(VIEWS_KEY) flow/scripts/write_abstract.tcl
 	$(STRIP_VERSION) $@
 
 # Parasitics of the routed database, extracted by OpenROAD from the final DEF as sign-off extracts
-# them (see the tools' notes), and read by the models and their check.
+# them (see the tools' notes), and read by the models and their check. The date is emptied, so that
+# a rebuild gives the same sum.
 $(VIEW).spef: $$(FINAL).gds $(VIEWS_KEY) flow/scripts/extract_views.tcl
 	@mkdir -p $(VIEWS)/logs
 	rm -f $@
 	$(VIEWS_ORFS) OPENROAD_EXE=$(shell command -v openroad) \
 	  RUN_SCRIPT=$(abspath flow/scripts/extract_views.tcl) RUN_LOG_NAME_STEM=extraction run
 	test -s $@
+	sed -i '1,20s/^\*DATE ".*"$$/*DATE ""/' $@
+	head -20 $@ | grep -q '^\*DATE ""$$'
 
 # Write the timing models from the functional constraints without their driving cells, because the
 # model would count the input driver into every arc.
