@@ -24,7 +24,7 @@ file              content                                                       
 ``nqg_ss.lib``    timing model at SS, 0.63 V, 100 C (library ``nqg_ss``)        the routed database, SPEF and SDC  yes
 ``nqg_ff.lib``    timing model at FF, 0.77 V, 0 C (library ``nqg_ff``)          the same, at the fast corner       yes
 ``nqg.v``         flat netlist with scan chains and clock tree, no fill or taps the source's netlist                no
-``nqg.spef``      parasitics of the routed wires                                extraction of the routed database  no
+``nqg.spef``      parasitics of the routed wires                                OpenROAD's extraction of the DEF   no
 ``nqg.sdc``       functional constraints as the layout was closed with them     the source's constraints           yes
 ================= ============================================================= ================================== =========
 
@@ -74,12 +74,12 @@ Timing models
 Each model is written by ``write_timing_model`` in a session of its own, with only that corner's
 Liberty files loaded. With both corners loaded, the fast model would take the slow corner's
 clock-to-output delays and hide hold misses at the top level. The session reads the routed
-database, the SPEF and a copy of the functional constraints (``build/views/model/nqg_func.sdc``)
-from which the ``set_driving_cell`` lines are removed, because a model counts the input driver
-into every arc. The constraints are read with ``clock_tree_built`` set, so that the port budgets
-count from the mean arrival of the routed tree, and the SPEF is read once more after them for the
-output loads that they set. ``scan_en`` is left free, as in the layout flow, so the scan ports
-have arcs too.
+database, the SPEF (sign-off's parasitics, below) and a copy of the functional constraints
+(``build/views/model/nqg_func.sdc``) from which the ``set_driving_cell`` lines are removed, because
+a model counts the input driver into every arc. The constraints are read with ``clock_tree_built``
+set, so that the port budgets count from the mean arrival of the routed tree, and the SPEF is read
+once more after them for the output loads that they set. ``scan_en`` is left free, as in the layout
+flow, so the scan ports have arcs too.
 
 The model writer leaves out every timing arc from one output pin of a cell to another. In the kit
 only the full adder ``FAx1`` has one, from the carry output to the sum, and flat timing counts it.
@@ -90,6 +90,16 @@ difference to that input's setup or hold table, per clock and edge, as one shift
 table. It stops with an error if an output's arrival differs, since clock-to-output tables have
 no early and late sides to shift apart, or if the number of shifted tables differs from the
 number of differences found. In release 2.0 only ``a_tvalid``'s tables moved (run 22).
+``make model-shift-fails`` plants a fault for each stop through ``MODEL_FAULT`` and passes only
+when the step stops with that stop's message: ``output`` times the second pass with 20 fF more
+load on ``r_tvalid``, as an arc left out on its path would move its arrival, and ``table``
+renames the first port to be shifted in the written model, as a model whose port names differ
+from the design's would. On the 1.1 GHz ECO database both stopped (run 23).
+
+With sign-off's parasitics, the model writer's timer reads the worst register-to-register setup
+at SS as +6.5 ps at 1.1 GHz and +5.3 ps at 1200, where sign-off reads +6.8 and +5.6 ps, and the
+models' ``minimum_period`` of ``clk`` at SS is 902.5 and 827.7 ps, below each grade's period
+(run 23).
 
 Each model contains:
 
@@ -125,10 +135,17 @@ both corners. ``nqg.sdc`` is the block's own set for standalone timing: it holds
 and the output load, and its port delays name a register clock pin of this netlist as reference
 (the one nearest the tree's mean arrival).
 
-The ECO writes no SPEF, so the target extracts one from the ECO's database. A Vt swap moves no
-wire, and the extraction gives every net the same resistances and capacitances as an extraction of
-the flow's final database. Where the source holds a ``6_final.spef``, as the flow's results do,
-the target copies it instead.
+The target extracts the SPEF from the source's final DEF in an OpenROAD session of its own
+(``flow/scripts/extract_views.tcl``), as sign-off extracts the block: the kit's LEFs, the via
+resistances of the kit's RC settings (``setRC.tcl``, in kilohms there, in ohms on each cut layer
+here) and its extraction rules. On release 2.0's ECO databases the file equals sign-off's own
+extraction but for its header (run 23, *23 Hand-off parasitics from sign-off's extraction*). Up to
+run 22 the router's extractor wrote it, or the flow's ``6_final.spef`` was copied. On the same
+layout that extractor gives other parasitics (about 200,000 coupling capacitances against 649,000),
+and the model writer then read the worst register-to-register setup 15 to 18 ps worse than
+sign-off, which set the models' ``minimum_period`` of ``clk`` above the period. The step fails when
+a file that it reads is missing or empty, and when the kit's RC settings give fewer than eight via
+resistances or name a layer that the technology lacks.
 
 Checking the views
 ------------------
@@ -168,7 +185,8 @@ switch together, and OpenSTA does not. Flat timing in the router gave the slacks
 at the APB inputs within 0.1 ps. The check ends with ``PASS models`` or ``FAIL models`` for each
 corner.
 
-The largest differences on release 2.0's views (run 22) were:
+The largest differences on release 2.0's views (run 23, written from sign-off's parasitics)
+were:
 
 ====== ======= ================================= ===============================
 grade  corner  optimistic                        pessimistic
@@ -178,10 +196,13 @@ grade  corner  optimistic                        pessimistic
                ``r_tlast``)
 1.1    FF      0.1 ps (setup ``w_tdata[127]``,   3.5 ps (hold ``apb_penable``)
                output ``apb_prdata[0]``)
-1200   SS      0.1 ps (hold ``apb_pwrite``)      10.2 ps (setup ``apb_pwrite``)
-1200   FF      0.1 ps (hold ``apb_psel``,        5.4 ps (setup ``apb_pwrite``)
-               output ``apb_prdata[0]``)
+1200   SS      0.1 ps (hold ``apb_pwrite``)      10.1 ps (setup ``apb_pwrite``)
+1200   FF      0.1 ps (hold ``apb_psel``)        5.3 ps (setup ``apb_pwrite``)
 ====== ======= ================================= ===============================
+
+Run 22's models, written from the router's extraction, gave the same bounds within 0.1 ps: the
+check compares each model with flat timing on the SPEF that it was written from, so it did not see
+that SPEF differ from sign-off's.
 
 Before the shift for the adder's arc, grade 1200's models were 8.8 ps (SS) and 5.7 ps (FF)
 optimistic at the setup of ``a_tvalid`` (run 21).
@@ -196,9 +217,9 @@ What is not checked
 
 - The model check compares 31 of the 511 ports. Scan ports and resets are not compared.
 - The shift for the adder's arc is measured at the smallest input and clock slew and applied to
-  every entry of the table, so at other slews it is an approximation. Its two stops (an output
-  that differs, a count of tables that does not add up) have not been seen to stop on a wrong
-  input.
+  every entry of the table, so at other slews it is an approximation.
+- The model check times flat on the views' own SPEF, so it cannot see that SPEF differ from
+  sign-off's. Run 23 compared the two files once, by hand, for release 2.0's ECO databases.
 - Pin access of the top level's router to the abstract has not been tried.
 - The SRAMs are the kit's ``fakeram_256x64`` and ``fakeram7_256x32``, which have no layout. Their
   cells in ``nqg.gds`` are empty, so the GDS cannot be checked for DRC or LVS inside the macros.

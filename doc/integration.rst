@@ -80,14 +80,22 @@ For the top-level owner:
   leaves out (run 22, *22 Mutant benches, models and the blocks' whole runs*). Only ``a_tvalid``'s
   tables moved: at grade 1200 its setup at SS by +7.65 ps (rise) and +8.91 ps (fall) and at FF by
   +0.30 and +5.71 ps; at 1.1 GHz its hold by up to +1.27 ps. The model check now finds every
-  sampled arc within 0.1 ps optimistic of flat timing at both grades and corners. Take the models
-  committed with run 22, not those of run 21.
-- The models' ``minimum_period`` on ``clk`` at SS is 920.4 ps at 1.1 GHz and 842.4 ps at 1200,
-  above each grade's period (release 1.2's model gave 911.2 ps at 1.1 GHz). It is the worst
-  register-to-register path as the model writer's timer reads it on the views' SPEF: -11.4 and
-  -9.4 ps (at 1200 in the square sum's adders and the result data; 1.1 GHz's paths were not
-  read), where sign-off's timing reads +6.8 and +5.6 ps on the same layout. The cause of the difference was not found. Take the period from the
-  specification, not from the attribute, and time the instance flat (below).
+  sampled arc within 0.1 ps optimistic of flat timing at both grades and corners. The models of run
+  23 below keep this shift.
+- The models were written a third time in run 23 (*23 Hand-off parasitics from sign-off's
+  extraction*), from the parasitics that sign-off extracts, where run 22's came from the router's
+  own extraction of the same layout. Take the models committed with run 23. Compared table by table
+  at the smallest slew and load (``scripts/compare_models.py``), the port arcs move by at most 15.5
+  ps: setup at SS falls by up to 9.7 ps on ``clk`` (``scan_en``) and 15.5 ps on ``pclk``
+  (``apb_paddr[5]`` at 1200), hold rises by up to 8.6 ps at SS (``w_tvalid`` at 1.1 GHz) and 4.8 ps
+  at FF, and clock-to-output delays and transitions move by at most 8.2 ps. So the ports ask up to
+  8.6 ps more hold of the top level than run 22's models said; the flat figures inside the block
+  are sign-off's and did not change.
+- The models' ``minimum_period`` of ``clk`` at SS is now 902.5 ps at 1.1 GHz and 827.7 ps at 1200,
+  below each grade's period; run 22's models gave 920.4 and 842.4 ps, above it, because the
+  router's extraction made the worst internal path 15 to 18 ps slower than sign-off's. The
+  attribute is the worst register-to-register path with the block's uncertainty, so it tracks
+  sign-off's setup slack within 0.3 ps.
 - Clock latency: the mean ``clk`` arrival at SS moves from 334.4 to 254.3 ps at 1.1 GHz and from
   235.5 to 257.6 ps at 1200. Both grades' trees are now built from SLVT buffers, so the two
   grades arrive within 4 ps of each other. The clock-pin slew at TT is 42.6 and 44.0 ps, within

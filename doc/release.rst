@@ -24,6 +24,13 @@ ECO configurations, 30 checks passed and the mutant score failed (23 of 30 by th
 alone); the release runs at commit 4cad103 ended the same way (run 22). Release 2.0 therefore passes
 every release bar but the mutant score, 23 of 30 by the testbench alone against 26.
 
+Run 23 (*23 Hand-off parasitics from sign-off's extraction*) wrote the Liberty models again from
+the parasitics that sign-off extracts, on the same layout, at commit 48cd784. In the same
+checkout, the whole runs of ``nqg-eco`` and ``nqg_1200-eco`` at that commit ended in SIGNOFF PASS
+with the figures of run 22, and the release runs at commit eabeb2a ended in SIGNOFF FAIL on the
+mutant score alone, 30 checks passed each. The blocks' whole runs of run 22 stand, as nothing
+that they read changed.
+
 Views
 ~~~~~
 
@@ -31,10 +38,13 @@ Views
 ``build/views/`` or ``build/views_1200/``. The LEF, both Liberty models and the SDC are committed
 in ``views/`` and ``views/1200/``, where they replace release 1.2's, and each ECO configuration
 holds them equal to fresh builds. Sizes and sums were read with ``stat -c %s`` and ``sha256sum``
-in the build of run 21, and those of the Liberty models again in run 22, which wrote them with the
-delay of the full adder's carry-to-sum arc that the model writer leaves out (*Hand-off views*,
-section Timing models). Run 21's models were 8.8 ps optimistic at grade 1200
-and are replaced.
+in the build of run 21, and those of the Liberty models and the SPEF again in run 23. Run 22 wrote
+the models with the delay of the full adder's carry-to-sum arc that the model writer leaves out,
+since run 21's were 8.8 ps optimistic at grade 1200 (*Hand-off views*, section Timing models).
+Run 23 extracted the SPEF as sign-off does and wrote the models from it (*23 Hand-off parasitics
+from sign-off's extraction*), since run 22's SPEF came from the router's own extraction and put
+the models' ``minimum_period`` of ``clk`` above the period. Both earlier sets of models are
+replaced; the layout, GDS, LEF, netlist and SDC did not change.
 
 ============== ============ ========== ================================================================ =========
 file           grade             bytes SHA-256                                                          committed
@@ -43,14 +53,14 @@ file           grade             bytes SHA-256                                  
 ``nqg.gds``    1200         73,505,956 3df964a2400a2460a60d3189008cfd02daa8ef49067e69883825d776469bce8b no
 ``nqg.lef``    1.1 GHz          80,235 28e094b29e9f7aefdf5faec6df86845b6b661faf359fdd0dfd429e4c66b02c69 yes
 ``nqg.lef``    1200             80,235 28e094b29e9f7aefdf5faec6df86845b6b661faf359fdd0dfd429e4c66b02c69 yes
-``nqg_ss.lib`` 1.1 GHz       1,393,320 b76ad10ae0adc6110a9cb3d684481288d6bdf4c5d63838b1750f376fb1793458 yes
-``nqg_ss.lib`` 1200          1,410,702 1806964876eb074544369081365d69697d4fba7e50a9d9558ac26d6fdff30523 yes
-``nqg_ff.lib`` 1.1 GHz       1,392,100 c2b677e32a4066b61785f15919c809863fa9c83b308d3af20e9fedd91e745f2e yes
-``nqg_ff.lib`` 1200          1,412,300 4099680c6d0b97707d8e3d2efce8f7c084966beb925508837a8d722eecf85e31 yes
+``nqg_ss.lib`` 1.1 GHz       1,394,425 1fb0d36d41f832a1fadbb6d24c620a9928c541b4960007de161630e97b39c3db yes
+``nqg_ss.lib`` 1200          1,412,205 532fd2473b0b26449c322d92a922a3fdd8976fdedd3367ea3a34af1e27cf8bbe yes
+``nqg_ff.lib`` 1.1 GHz       1,395,495 e1528e942acd55fb782a9ab611c2cf2a8e01e5fc6ad1ed6ca030a5d0d9f506fe yes
+``nqg_ff.lib`` 1200          1,416,924 5604cf15f0786cc889f649ecf0717a92c2ef5db1a2955434d732caa488941a85 yes
 ``nqg.v``      1.1 GHz       7,656,070 a93edb42b54571698a01cb68cb18333674026d9bceae675f5bc28b8b620c8c9b no
 ``nqg.v``      1200          7,795,219 0180931bb53795677a781d1b2422cfa90a8436a7075a6032fd3c5617fd84d460 no
-``nqg.spef``   1.1 GHz      56,175,891 cb31da3121d12852f4507f0ba0c2a875b0b02c190e53a67c37e0e992b740c319 no
-``nqg.spef``   1200         56,076,673 48e9717f127ab41bce4dfed90985c65cf962c4bec3bc77477cc1671a216c5d61 no
+``nqg.spef``   1.1 GHz      86,789,149 4908a89cf8c6d0335f0b6d218fd2e9dff9a3cd9a2c6fb6c927aae7fad626e20e no
+``nqg.spef``   1200         87,983,653 647816aafaa783d60f6c1e8aaed879ee0e69366e173f60fc9e7fcb1cdefc6416 no
 ``nqg.sdc``    1.1 GHz         276,315 7e122d54a7143f4d01656c70b7c32c07ed03b7bdea45d860ab0c2e7bf41afee8 yes
 ``nqg.sdc``    1200            266,717 3962adba78d833f7a698e720e2ceb5a6c87c942b61ff414df07028c1c8903639 yes
 ============== ============ ========== ================================================================ =========

@@ -44,6 +44,8 @@ run                          commit    stage     setup WNS setup TNS hold WNS ov
 22_mutant_benches (nqg_1200) d808d7d   sign-off  +25.7     0         +8.6     0         0   8,855
 22_mutant_benches (1.1 ECO)  4cad103   sign-off  +6.8      0         +8.4     0         0   8,790
 22_mutant_benches (1200 ECO) 4cad103   sign-off  +5.6      0         +8.1     0         0   8,836
+23_signoff_parasitics (1.1)  48cd784   sign-off  +6.8      0         +8.4     0         0   8,790
+23_signoff_parasitics (1200) 48cd784   sign-off  +5.6      0         +8.1     0         0   8,836
 ============================ ========= ========= ========= ========= ======== ========= === =====
 
 Rows 14 and 15 are the functional ECO of release 1.2 (``nqg-nonfinite`` and
@@ -60,4 +62,7 @@ runs were stopped after the power check; their setup figure is the flow's final 
 hold the sign-off's at FF. Run 20 (*20 Release 1.2 rebuilt from its commit*) rebuilt release 1.2
 and has no row here. Rows 21 are the whole runs of release 2.0's ECO configurations from a clean
 checkout. Rows 22 are the four whole runs of release 2.0 that end in SIGNOFF PASS, in the same
-checkout moved to the commits named (*22 Mutant benches, models and the blocks' whole runs*).
+checkout moved to the commits named (*22 Mutant benches, models and the blocks' whole runs*). Rows
+23 are the ECO configurations' whole runs again in that checkout, after the views' parasitics and
+models were made as sign-off extracts the layout (*23 Hand-off parasitics from sign-off's
+extraction*); the layout did not change.
