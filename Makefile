@@ -212,7 +212,7 @@ early: $(RESULTS)/3_place.odb
 # failing check does not keep the others from running. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv from both whole runs, and SIGNOFF_FLAGS=--release judges the release bars.
 OWN_CHECKS ?= scan-shift reset-x vt-mix vt-mix-block core-clocks power-idle power-idle-block leakage check-models \
-  gate-activity
+  gate-activity views-spef
 
 .PHONY: signoff signoff-block signoff-eco own-checks
 # make signoff takes every grade in turn, or the one that GRADE names.
@@ -273,11 +273,11 @@ OWN_DEF = $(OWN_RESULTS)/$(OWN_STAGE).def
 OWN_THREADS := 4
 OWN_FAILS := scan-shift-fails reset-x-fails reset-x-assert-fails reset-x-gates-fails vt-mix-fails \
   core-clocks-fails power-idle-fails leakage-fails check-models-fails model-shift-fails gds-time-fails \
-  gate-activity-fails
+  gate-activity-fails views-spef-fails
 CELL_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 .PHONY: scan-shift reset-x vt-mix vt-mix-block core-clocks power-idle power-idle-block leakage \
-  $(OWN_FAILS) own-checks-fails
+  gate-activity views-spef $(OWN_FAILS) own-checks-fails
 own-checks-fails: $(OWN_FAILS)
 	@echo "Own checks: each refused its wrong input"
 
@@ -419,4 +419,22 @@ gate-activity-fails:
 	@echo "The gate activity check refused a gate held open, as it must"
 
 # hand-off views
+# The views' SPEF against sign-off's extraction of the same database, at every corner that sign-off
+# extracted.
+OWN_SIGNOFF_SPEFS = $(wildcard $(OWN_SIGNOFF_OUT)/parasitics/*.spef)
+views-spef:
+	python3 scripts/views_spef.py $(VIEW).spef $(or $(OWN_SIGNOFF_SPEFS),$(OWN_SIGNOFF_OUT)/parasitics/SS.spef)
+
+# The check must refuse a copy of the views' SPEF with its first capacitance changed by a tenth.
+views-spef-fails:
+	@mkdir -p $(OWN)
+	awk '!done && capacitance && NF >= 3 { $$NF = $$NF * 1.1; done = 1 } /^\*CAP/ { capacitance = 1 } { print }' \
+	  $(VIEW).spef > $(OWN)/views_changed.spef
+	! cmp -s $(VIEW).spef $(OWN)/views_changed.spef
+	! python3 scripts/views_spef.py $(OWN)/views_changed.spef $(OWN_SIGNOFF_OUT)/parasitics/SS.spef \
+	  | tee $(OWN)/views_spef_fails.log
+	grep -q '^FAIL views spef: ' $(OWN)/views_spef_fails.log
+	grep -q 'line [0-9]* differs' $(OWN)/views_spef_fails.log
+	@echo "The views' SPEF check refused a changed capacitance, as it must"
+
 include flow/views.mk
