@@ -219,7 +219,8 @@ What is not checked
 - The shift for the adder's arc is measured at the smallest input and clock slew and applied to
   every entry of the table, so at other slews it is an approximation.
 - The model check times flat on the views' own SPEF, so it cannot see that SPEF differ from
-  sign-off's. Run 23 compared the two files once, by hand, for release 2.0's ECO databases.
+  sign-off's. The own check ``views-spef`` compares the two files instead (*Own sign-off checks*,
+  section Hand-off parasitics against sign-off's).
 - Pin access of the top level's router to the abstract has not been tried.
 - The SRAMs are the kit's ``fakeram_256x64`` and ``fakeram7_256x32``, which have no layout. Their
   cells in ``nqg.gds`` are empty, so the GDS cannot be checked for DRC or LVS inside the macros.

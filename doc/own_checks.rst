@@ -5,8 +5,8 @@ The nqg engine is signed off by the sign-off command and by short checks of the 
 These measure the targets that the command does not: the scan chains of the laid-out netlist,
 the state of the control outputs after reset from an unknown start, the Vt mix, the utilization
 and clock trees of the core, idle against full-load power, leakage before and after the
-leakage recovery, the clock gates' open rate against their banks' loads, and the hand-off timing
-models against flat timing. Each check is a
+leakage recovery, the clock gates' open rate against their banks' loads, the hand-off timing
+models against flat timing, and the hand-off parasitics against sign-off's extraction. Each check is a
 script under ``scripts/``, has a make target of its own, prints its progress, and ends with one
 line that starts with ``PASS`` or ``FAIL`` and gives its figures. A check that cannot run, or
 whose input is missing, fails.
@@ -40,6 +40,7 @@ target               reads                                       limit
 ``leakage``          both whole runs and an SS power run of each no more standard-cell leakage after the recovery
 ``check-models``     views, flat netlist and SPEF                see *Hand-off views*
 ``gate-activity``    activity and netlist of the ECO's whole run each gate opens at most 4 times as often as its bank's busiest flop changes
+``views-spef``       views' SPEF, the ECO's whole run            equal to sign-off's extraction but for the header's date and divider
 ==================== =========================================== ========================================================================
 
 Scan shift
@@ -205,3 +206,16 @@ times as often as that flop changes. The factor allows for loads that leave a bi
 since a data bit changes on about half of its loads. ``make gate-activity-fails`` plants the
 first closed leaf gate held open in a copy of the activity, and passes only when the check
 names that gate and fails.
+
+Hand-off parasitics against sign-off's
+--------------------------------------
+
+The views' SPEF is extracted as sign-off extracts the block (*Hand-off views*, section Netlist,
+parasitics and constraints), so that the timing models are written from the parasitics that the
+block was signed off with. The model check cannot see a difference there, because it times flat
+on the views' own SPEF. ``scripts/views_spef.py`` compares the views' SPEF line by line with each
+corner's SPEF of the ECO's whole run (``parasitics/*.spef``) and fails on the first line that
+differs, except the header's ``*DATE`` and ``*DIVIDER``, on a file that ends early, on a missing
+or empty file and on a file without a header or net section. ``make views-spef-fails`` multiplies
+the first capacitance of a copy of the views' SPEF by 1.1, and passes only when the check names
+the line and fails.
