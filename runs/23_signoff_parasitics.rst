@@ -160,12 +160,13 @@ check                1.1 GHz                                      1200
 ==================== ============================================ ============================================
 
 The model check compares each model with flat timing on the views' own SPEF, so it could not see
-run 22's SPEF differ from sign-off's. The own check ``views-spef`` (``scripts/views_spef.py``)
-now compares the views' SPEF line by line with every corner's SPEF of the ECO's whole run. Run in
-the checkout after the own checks above, it passed at both grades: 3,119,789 lines at 1.1 GHz and
-3,164,990 at 1200, equal to sign-off's SS, FF and TT files but for the header's date and divider.
-``make views-spef-fails`` multiplied the first capacitance of a copy by 1.1 (``a_tdata[0]``'s
-ground capacitance), and the check named that line and failed at both grades.
+run 22's SPEF differ from sign-off's. The own check ``views-spef`` (``scripts/views_spef.py``) now
+compares the views' SPEF line by line with every corner's SPEF of the ECO's whole run (1974a5e).
+``make views-spef views-spef-fails`` ran in the checkout at 66265bb for both grades; the check
+passed at both: 3,119,789 lines at 1.1 GHz and 3,164,990 at 1200, equal to sign-off's SS, FF and TT
+files but for the header's date and divider. ``make views-spef-fails`` multiplied the first
+capacitance of a copy by 1.1 (``a_tdata[0]``'s ground capacitance), and the check named that line
+and failed at both grades.
 
 Release runs
 ------------
