@@ -190,4 +190,6 @@ CI
 --
 
 ``.ci/run`` in a clean clone of eabeb2a, with an empty ``HOME``, passed 14 of 14 in 1,360 s,
-beside both release runs and the own checks.
+beside both release runs and the own checks. In a clean clone of 2a62324, which adds the own check
+``views-spef`` and the documents, with an empty ``HOME`` and the machine to itself, it passed 14
+of 14 in 1,194 s.
