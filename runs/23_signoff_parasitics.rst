@@ -132,11 +132,13 @@ there were byte for byte those committed, and the runs read the views only in th
    SIGNOFF PASS nqg_1200-eco: 30 passed; not applicable: antenna, levels, faults, record
 
 ``rebuilt`` passed 4 of 4 on each with the new models. ``--record`` wrote the same figures to
-``runs/signoff.csv`` as run 22's, which left the file unchanged: setup +6.8 and +5.6 ps at SS,
-hold +8.4 and +8.1 ps, 20.264 and 22.087 mW in standard cells at full load. The mutant checks
-caught 26 of 30 in the general draw with 1 more proved equivalent, and 16 of 20 in control logic,
-with survivors 3, 9, 21 and 30 as before; coverage was 99.8% of lines and 99.3% of branches. The
-blocks' whole runs of run 22 were not repeated, as nothing that they read changed.
+``runs/signoff.csv`` as run 22's, which left the file unchanged: setup +6.8 and +5.6 ps at SS, hold
++8.4 and +8.1 ps, 20.264 and 22.087 mW in standard cells at full load. The mutant checks caught 26
+of 30 in the general draw with 1 more proved equivalent, and 16 of 20 in control logic, with
+survivors 3, 9, 21 and 30 as before; coverage was 99.8% of lines and 99.3% of branches. The blocks'
+whole runs of run 22 were not repeated: of the files that their configurations name, only
+``signoff/pending`` has changed since, emptied of the mutant row under which nothing of theirs had
+failed.
 
 Own checks
 ----------
