@@ -28,9 +28,8 @@ Run 23 (*23 Hand-off parasitics from sign-off's extraction*) wrote the Liberty m
 the parasitics that sign-off extracts, on the same layout, at commit 48cd784. In the same checkout,
 the whole runs of ``nqg-eco`` and ``nqg_1200-eco`` at that commit ended in SIGNOFF PASS with the
 figures of run 22, and the release runs at commit eabeb2a ended in SIGNOFF FAIL on the mutant score
-alone, 30 checks passed each. The blocks' whole runs of run 22 stand: of the files that their
-configurations name, only ``signoff/pending`` has changed since, emptied of the mutant row under
-which nothing of theirs had failed.
+alone, 30 checks passed each. The blocks' whole runs, repeated there at commit bd0856c, ended in
+SIGNOFF PASS with the figures of run 22.
 
 Views
 ~~~~~

@@ -136,9 +136,19 @@ there were byte for byte those committed, and the runs read the views only in th
 +8.4 and +8.1 ps, 20.264 and 22.087 mW in standard cells at full load. The mutant checks caught 26
 of 30 in the general draw with 1 more proved equivalent, and 16 of 20 in control logic, with
 survivors 3, 9, 21 and 30 as before; coverage was 99.8% of lines and 99.3% of branches. The blocks'
-whole runs of run 22 were not repeated: of the files that their configurations name, only
-``signoff/pending`` has changed since, emptied of the mutant row under which nothing of theirs had
-failed.
+whole runs followed in the same checkout at bd0856c (``make signoff-block SIGNOFF_FLAGS=--record
+NUM_CORES=7``, both grades side by side, 06:57 to 08:12):
+
+::
+
+   SIGNOFF PASS nqg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS nqg_1200: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Their figures are run 22's (setup +23.8 and +25.7 ps, hold +8.4 and +8.6 ps, 20.476 and 22.385 mW
+in standard cells), so ``runs/signoff.csv`` did not change, and the planted faults passed 2 of 2
+each. ``make eco`` then found the ECO's key of each grade unchanged and ran nothing: the blocks'
+runs had moved their outputs only by the SPEF's date line, which the keys leave out since
+6447065.
 
 Own checks
 ----------
