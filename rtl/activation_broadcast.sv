@@ -9,12 +9,13 @@ module activation_broadcast
   input  logic                                     rst,
   input  logic                                     scan_en,
 
-  // matrix of the next column beats
-  input  logic                                     matrix_allow,
+  // matrix of the buffer being fetched
   input  logic                                     matrix_buffer,
-  input  logic [LENGTH_W-1:0]                      matrix_length,
-  input  logic [BLOCK_COUNT_W-1:0]                 blocks_ready,
-  input  logic                                     flush,
+  output logic                                     fetch_buffer,
+  input  logic                                     fetch_allow,
+  input  logic [LENGTH_W-1:0]                      fetch_length,
+  input  logic [ROWS_TOTAL_W-1:0]                  fetch_rows_total,
+  input  logic [BLOCK_COUNT_W-1:0]                 fetch_blocks_ready,
 
   // column beats
   output logic                                     block_valid,
@@ -36,7 +37,12 @@ module activation_broadcast
   output logic                                     busy
 );
 
-  logic                    active;
+  localparam int STRIP_W = ROWS_TOTAL_W - $clog2(ROWS);
+
+  logic                    started;
+  logic                    finished;
+  logic [STRIP_W-1:0]      strips_left;
+  logic [STRIP_W-1:0]      strip_total;
   logic [BLOCK_W-1:0]      fetch_block;
   logic                    second_half;
   logic [1:0]              valid;
@@ -57,25 +63,30 @@ module activation_broadcast
   logic [1:0]              high_clock;
   logic [8*COLUMNS_PER_BEAT-1:0] element;
 
-  assign block_total = matrix_length[LENGTH_W-1:5];
+  assign block_total = fetch_length[LENGTH_W-1:5];
+  assign strip_total = fetch_rows_total[ROWS_TOTAL_W-1:$clog2(ROWS)];
   assign fetch_last = {1'b0, fetch_block} == block_total - 1'b1;
 
-  // Fetch whole blocks in order into two slots, wrapping to block 0 at the end of a
-  // strip. A flush at the matrix's last column beat drops whatever was fetched ahead,
-  // because the next matrix reads the other buffer. No fetch starts in the cycle that
-  // completes one, since the write slot changes at that edge.
-  assign issue = (active || matrix_allow) && !valid[write_slot] && !high_pending
-              && (second_half || ({1'b0, fetch_block} < blocks_ready));
+  // Fetch whole blocks in order into two slots, wrapping to block 0 at the end of each strip.
+  // After the last strip's last block the fetch moves on to the other buffer, so that the
+  // next matrix's first block is in a slot by its first column beat. It moves only once the
+  // matrix that it finished is the one being read, as the fetch runs at most one matrix ahead.
+  // No fetch starts in the cycle that completes one, since the write slot changes at that edge.
+  assign issue = fetch_allow && !finished && !valid[write_slot] && !high_pending
+              && (second_half || ({1'b0, fetch_block} < fetch_blocks_ready));
 
   assign pair_read = issue;
-  assign pair_buffer = matrix_buffer;
+  assign pair_buffer = fetch_buffer;
   assign pair_address = {fetch_block, second_half};
   assign scale_read = issue && !second_half;
-  assign scale_address = {matrix_buffer, fetch_block};
+  assign scale_address = {fetch_buffer, fetch_block};
 
   always_ff @(posedge gclk) begin
-    if (rst || flush) begin
-      active <= 1'b0;
+    if (rst) begin
+      fetch_buffer <= 1'b0;
+      started <= 1'b0;
+      finished <= 1'b0;
+      strips_left <= '0;
       fetch_block <= '0;
       second_half <= 1'b0;
       low_pending <= 1'b0;
@@ -84,18 +95,33 @@ module activation_broadcast
       low_pending <= issue && !second_half;
       high_pending <= issue && second_half;
       if (issue) begin
-        active <= 1'b1;
+        started <= 1'b1;
         second_half <= !second_half;
-        if (second_half) begin
-          fetch_block <= fetch_last ? '0 : fetch_block + 1'b1;
+        if (!started) begin
+          strips_left <= strip_total - 1'b1;
         end
+        if (second_half && fetch_last) begin
+          fetch_block <= '0;
+          if (strips_left == '0) begin
+            finished <= 1'b1;
+          end else begin
+            strips_left <= strips_left - 1'b1;
+          end
+        end else if (second_half) begin
+          fetch_block <= fetch_block + 1'b1;
+        end
+      end
+      if (finished && fetch_buffer == matrix_buffer) begin
+        fetch_buffer <= !fetch_buffer;
+        started <= 1'b0;
+        finished <= 1'b0;
       end
     end
   end
 
   // fill the slots
   always_ff @(posedge gclk) begin
-    if (rst || flush) begin
+    if (rst) begin
       valid <= '0;
       write_slot <= 1'b0;
       read_slot <= 1'b0;

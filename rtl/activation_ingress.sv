@@ -6,6 +6,7 @@ module activation_ingress
   input  logic                clk,
   input  logic                gclk,
   input  logic                rst,
+  input  logic                port_rst,
   input  logic                scan_en,
   input  logic                clock_on,
 
@@ -19,6 +20,7 @@ module activation_ingress
   input  logic                vector_allow,
   input  logic                start_enable,
   input  logic [LENGTH_W-1:0] cfg_length,
+  output logic                vector_accept,
   output logic                vector_first,
   output logic                vector_start,
   output logic                a_tlast_early,
@@ -38,21 +40,28 @@ module activation_ingress
   output logic                busy
 );
 
+  // vector framing at the port
+  logic                  accept;
+  logic                  first_accept;
+  logic                  last_accept;
+  logic                  port_loading;
+  logic                  port_last;
+  logic                  port_loading_next;
+  logic [LENGTH_W-3:0]   beats_left;
+
   // skid buffer side
-  logic [64:0]        skid_data;
+  logic [66:0]        skid_data;
   logic               skid_valid;
   logic               skid_tlast;
+  logic               skid_first;
   logic               take;
-  logic               admit;
   logic               slot_free;
   logic               last_beat;
   logic               early_now;
 
-  // vector framing
+  // vector framing behind the skid buffer
   logic               loading;
   logic [2:0]         beat_count;
-  logic [BLOCK_W-1:0] block_count;
-  logic [BLOCK_W-1:0] last_block;
   logic               early_seen;
 
   // staging slots
@@ -79,15 +88,40 @@ module activation_ingress
   logic [7:0]         merged_exponent;
   logic               merged_nonfinite;
 
-  // stream skid buffer on the ungated clock
+  // A vector starts when the port accepts its first beat, so the port frames the vector by
+  // its length and opens for a first beat only when the vector can start.
+  assign accept = a_tvalid && a_tready;
+  assign first_accept = accept && !port_loading;
+  assign port_last = port_loading && beats_left == (LENGTH_W-2)'(1);
+  assign last_accept = accept && port_last;
+  assign port_loading_next = first_accept || (port_loading && !last_accept);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_loading <= 1'b0;
+      beats_left <= '0;
+    end else begin
+      port_loading <= port_loading_next;
+      if (first_accept) begin
+        beats_left <= cfg_length[LENGTH_W-1:2] - 1'b1;
+      end else if (accept) begin
+        beats_left <= beats_left - 1'b1;
+      end
+    end
+  end
+
+  assign vector_accept = first_accept;
+
+  // stream skid buffer on the ungated clock, with each beat's place in its vector
   skid_buffer #(
-    .WIDTH(65)
+    .WIDTH(67)
   ) u_skid (
     .clk      (clk),
     .rst      (rst),
+    .port_rst (port_rst),
     .scan_en  (scan_en),
-    .open     (vector_allow || loading),
-    .in_data  ({a_tlast, a_tdata}),
+    .open     (port_loading_next || (vector_allow && start_enable)),
+    .in_data  ({port_last, !port_loading, a_tlast, a_tdata}),
     .in_valid (a_tvalid),
     .in_ready (a_tready),
     .out_data (skid_data),
@@ -96,13 +130,13 @@ module activation_ingress
   );
 
   assign skid_tlast = skid_data[64];
+  assign skid_first = skid_data[65];
+  assign last_beat = skid_data[66];
 
   // take a beat when its staging slot is free
   assign slot_free = (beat_count != 3'd0) || !slot_busy[fill_slot];
-  assign admit = loading || (vector_allow && start_enable);
-  assign take = skid_valid && clock_on && slot_free && admit;
-  assign vector_first = take && !loading;
-  assign last_beat = loading && (block_count == last_block) && (beat_count == 3'd7);
+  assign take = skid_valid && clock_on && slot_free;
+  assign vector_first = take && skid_first;
   assign early_now = skid_tlast && !last_beat && !(loading && early_seen);
 
   // count beats and check tlast
@@ -110,7 +144,6 @@ module activation_ingress
     if (rst) begin
       loading <= 1'b0;
       beat_count <= '0;
-      block_count <= '0;
       early_seen <= 1'b0;
       fill_slot <= 1'b0;
       vector_start <= 1'b0;
@@ -125,22 +158,9 @@ module activation_ingress
         early_seen <= (loading && early_seen) || (skid_tlast && !last_beat);
         if (beat_count == 3'd7) begin
           fill_slot <= !fill_slot;
-          block_count <= block_count + 1'b1;
         end
-        if (last_beat) begin
-          loading <= 1'b0;
-          block_count <= '0;
-        end else begin
-          loading <= 1'b1;
-        end
+        loading <= !last_beat;
       end
-    end
-  end
-
-  // The first beat can never be the last, so the block limit loads with vector_start.
-  always_ff @(posedge gclk) begin
-    if (vector_start) begin
-      last_block <= BLOCK_W'(cfg_length[LENGTH_W-1:5] - 1'b1);
     end
   end
 
@@ -265,6 +285,10 @@ module activation_ingress
   assign block_last = slot_last[read_slot];
   assign group_data = {staging[read_slot][{block_group, 1'b1}],
                        staging[read_slot][{block_group, 1'b0}]};
+
+  // check that the port and the skid buffer's exit agree on where vectors start
+  first_beat_framed: assert property (@(posedge gclk) disable iff (rst !== 1'b0)
+    take |-> skid_first == !loading);
 
   // report activity
   assign wake = skid_valid;

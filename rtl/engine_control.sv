@@ -29,8 +29,13 @@ module engine_control
   output logic                     vector_buffer,
   output logic [LENGTH_W-1:0]      cfg_length,
   output logic [31:0]              cfg_epsilon,
+  output logic [ROWS_TOTAL_W-1:0]  cfg_rows_total,
+  output logic [7:0]               cfg_tag,
   output logic [1:0]               r_release,
   input  logic                     vector_start,
+  input  logic [LENGTH_W-1:0]      vector_length,
+  input  logic [ROWS_TOTAL_W-1:0]  vector_rows_total,
+  input  logic [7:0]               vector_tag,
   input  logic                     block_done,
   input  logic                     vector_done,
   input  logic                     a_tlast_early,
@@ -47,8 +52,12 @@ module engine_control
   output logic                     matrix_buffer,
   output logic [LENGTH_W-1:0]      matrix_length,
   output logic [ROWS_TOTAL_W-1:0]  matrix_rows_total,
-  output logic [BLOCK_COUNT_W-1:0] blocks_ready,
   output logic                     r_ready,
+  input  logic                     fetch_buffer,
+  output logic                     fetch_allow,
+  output logic [LENGTH_W-1:0]      fetch_length,
+  output logic [ROWS_TOTAL_W-1:0]  fetch_rows_total,
+  output logic [BLOCK_COUNT_W-1:0] fetch_blocks_ready,
   input  logic                     matrix_start,
   input  logic                     columns_done,
   input  logic                     tail_done,
@@ -69,8 +78,6 @@ module engine_control
   // core copy of the configuration
   logic                     configured;
   logic                     cfg_enable;
-  logic [ROWS_TOTAL_W-1:0]  cfg_rows_total;
-  logic [7:0]               cfg_tag;
   logic [ERROR_W-1:0]       cfg_clear;
 
   // buffers and descriptors
@@ -150,12 +157,18 @@ module engine_control
     end
   end
 
-  // admit vectors and matrices
-  assign vector_allow = cfg_enable && !loaded[vector_buffer];
+  // Admit vectors and matrices. The port decides on a first beat a cycle ahead, so it stays
+  // closed after a cycle that loads the copy, and the vector takes the copy that admitted it.
+  assign vector_allow = cfg_enable && !loaded[vector_buffer] && !config_capture;
   assign matrix_allow = loaded[matrix_buffer];
   assign matrix_length = descriptor_length[matrix_buffer];
   assign matrix_rows_total = descriptor_rows_total[matrix_buffer];
-  assign blocks_ready = blocks[matrix_buffer];
+
+  // describe the buffer that the activation prefetch reads
+  assign fetch_allow = loaded[fetch_buffer];
+  assign fetch_length = descriptor_length[fetch_buffer];
+  assign fetch_rows_total = descriptor_rows_total[fetch_buffer];
+  assign fetch_blocks_ready = blocks[fetch_buffer];
   assign r_ready = r_valid[matrix_buffer] && !tail_pending[matrix_buffer];
   assign r_release[0] = tail_done && !tail_buffer;
   assign r_release[1] = tail_done && tail_buffer;
@@ -213,8 +226,8 @@ module engine_control
       descriptor_rows_total[0] <= ROWS_TOTAL_RESET;
       descriptor_rows_total[1] <= ROWS_TOTAL_RESET;
     end else if (vector_start) begin
-      descriptor_length[vector_buffer] <= cfg_length;
-      descriptor_rows_total[vector_buffer] <= cfg_rows_total;
+      descriptor_length[vector_buffer] <= vector_length;
+      descriptor_rows_total[vector_buffer] <= vector_rows_total;
     end
   end
 
@@ -266,7 +279,7 @@ module engine_control
     end else begin
       if (vector_start) begin
         vector_open <= 1'b1;
-        last_tag <= cfg_tag;
+        last_tag <= vector_tag;
         vectors_started <= vectors_started + 1'b1;
       end else if (vector_done) begin
         vector_open <= 1'b0;

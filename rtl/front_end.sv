@@ -6,6 +6,7 @@ module front_end
   input  logic                      clk,
   input  logic                      gclk,
   input  logic                      rst,
+  input  logic                      port_rst,
   input  logic                      scan_en,
   input  logic                      clock_on,
 
@@ -20,7 +21,12 @@ module front_end
   input  logic                      vector_buffer,
   input  logic [LENGTH_W-1:0]       cfg_length,
   input  logic [31:0]               cfg_epsilon,
+  input  logic [ROWS_TOTAL_W-1:0]   cfg_rows_total,
+  input  logic [7:0]                cfg_tag,
   output logic                      vector_start,
+  output logic [LENGTH_W-1:0]       vector_length,
+  output logic [ROWS_TOTAL_W-1:0]   vector_rows_total,
+  output logic [7:0]                vector_tag,
   output logic                      block_done,
   output logic                      vector_done,
   output logic                      a_tlast_early,
@@ -52,12 +58,12 @@ module front_end
 
   // vector state
   logic                start_enable;
+  logic                vector_accept;
   logic                vector_first;
   logic                vector_open;
   logic                done_delay;
   logic                sum_pending;
   logic                sum_ready;
-  logic [LENGTH_W-1:0] vector_length;
   logic [31:0]         vector_epsilon;
   logic                target_buffer;
   logic                descriptor_enable;
@@ -101,6 +107,7 @@ module front_end
     .clk            (clk),
     .gclk           (gclk),
     .rst            (rst),
+    .port_rst       (port_rst),
     .scan_en        (scan_en),
     .clock_on       (clock_on),
     .a_tdata        (a_tdata),
@@ -110,6 +117,7 @@ module front_end
     .vector_allow   (vector_allow),
     .start_enable   (start_enable),
     .cfg_length     (cfg_length),
+    .vector_accept  (vector_accept),
     .vector_first   (vector_first),
     .vector_start   (vector_start),
     .a_tlast_early  (a_tlast_early),
@@ -183,24 +191,27 @@ module front_end
     .busy            (square_busy)
   );
 
-  // keep the vector's own length, epsilon and buffer
+  // Keep the vector's descriptor and buffer from the cycle in which the port accepts its first
+  // beat, which can come while the root gate is closed, so the bank's gate hangs from clk.
   vector_descriptor_clock_enable u_descriptor_enable (
     .rst         (rst),
-    .vector_start(vector_start),
+    .vector_start(vector_accept),
     .enable      (descriptor_enable)
   );
 
   clock_gate u_descriptor_gate (
-    .clk        (gclk),
+    .clk        (clk),
     .enable     (descriptor_enable),
     .test_enable(scan_en),
     .gclk       (descriptor_clock)
   );
 
   always_ff @(posedge descriptor_clock) begin
-    if (vector_start) begin
+    if (vector_accept) begin
       vector_length <= cfg_length;
       vector_epsilon <= cfg_epsilon;
+      vector_rows_total <= cfg_rows_total;
+      vector_tag <= cfg_tag;
       target_buffer <= vector_buffer;
     end
   end
@@ -258,10 +269,10 @@ module front_end
   // Check that the descriptor gate is closed while the descriptor holds and open only when it
   // loads. The checks wait for rst to be known low, as rst is unknown for the first cycles, and
   // stop during shift.
-  descriptor_gate_transparent: assert property (@(posedge gclk) disable iff (rst !== 1'b0 || scan_en)
-    !descriptor_enable |-> !vector_start);
-  descriptor_gate_exact: assert property (@(posedge gclk) disable iff (rst !== 1'b0 || scan_en)
-    descriptor_enable && !rst |-> vector_start);
+  descriptor_gate_transparent: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en)
+    !descriptor_enable |-> !vector_accept);
+  descriptor_gate_exact: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en)
+    descriptor_enable && !rst |-> vector_accept);
 
   // report activity
   assign wake = ingress_wake;

@@ -6,6 +6,7 @@ module gemv
   input  logic                      clk,
   input  logic                      gclk,
   input  logic                      rst,
+  input  logic                      port_rst,
   input  logic                      scan_en,
   input  logic                      clock_on,
 
@@ -26,7 +27,6 @@ module gemv
   input  logic                      matrix_buffer,
   input  logic [LENGTH_W-1:0]       matrix_length,
   input  logic [ROWS_TOTAL_W-1:0]   matrix_rows_total,
-  input  logic [BLOCK_COUNT_W-1:0]  blocks_ready,
   input  logic                      r_ready,
   input  logic [31:0]               r_value0,
   input  logic [31:0]               r_value1,
@@ -38,6 +38,13 @@ module gemv
   output logic                      result_nonfinite,
   output logic                      w_tlast_early,
   output logic                      w_tlast_missing,
+
+  // activation prefetch
+  output logic                      fetch_buffer,
+  input  logic                      fetch_allow,
+  input  logic [LENGTH_W-1:0]       fetch_length,
+  input  logic [ROWS_TOTAL_W-1:0]   fetch_rows_total,
+  input  logic [BLOCK_COUNT_W-1:0]  fetch_blocks_ready,
 
   // activation reads
   output logic                      pair_read,
@@ -120,6 +127,7 @@ module gemv
     .clk              (clk),
     .gclk             (gclk),
     .rst              (rst),
+    .port_rst         (port_rst),
     .scan_en          (scan_en),
     .clock_on         (clock_on),
     .w_tdata          (w_tdata),
@@ -160,28 +168,29 @@ module gemv
   activation_broadcast #(
     .GROUPS(GROUPS)
   ) u_broadcast (
-    .gclk         (gclk),
-    .rst          (rst),
-    .scan_en      (scan_en),
-    .matrix_allow (matrix_allow),
-    .matrix_buffer(matrix_buffer),
-    .matrix_length(matrix_length),
-    .blocks_ready (blocks_ready),
-    .flush        (columns_done),
-    .block_valid  (block_valid),
-    .column_load  (column_load),
-    .beat         (beat),
-    .block_advance(block_advance),
-    .activation   (activation),
-    .scale        (scale),
-    .pair_read    (pair_read),
-    .pair_buffer  (pair_buffer),
-    .pair_address (pair_address),
-    .pair_data    (pair_data),
-    .scale_read   (scale_read),
-    .scale_address(scale_address),
-    .scale_data   (scale_data),
-    .busy         (broadcast_busy)
+    .gclk              (gclk),
+    .rst               (rst),
+    .scan_en           (scan_en),
+    .matrix_buffer     (matrix_buffer),
+    .fetch_buffer      (fetch_buffer),
+    .fetch_allow       (fetch_allow),
+    .fetch_length      (fetch_length),
+    .fetch_rows_total  (fetch_rows_total),
+    .fetch_blocks_ready(fetch_blocks_ready),
+    .block_valid       (block_valid),
+    .column_load       (column_load),
+    .beat              (beat),
+    .block_advance     (block_advance),
+    .activation        (activation),
+    .scale             (scale),
+    .pair_read         (pair_read),
+    .pair_buffer       (pair_buffer),
+    .pair_address      (pair_address),
+    .pair_data         (pair_data),
+    .scale_read        (scale_read),
+    .scale_address     (scale_address),
+    .scale_data        (scale_data),
+    .busy              (broadcast_busy)
   );
 
   // Lane i takes byte i + ROWS x c of a beat, column c of the beat.
@@ -312,6 +321,7 @@ module gemv
     .clk             (clk),
     .gclk            (gclk),
     .rst             (rst),
+    .port_rst        (port_rst),
     .clock_on        (clock_on),
     .scan_en         (scan_en),
     .beat_valid      (beat_valid),
@@ -327,6 +337,10 @@ module gemv
     .result_nonfinite(result_nonfinite),
     .busy            (egress_busy)
   );
+
+  // Check that the prefetch has moved on to the next buffer by a matrix's last column beat.
+  fetch_ahead_at_last_column: assert property (@(posedge gclk) disable iff (rst !== 1'b0)
+    columns_done |-> fetch_buffer != matrix_buffer);
 
   assign busy = ingress_busy || broadcast_busy || bank_busy || accumulate_busy
              || finish_busy || egress_busy;

@@ -70,7 +70,12 @@ module nqg
   logic                     vector_buffer;
   logic [LENGTH_W-1:0]      cfg_length;
   logic [31:0]              cfg_epsilon;
+  logic [ROWS_TOTAL_W-1:0]  cfg_rows_total;
+  logic [7:0]               cfg_tag;
   logic                     vector_start;
+  logic [LENGTH_W-1:0]      vector_length;
+  logic [ROWS_TOTAL_W-1:0]  vector_rows_total;
+  logic [7:0]               vector_tag;
   logic                     block_done;
   logic                     vector_done;
   logic                     a_tlast_early;
@@ -87,7 +92,6 @@ module nqg
   logic                     matrix_buffer;
   logic [LENGTH_W-1:0]      matrix_length;
   logic [ROWS_TOTAL_W-1:0]  matrix_rows_total;
-  logic [BLOCK_COUNT_W-1:0] blocks_ready;
   logic                     r_ready;
   logic                     matrix_start;
   logic                     columns_done;
@@ -99,6 +103,13 @@ module nqg
   logic                     w_tlast_missing;
   logic                     gemv_wake;
   logic                     gemv_busy;
+
+  // activation prefetch
+  logic                     fetch_buffer;
+  logic                     fetch_allow;
+  logic [LENGTH_W-1:0]      fetch_length;
+  logic [ROWS_TOTAL_W-1:0]  fetch_rows_total;
+  logic [BLOCK_COUNT_W-1:0] fetch_blocks_ready;
 
   // activation store
   logic                     word_write;
@@ -177,7 +188,12 @@ module nqg
     .cfg_length        (cfg_length),
     .cfg_epsilon       (cfg_epsilon),
     .r_release         (r_release),
+    .cfg_rows_total    (cfg_rows_total),
+    .cfg_tag           (cfg_tag),
     .vector_start      (vector_start),
+    .vector_length     (vector_length),
+    .vector_rows_total (vector_rows_total),
+    .vector_tag        (vector_tag),
     .block_done        (block_done),
     .vector_done       (vector_done),
     .a_tlast_early     (a_tlast_early),
@@ -192,8 +208,12 @@ module nqg
     .matrix_buffer     (matrix_buffer),
     .matrix_length     (matrix_length),
     .matrix_rows_total (matrix_rows_total),
-    .blocks_ready      (blocks_ready),
     .r_ready           (r_ready),
+    .fetch_buffer      (fetch_buffer),
+    .fetch_allow       (fetch_allow),
+    .fetch_length      (fetch_length),
+    .fetch_rows_total  (fetch_rows_total),
+    .fetch_blocks_ready(fetch_blocks_ready),
     .matrix_start      (matrix_start),
     .columns_done      (columns_done),
     .tail_done         (tail_done),
@@ -226,6 +246,7 @@ module nqg
     .clk            (clk),
     .gclk           (gclk),
     .rst            (datapath_rst),
+    .port_rst       (rst),
     .scan_en        (scan_en),
     .clock_on       (clock_on),
     .a_tdata        (a_tdata),
@@ -236,7 +257,12 @@ module nqg
     .vector_buffer  (vector_buffer),
     .cfg_length     (cfg_length),
     .cfg_epsilon    (cfg_epsilon),
+    .cfg_rows_total (cfg_rows_total),
+    .cfg_tag        (cfg_tag),
     .vector_start   (vector_start),
+    .vector_length  (vector_length),
+    .vector_rows_total(vector_rows_total),
+    .vector_tag     (vector_tag),
     .block_done     (block_done),
     .vector_done    (vector_done),
     .a_tlast_early  (a_tlast_early),
@@ -289,6 +315,7 @@ module nqg
     .clk              (clk),
     .gclk             (gclk),
     .rst              (datapath_rst),
+    .port_rst         (rst),
     .scan_en          (scan_en),
     .clock_on         (clock_on),
     .w_tdata          (w_tdata),
@@ -303,7 +330,6 @@ module nqg
     .matrix_buffer    (matrix_buffer),
     .matrix_length    (matrix_length),
     .matrix_rows_total(matrix_rows_total),
-    .blocks_ready     (blocks_ready),
     .r_ready          (r_ready),
     .r_value0         (r_value0),
     .r_value1         (r_value1),
@@ -315,6 +341,11 @@ module nqg
     .result_nonfinite (result_nonfinite),
     .w_tlast_early    (w_tlast_early),
     .w_tlast_missing  (w_tlast_missing),
+    .fetch_buffer     (fetch_buffer),
+    .fetch_allow      (fetch_allow),
+    .fetch_length     (fetch_length),
+    .fetch_rows_total (fetch_rows_total),
+    .fetch_blocks_ready(fetch_blocks_ready),
     .pair_read        (pair_read),
     .pair_buffer      (pair_buffer),
     .pair_address     (pair_address),

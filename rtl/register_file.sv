@@ -76,11 +76,18 @@ module register_file
   logic                    core_write;
 
   // crossings
+  logic                    register_rst;
   logic                    send_pending;
   logic                    config_load;
   logic                    config_idle;
   logic [CONFIG_W-1:0]     config_next;
   logic                    status_capture;
+
+  // Hold the registers in reset a cycle longer than apb_pready, so that no access completes
+  // in a cycle in which they are in reset.
+  always_ff @(posedge pclk) begin
+    register_rst <= prst;
+  end
 
   // decode the address in the setup phase
   assign setup = psel && !pready;
@@ -151,12 +158,18 @@ module register_file
 
   // Load the response in the setup phase and drive it in the access phase.
   always_ff @(posedge pclk) begin
-    if (prst) begin
+    if (prst || register_rst) begin
       pready <= 1'b0;
+    end else begin
+      pready <= setup;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (register_rst) begin
       pslverr <= 1'b0;
       prdata <= '0;
     end else begin
-      pready <= setup;
       if (setup) begin
         pslverr <= access_error;
         if (pwrite || access_error) begin
@@ -169,7 +182,7 @@ module register_file
   end
 
   always_ff @(posedge pclk) begin
-    if (prst) begin
+    if (register_rst) begin
       write_control <= 1'b0;
       write_length <= 1'b0;
       write_rows_total <= 1'b0;
@@ -192,7 +205,7 @@ module register_file
                                  || write_epsilon || write_tag || write_error);
 
   always_ff @(posedge pclk) begin
-    if (prst) begin
+    if (register_rst) begin
       enable <= 1'b0;
       length <= LENGTH_RESET;
       rows_total <= ROWS_TOTAL_RESET;
@@ -219,7 +232,7 @@ module register_file
 
   // Collect clear requests until a word carries them, so none is lost while a word is in flight.
   always_ff @(posedge pclk) begin
-    if (prst) begin
+    if (register_rst) begin
       clear_mask <= '0;
     end else if (config_load) begin
       clear_mask <= (commit && write_error) ? pwdata[ERROR_W-1:0] : '0;
@@ -230,7 +243,7 @@ module register_file
 
   // send the configuration after a write, after reset and when the core has none
   always_ff @(posedge pclk) begin
-    if (prst) begin
+    if (register_rst) begin
       send_pending <= 1'b1;
     end else begin
       send_pending <= (send_pending && !config_load)
@@ -252,7 +265,7 @@ module register_file
     .WIDTH(CONFIG_W)
   ) u_config_source (
     .clk        (pclk),
-    .rst        (prst),
+    .rst        (register_rst),
     .load       (config_load),
     .word_in    (config_next),
     .idle       (config_idle),
@@ -264,14 +277,14 @@ module register_file
   // receive the status
   handshake_destination u_status_destination (
     .clk        (pclk),
-    .rst        (prst),
+    .rst        (register_rst),
     .request    (status_request),
     .acknowledge(status_acknowledge),
     .capture    (status_capture)
   );
 
   always_ff @(posedge pclk) begin
-    if (prst) begin
+    if (register_rst) begin
       status_valid <= 1'b0;
       status_configured <= 1'b0;
       status_busy <= 1'b0;

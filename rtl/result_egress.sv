@@ -8,6 +8,7 @@ module result_egress
   input  logic        clk,
   input  logic        gclk,
   input  logic        rst,
+  input  logic        port_rst,
   input  logic        clock_on,
   input  logic        scan_en,
 
@@ -133,15 +134,23 @@ module result_egress
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      r_tvalid <= 1'b0;
       r_tlast <= 1'b0;
       spare_valid <= 1'b0;
     end else if (drain) begin
-      r_tvalid <= spare_valid || send;
       r_tlast <= spare_valid ? spare_entry[64] : send && send_entry[64];
       spare_valid <= 1'b0;
     end else if (send) begin
       spare_valid <= 1'b1;
+    end
+  end
+
+  // Drop the valid from the reset a stage ahead of the logic's, so that no beat transfers in
+  // a cycle in which the egress is in reset.
+  always_ff @(posedge clk) begin
+    if (rst || port_rst) begin
+      r_tvalid <= 1'b0;
+    end else if (drain) begin
+      r_tvalid <= spare_valid || send;
     end
   end
 

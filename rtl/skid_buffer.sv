@@ -5,6 +5,7 @@ module skid_buffer #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             port_rst,
   input  logic             scan_en,
 
   // stream is open to new beats
@@ -44,7 +45,6 @@ module skid_buffer #(
       count <= '0;
       write_slot <= 1'b0;
       read_slot <= 1'b0;
-      in_ready <= 1'b0;
     end else begin
       count <= count_next;
       if (push) begin
@@ -53,6 +53,15 @@ module skid_buffer #(
       if (pop) begin
         read_slot <= !read_slot;
       end
+    end
+  end
+
+  // Close the port from the reset a stage ahead of the logic's, so that no beat transfers in
+  // a cycle in which the buffer is in reset.
+  always_ff @(posedge clk) begin
+    if (rst || port_rst) begin
+      in_ready <= 1'b0;
+    end else begin
       in_ready <= open && (count_next != 2'd2);
     end
   end

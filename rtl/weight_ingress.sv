@@ -8,6 +8,7 @@ module weight_ingress
   input  logic                               clk,
   input  logic                               gclk,
   input  logic                               rst,
+  input  logic                               port_rst,
   input  logic                               scan_en,
   input  logic                               clock_on,
 
@@ -89,6 +90,7 @@ module weight_ingress
   ) u_skid (
     .clk      (clk),
     .rst      (rst),
+    .port_rst (port_rst),
     .scan_en  (scan_en),
     .open     (!rst && !hold),
     .in_data  ({w_tlast, w_tdata}),

@@ -53,6 +53,8 @@ module ctl_engine_control_tb;
   logic [LENGTH_W-1:0]      matrix_length;
   logic [ROWS_TOTAL_W-1:0]  matrix_rows_total;
   logic [BLOCK_COUNT_W-1:0] blocks_ready;
+  logic [ROWS_TOTAL_W-1:0]  cfg_rows_total;
+  logic [7:0]               cfg_tag;
   logic                     r_ready;
 
   // stub datapath, driven as gated-clock registers
@@ -128,7 +130,12 @@ module ctl_engine_control_tb;
     .cfg_length        (cfg_length),
     .cfg_epsilon       (cfg_epsilon),
     .r_release         (r_release),
+    .cfg_rows_total    (cfg_rows_total),
+    .cfg_tag           (cfg_tag),
     .vector_start      (events[VECTOR_START]),
+    .vector_length     (cfg_length),
+    .vector_rows_total (cfg_rows_total),
+    .vector_tag        (cfg_tag),
     .block_done        (events[BLOCK_DONE]),
     .vector_done       (events[VECTOR_DONE]),
     .a_tlast_early     (events[A_TLAST_EARLY]),
@@ -143,8 +150,12 @@ module ctl_engine_control_tb;
     .matrix_buffer     (matrix_buffer),
     .matrix_length     (matrix_length),
     .matrix_rows_total (matrix_rows_total),
-    .blocks_ready      (blocks_ready),
     .r_ready           (r_ready),
+    .fetch_buffer      (matrix_buffer),
+    .fetch_allow       (),
+    .fetch_length      (),
+    .fetch_rows_total  (),
+    .fetch_blocks_ready(blocks_ready),
     .matrix_start      (events[MATRIX_START]),
     .columns_done      (events[COLUMNS_DONE]),
     .tail_done         (events[TAIL_DONE]),

@@ -117,6 +117,24 @@ module ctl_register_file_tb;
     end
   endtask
 
+  // The registers leave reset a cycle after the synchronizer, and apb_pready stays low
+  // until they have.
+  logic registers_in_reset;
+  logic prst_seen;
+
+  always @(posedge pclk) begin
+    prst_seen <= prst;
+  end
+
+  assign registers_in_reset = prst || prst_seen;
+
+  // check that no access completes while the registers are in reset
+  always @(posedge pclk) begin
+    if (pready === 1'b1 && registers_in_reset === 1'b1) begin
+      check(1'b0, "apb_pready high in a cycle in which the registers are in reset");
+    end
+  end
+
   // one APB transfer, driven on the falling edge
   int reset_cycles;
 
@@ -128,12 +146,12 @@ module ctl_register_file_tb;
     pwrite = write;
     paddr = address;
     pwdata = data;
-    reset_cycles = int'(prst);
+    reset_cycles = int'(registers_in_reset);
     @(negedge pclk);
     penable = 1'b1;
     waits = 0;
     while (!pready) begin
-      reset_cycles += int'(prst);
+      reset_cycles += int'(registers_in_reset);
       @(negedge pclk);
       waits++;
     end
@@ -357,7 +375,7 @@ module ctl_register_file_tb;
         presetn = 1'b0;
         repeat (6) @(negedge pclk);
 
-        // Setup inside the synchronized reset costs a wait state a cycle.
+        // Setup inside the registers' reset costs a wait state a cycle.
         fork
           begin
             repeat (4) @(negedge pclk);
@@ -388,7 +406,7 @@ module ctl_register_file_tb;
     presetn = 1'b0;
     repeat (6) @(negedge pclk);
     presetn = 1'b1;
-    while (prst) begin
+    while (registers_in_reset) begin
       @(posedge pclk);
     end
     psel = 1'b1;

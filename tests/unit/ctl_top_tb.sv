@@ -246,7 +246,7 @@ module ctl_top_tb;
           "control signal unknown after reset");
     settle();
     check(!$isunknown({u_dut.clock_on, u_dut.vector_allow, u_dut.matrix_allow, u_dut.r_ready,
-                       u_dut.blocks_ready, u_dut.status_word}),
+                       u_dut.fetch_blocks_ready, u_dut.status_word}),
           "control signal unknown after configuration");
     $display("ctl_top: out of reset");
     expect_register(ADDR_STATUS, 32'h0000_0003, "STATUS after reset");

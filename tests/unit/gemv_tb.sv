@@ -50,7 +50,12 @@ module gemv_tb;
   logic         matrix_buffer;
   logic [LENGTH_W-1:0] matrix_length;
   logic [ROWS_TOTAL_W-1:0] matrix_rows_total;
-  logic [BLOCK_COUNT_W-1:0] blocks_ready;
+  logic         port_rst;
+  logic         fetch_buffer;
+  logic         fetch_allow;
+  logic [LENGTH_W-1:0] fetch_length;
+  logic [ROWS_TOTAL_W-1:0] fetch_rows_total;
+  logic [BLOCK_COUNT_W-1:0] fetch_blocks_ready;
   logic         r_ready;
   logic [31:0]  r_value0;
   logic [31:0]  r_value1;
@@ -313,7 +318,17 @@ module gemv_tb;
       matrix_rows_total = ROWS_TOTAL_W'(config_list[buffer_vector[matrix_buffer]].rows_total);
     end
   end
-  assign blocks_ready = BLOCK_COUNT_W'(blocks[matrix_buffer]);
+  assign port_rst = rst;
+  assign fetch_allow = loaded[fetch_buffer];
+  always_comb begin
+    fetch_length = LENGTH_RESET;
+    fetch_rows_total = ROWS_TOTAL_RESET;
+    if (buffer_vector[fetch_buffer] >= 0 && buffer_vector[fetch_buffer] < config_list.size()) begin
+      fetch_length = LENGTH_W'(config_list[buffer_vector[fetch_buffer]].d);
+      fetch_rows_total = ROWS_TOTAL_W'(config_list[buffer_vector[fetch_buffer]].rows_total);
+    end
+  end
+  assign fetch_blocks_ready = BLOCK_COUNT_W'(blocks[fetch_buffer]);
   assign r_ready = r_valid[matrix_buffer] && !tail_pending[matrix_buffer];
   assign r_value0 = r_valid[0] ? r_hold[0] : 32'($urandom);
   assign r_value1 = r_valid[1] ? r_hold[1] : 32'($urandom);
@@ -538,6 +553,7 @@ module gemv_tb;
     .clk             (clk),
     .gclk            (clk),
     .rst             (rst),
+    .port_rst        (rst),
     .clock_on        (1'b1),
     .scan_en         (1'b0),
     .beat_valid      (egress_beat_valid),
