@@ -9,9 +9,12 @@ module ICGx1_ASAP7_75t_R (
 
   logic enabled = 1'b0;
 
-  // Sample on the falling edge, as the cell's latch closes on the rising one.
-  always @(negedge CLK) begin
-    enabled <= ENA || SE;
+  // Hold the enable in a latch that is transparent while CLK is low and closes at the
+  // rising edge, as the cell's latch does.
+  always_latch begin
+    if (!CLK) begin
+      enabled = ENA || SE;
+    end
   end
 
   assign GCLK = CLK && enabled;
