@@ -39,18 +39,27 @@ module nqg_directed_tb;
   logic presetn = 1'b0;
 
   // streams
-  logic [255:0] w_tdata = '0;
-  logic w_tvalid = 1'b0;
-  logic w_tlast = 1'b0;
+  wire [255:0] w_tdata;
+  wire w_tvalid;
+  wire w_tlast;
   logic w_tready;
-  logic [63:0] a_tdata = '0;
-  logic a_tvalid = 1'b0;
-  logic a_tlast = 1'b0;
+  wire [63:0] a_tdata;
+  wire a_tvalid;
+  wire a_tlast;
   logic a_tready;
   logic [63:0] r_tdata;
   logic r_tvalid;
   logic r_tlast;
-  logic r_tready = 1'b0;
+  wire r_tready;
+
+  // stream sources, ahead of the port delay
+  logic [255:0] w_data_source = '0;
+  logic w_valid_source = 1'b0;
+  logic w_last_source = 1'b0;
+  logic [63:0] a_data_source = '0;
+  logic a_valid_source = 1'b0;
+  logic a_last_source = 1'b0;
+  logic r_ready_source = 1'b0;
 
   // APB3
   logic apb_psel = 1'b0;
@@ -124,8 +133,15 @@ module nqg_directed_tb;
   int gate_checks = 0;
   int count_checks = 0;
   bit gate_wrong = 1'b0;
+  bit open_count_checks = 1'b1;
   bit count_wrong = 1'b0;
   int rst_low_edges = 0;
+
+  // weight stream measurement
+  bit w_measuring = 1'b0;
+  int w_measured_beats = 0;
+  int w_stalls = 0;
+  string w_first_stall = "";
 
   // queues
   vector_job a_queue[$];
@@ -209,8 +225,8 @@ module nqg_directed_tb;
 
   always @(posedge clk) begin
     if (!streams_on) begin
-      a_tvalid <= 1'b0;
-      a_tlast <= 1'b0;
+      a_valid_source <= 1'b0;
+      a_last_source <= 1'b0;
       a_current = null;
     end else begin
       if (a_tvalid && a_tready && a_current != null) begin
@@ -227,33 +243,36 @@ module nqg_directed_tb;
           a_waited = 0;
         end
         if (a_current != null && a_waited >= vector_pause(a_current, a_beat)) begin
-          a_tvalid <= 1'b1;
-          a_tdata <= a_current.beat_data(a_beat);
-          a_tlast <= a_current.beat_last(a_beat);
+          a_valid_source <= 1'b1;
+          a_data_source <= a_current.beat_data(a_beat);
+          a_last_source <= a_current.beat_last(a_beat);
         end else begin
           if (a_current != null) begin
             a_waited++;
           end
-          a_tvalid <= 1'b0;
-          a_tdata <= {random_word(), random_word()};
-          a_tlast <= random_word() % 2 == 0;
+          a_valid_source <= 1'b0;
+          a_data_source <= {random_word(), random_word()};
+          a_last_source <= random_word() % 2 == 0;
         end
       end
     end
   end
 
-  // weight driver
+  // weight driver, with idle cycles between beats while a test paces the stream
   matrix_job w_current;
   int w_beat = 0;
+  int w_pace = 0;
+  int w_waited = 0;
 
   always @(posedge clk) begin
     if (!streams_on) begin
-      w_tvalid <= 1'b0;
-      w_tlast <= 1'b0;
+      w_valid_source <= 1'b0;
+      w_last_source <= 1'b0;
       w_current = null;
     end else begin
       if (w_tvalid && w_tready && w_current != null) begin
         w_beat++;
+        w_waited = 0;
         if (w_beat == w_current.beats()) begin
           w_current = null;
         end
@@ -263,26 +282,75 @@ module nqg_directed_tb;
           w_current = w_queue.pop_front();
           w_beat = 0;
         end
-        if (w_current != null) begin
-          w_tvalid <= 1'b1;
-          w_tdata <= w_current.beat_data(w_beat);
-          w_tlast <= w_current.beat_last(w_beat);
+        if (w_current != null && w_waited >= w_pace) begin
+          w_valid_source <= 1'b1;
+          w_data_source <= w_current.beat_data(w_beat);
+          w_last_source <= w_current.beat_last(w_beat);
         end else begin
-          w_tvalid <= 1'b0;
-          w_tdata[31:0] <= random_word();
-          w_tlast <= random_word() % 2 == 0;
+          if (w_current != null) begin
+            w_waited++;
+          end
+          w_valid_source <= 1'b0;
+          w_data_source[31:0] <= random_word();
+          w_last_source <= random_word() % 2 == 0;
         end
       end
     end
   end
 
-  // result ready, with a number of beats let through while held
+  // result ready, with a number of beats let through while held, and random low cycles
+  // where a test asks for them
+  int r_low_percent = 0;
+
   always @(posedge clk) begin
     if (r_tvalid === 1'b1 && r_tready && r_credit > 0) begin
       r_credit--;
     end
-    r_tready <= streams_on && (!r_hold || r_credit > 0);
+    r_ready_source <= streams_on && (!r_hold || r_credit > 0)
+                      && !(r_low_percent != 0 && random_percent(r_low_percent));
   end
+
+  // Where a test asks for it, the inputs change a set time after each rising edge of clk
+  // instead of at the edge. A source whose valid is cut drops it at once, as an AXI4-Stream
+  // master does when its own reset falls.
+  bit inputs_late = 1'b0;
+  real a_delay_ns = 0.0;
+  real w_delay_ns = 0.0;
+  real r_delay_ns = 0.0;
+  bit valid_cut = 1'b0;
+  logic [255:0] w_data_late = '0;
+  logic w_valid_late = 1'b0;
+  logic w_last_late = 1'b0;
+  logic [63:0] a_data_late = '0;
+  logic a_valid_late = 1'b0;
+  logic a_last_late = 1'b0;
+  logic r_ready_late = 1'b0;
+
+  // Choose between the copies at the ports and not inside the processes, because Verilator
+  // 5.046 dropped the delay where one process held both the delayed and the plain assignment.
+  always @(a_data_source, a_valid_source, a_last_source) begin
+    a_data_late <= #(a_delay_ns) a_data_source;
+    a_valid_late <= #(a_delay_ns) a_valid_source;
+    a_last_late <= #(a_delay_ns) a_last_source;
+  end
+
+  always @(w_data_source, w_valid_source, w_last_source) begin
+    w_data_late <= #(w_delay_ns) w_data_source;
+    w_valid_late <= #(w_delay_ns) w_valid_source;
+    w_last_late <= #(w_delay_ns) w_last_source;
+  end
+
+  always @(r_ready_source) begin
+    r_ready_late <= #(r_delay_ns) r_ready_source;
+  end
+
+  assign a_tdata = inputs_late ? a_data_late : a_data_source;
+  assign a_tvalid = (inputs_late ? a_valid_late : a_valid_source) && !valid_cut;
+  assign a_tlast = inputs_late ? a_last_late : a_last_source;
+  assign w_tdata = inputs_late ? w_data_late : w_data_source;
+  assign w_tvalid = (inputs_late ? w_valid_late : w_valid_source) && !valid_cut;
+  assign w_tlast = inputs_late ? w_last_late : w_last_source;
+  assign r_tready = inputs_late ? r_ready_late : r_ready_source;
 
   // stream monitor
   always @(posedge clk) begin
@@ -320,7 +388,7 @@ module nqg_directed_tb;
         gate_wrong = root_enable !== 1'b1;
       end
       open_stable = open_now == open_last_edge ? open_stable + 1 : 0;
-      if (open_now >= 1 && open_stable >= SETTLE_EDGES) begin
+      if (open_count_checks && open_now >= 1 && open_stable >= SETTLE_EDGES) begin
         count_checks++;
         if ((engine_open == 0 || engine_open > open_now) && !count_wrong) begin
           fail($sformatf("the engine counts %0d open matrices while %0d are open at the ports", engine_open,
@@ -363,26 +431,40 @@ module nqg_directed_tb;
           vector = a_watch[0];
           if (a_watch_beat == 0) begin
             vector.started = 1;
+            vector.first_cycle = cycle;
             vectors_started++;
           end
           a_watch_beat++;
           if (a_watch_beat == vector.beats()) begin
             vector.loaded = 1;
+            vector.last_cycle = cycle;
             a_watch_beat = 0;
             void'(a_watch.pop_front());
           end
         end
       end
 
+      // weight stalls from the first beat that a test measures
+      if (w_measuring && w_measured_beats != 0 && w_tvalid && !w_tready && w_watch.size() != 0) begin
+        if (w_stalls == 0) begin
+          w_first_stall = $sformatf("matrix %0d beat %0d", w_watch[0].id, w_watch_beat);
+        end
+        w_stalls++;
+      end
+
       // weights
       if (w_tvalid && w_tready) begin
         last_activity = $realtime;
+        if (w_measuring) begin
+          w_measured_beats++;
+        end
         if (w_watch.size() == 0) begin
           fail("weight beat accepted with no matrix pending");
         end else begin
           matrix = w_watch[0];
           if (w_watch_beat == 0) begin
             matrix.started = 1;
+            matrix.first_cycle = cycle;
             open_matrices++;
             if (open_matrices > open_most) begin
               open_most = open_matrices;
@@ -411,6 +493,40 @@ module nqg_directed_tb;
     previous_r_ready = r_tready;
     previous_r_data = r_tdata;
     previous_r_last = r_tlast;
+  end
+
+  // rst_n reaches the logic by the third rising edge of clk after the pin falls, so from the
+  // fourth edge on no beat may transfer at any stream port. Each port is reported once a reset.
+  bit reset_port_checks = 1'b0;
+  int reset_edge = 0;
+  int reset_edges_checked = 0;
+  bit [2:0] reset_port_wrong = '0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      reset_edge = 0;
+      reset_port_wrong = '0;
+    end else begin
+      reset_edge++;
+      if (reset_port_checks && reset_edge >= 4) begin
+        reset_edges_checked++;
+        if (a_tready !== 1'b0 && !reset_port_wrong[0]) begin
+          reset_port_wrong[0] = 1'b1;
+          fail($sformatf("a_tready is %b at edge %0d after rst_n fell%s", a_tready, reset_edge,
+                         a_tvalid ? ", and the beat offered transfers" : ""));
+        end
+        if (w_tready !== 1'b0 && !reset_port_wrong[1]) begin
+          reset_port_wrong[1] = 1'b1;
+          fail($sformatf("w_tready is %b at edge %0d after rst_n fell%s", w_tready, reset_edge,
+                         w_tvalid ? ", and the beat offered transfers" : ""));
+        end
+        if (r_tvalid !== 1'b0 && !reset_port_wrong[2]) begin
+          reset_port_wrong[2] = 1'b1;
+          fail($sformatf("r_tvalid is %b at edge %0d after rst_n fell%s", r_tvalid, reset_edge,
+                         r_tready ? ", and the beat transfers" : ""));
+        end
+      end
+    end
   end
 
   // A staging row changes only at a beat of its own slot and place, so that a block stays
@@ -730,6 +846,13 @@ module nqg_directed_tb;
     check_register(ADDR_ERROR, 32'h0000_003F, {26'd0, flags}, {what, ", ERROR"});
   endtask
 
+  // Check the registers a status lag after the traffic, so that a word sent before the last
+  // beats cannot pass for the idle one.
+  task automatic check_idle_later(logic [7:0] tag, logic [5:0] flags, string what);
+    #(status_lag_ns());
+    check_idle(tag, flags, what);
+  endtask
+
   // Clear flags and see them read 0, then read again after a status lag so that a flag set
   // again by a held event is seen.
   task automatic clear_and_check(logic [5:0] flags, logic [5:0] remaining, string what);
@@ -741,6 +864,111 @@ module nqg_directed_tb;
       check_register(ADDR_ERROR, 32'h0000_003F, {26'd0, remaining}, {what, ", ERROR well after the clear"});
     end
   endtask
+
+  // Hold presetn alone low for its minimum length.
+  task automatic apb_reset(string what, bit report = 1'b1);
+    if (report) begin
+      progress($sformatf("presetn alone for %0d pclk and %0d clk cycles: %s", RESET_PCLK_CYCLES, RESET_CLK_CYCLES,
+                         what));
+    end
+    presetn = 1'b0;
+    fork
+      repeat (RESET_PCLK_CYCLES) @(posedge pclk);
+      repeat (RESET_CLK_CYCLES) @(posedge clk);
+    join
+    @(negedge pclk);
+    presetn = 1'b1;
+  endtask
+
+  // Offer a matrix that was held back at its submission.
+  task automatic release_matrix(matrix_job matrix);
+    w_queue.push_back(matrix);
+    w_watch.push_back(matrix);
+  endtask
+
+  // pair whose elements are all 0.125, so that epsilon shows in every result
+  function automatic void make_flat_pair(output vector_job vector, output matrix_job matrix, input int length,
+                                         input int rows, input logic [31:0] epsilon, input logic [7:0] tag);
+    make_pair(vector, matrix, length, rows, tag);
+    vector.epsilon = epsilon;
+    foreach (vector.x[k]) begin
+      vector.x[k] = 16'h3E00;
+    end
+  endfunction
+
+  task automatic wait_started(vector_job vector, int limit, string what);
+    int count;
+    count = 0;
+    while (!vector.started) begin
+      @(negedge clk);
+      count++;
+      if (count > limit) begin
+        fail($sformatf("%s: no beat of vector %0d accepted after %0d cycles", what, vector.id, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_matrix_started(matrix_job matrix, int limit, string what);
+    int count;
+    count = 0;
+    while (!matrix.started) begin
+      @(negedge clk);
+      count++;
+      if (count > limit) begin
+        fail($sformatf("%s: no beat of matrix %0d accepted after %0d cycles", what, matrix.id, limit));
+        return;
+      end
+    end
+  endtask
+
+  // Watch that no beat of the vector is accepted for a number of cycles.
+  task automatic check_not_started(vector_job vector, int cycles, string what);
+    repeat (cycles) begin
+      @(negedge clk);
+      if (vector.started) begin
+        fail($sformatf("%s: a beat of vector %0d was accepted", what, vector.id));
+        return;
+      end
+    end
+  endtask
+
+  // Start counting weight stalls from the next accepted beat.
+  function automatic void measure_weights();
+    w_measuring = 1'b1;
+    w_measured_beats = 0;
+    w_stalls = 0;
+    w_first_stall = "";
+  endfunction
+
+  // Check that every matrix took one cycle a beat from its first to its last weight beat, and
+  // where asked the whole run from the first matrix's first beat to the last one's last.
+  function automatic void check_weight_rate(matrix_job matrices[$], bit whole, string what);
+    longint cycles;
+    int beats;
+    int slow;
+    slow = 0;
+    beats = 0;
+    foreach (matrices[n]) begin
+      cycles = matrices[n].weights_last_cycle - matrices[n].first_cycle + 1;
+      beats += matrices[n].beats();
+      if (cycles != matrices[n].beats()) begin
+        if (slow < 4) begin
+          fail($sformatf("%s: matrix %0d of %0d took %0d cycles for its %0d weight beats", what, n + 1,
+                         matrices.size(), cycles, matrices[n].beats()));
+        end
+        slow++;
+      end
+    end
+    cycles = matrices[matrices.size() - 1].weights_last_cycle - matrices[0].first_cycle + 1;
+    progress($sformatf("%s: %0d weight beats in %0d cycles, %0d stall cycles%s", what, beats, cycles, w_stalls,
+                       w_stalls != 0 ? {", the first at ", w_first_stall} : ""));
+    progress($sformatf("%s: %0d of %0d matrices took more cycles than beats", what, slow, matrices.size()));
+    if (whole && cycles != beats) begin
+      fail($sformatf("%s: %0d weight beats took %0d cycles with w_tvalid high throughout", what, beats, cycles));
+    end
+    w_measuring = 1'b0;
+  endfunction
 
   //--------------------------------------------------------------------------
   // Wait until the weight stream has made no progress for long, or has nothing left.
@@ -1099,6 +1327,544 @@ module nqg_directed_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Vectors a, b and c go back to back and their matrices at one weight beat in 50 cycles, so
+  // that a and b hold both buffers when c is offered. A change on the APB side follows c's first
+  // accepted beat by 30 cycles, and c must still run with the descriptor that it started with.
+  // The next vector shows that the change took effect.
+  task automatic third_vector_keeps_descriptor(string change);
+    localparam logic [31:0] EPSILON_OLD = 32'h3C80_0000;
+    localparam logic [31:0] EPSILON_NEW = 32'h3D00_0000;
+    localparam logic [7:0] TAG_OLD = 8'h81;
+    vector_job vectors[3];
+    matrix_job matrices[3];
+    vector_job vector;
+    matrix_job matrix;
+    logic [31:0] data;
+
+    configure(32, 32, EPSILON_OLD, TAG_OLD);
+    progress("vectors a, b and c of 0.125 at d = 32, epsilon 2^-6, weights at one beat in 50 cycles");
+    w_pace = 49;
+    for (int n = 0; n < 3; n++) begin
+      make_flat_pair(vectors[n], matrices[n], 32, 32, EPSILON_OLD, TAG_OLD);
+      submit(vectors[n], matrices[n]);
+    end
+    wait_started(vectors[2], 5000, "vector c");
+    progress($sformatf("first beat of c accepted %0d cycles after the first beat of a", vectors[2].first_cycle
+                       - vectors[0].first_cycle));
+
+    repeat (30) @(posedge clk);
+    case (change)
+      "epsilon": begin
+        progress("EPSILON = 2^-5 written");
+        apb_write(ADDR_EPSILON, EPSILON_NEW);
+      end
+      "length": begin
+        progress("LENGTH = 64 written");
+        apb_write(ADDR_LENGTH, 32'd64);
+      end
+      "disable": begin
+        progress("CONTROL = 0 written");
+        apb_write(ADDR_CONTROL, 32'd0);
+      end
+      default: begin
+        apb_reset("30 cycles after the first beat of c");
+        poll_register(ADDR_STATUS, STATUS_READ_VALID, STATUS_READ_VALID, status_lag_ns(), "STATUS after presetn");
+      end
+    endcase
+    repeat (CONFIG_GUARD_PCLK) @(posedge pclk);
+    progress($sformatf("change in the core with %0d beats of c accepted, weights at full rate", vectors[2].loaded ?
+                       vectors[2].beats() : a_watch_beat));
+    w_pace = 0;
+    wait_traffic(5000, "vectors a, b and c");
+    check_idle_later(TAG_OLD, 6'd0, "after vector c");
+
+    case (change)
+      "epsilon": begin
+        progress("next vector with epsilon 2^-5");
+        make_flat_pair(vector, matrix, 32, 32, EPSILON_NEW, TAG_OLD);
+        submit(vector, matrix);
+      end
+      "length": begin
+        progress("next vector with d = 64");
+        make_flat_pair(vector, matrix, 64, 32, EPSILON_OLD, TAG_OLD);
+        submit(vector, matrix);
+      end
+      default: begin
+        // ENABLE is 0 now, so the next vector must wait for it with its matrix held back.
+        progress("next vector offered with ENABLE = 0");
+        if (change != "disable") begin
+          check_register(ADDR_CONTROL, 32'hFFFF_FFFF, 32'd0, "CONTROL after presetn");
+          check_register(ADDR_LENGTH, 32'hFFFF_FFFF, 32'(LENGTH_RESET), "LENGTH after presetn");
+        end
+        make_flat_pair(vector, matrix, 32, 32, EPSILON_OLD, TAG_OLD);
+        submit(vector, matrix, 1'b1);
+        check_not_started(vector, QUIET_CYCLES, "ENABLE = 0");
+        check_gate_closes("a vector offered with ENABLE = 0");
+        check_idle(TAG_OLD, 6'd0, "a vector offered with ENABLE = 0");
+        if (change == "disable") begin
+          apb_write(ADDR_CONTROL, 32'd1);
+        end else begin
+          configure(32, 32, EPSILON_OLD, TAG_OLD);
+        end
+        progress("ENABLE = 1 written again");
+        wait_started(vector, 2000, "vector after ENABLE = 1");
+        release_matrix(matrix);
+      end
+    endcase
+    wait_traffic(5000, "next vector");
+    check_idle_later(TAG_OLD, 6'd0, "after the next vector");
+    apb_read(ADDR_COUNTS, data);
+    progress($sformatf("COUNTS reads %h, %0d result beats checked", data, results_checked));
+  endtask
+
+  task automatic test_vector_keeps_epsilon();
+    third_vector_keeps_descriptor("epsilon");
+  endtask
+
+  task automatic test_vector_keeps_length();
+    third_vector_keeps_descriptor("length");
+  endtask
+
+  task automatic test_vector_survives_disable();
+    third_vector_keeps_descriptor("disable");
+  endtask
+
+  task automatic test_vector_survives_apb_reset();
+    third_vector_keeps_descriptor("apb_reset");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // ENABLE = 0 reaches the core while vector p loads, and vector q follows p at once. No beat of
+  // q may be accepted, and the engine must go idle behind it.
+  task automatic test_disabled_vector_waits();
+    localparam logic [7:0] TAG = 8'h85;
+    vector_job first;
+    matrix_job first_matrix;
+    vector_job second;
+    matrix_job second_matrix;
+
+    configure(1024, 32, EPSILON_RESET, TAG);
+    make_pair(first, first_matrix, 1024, 32, TAG);
+    first.pause_beat = first.beats() / 2;
+    first.pause_cycles = 300;
+    make_pair(second, second_matrix, 1024, 32, TAG);
+    progress("vector p at d = 1024 and vector q straight after it");
+    submit(first, first_matrix);
+    submit(second, second_matrix, 1'b1);
+    wait_started(first, 2000, "vector p");
+
+    apb_write(ADDR_CONTROL, 32'd0);
+    repeat (13) @(posedge pclk);
+    repeat (12) @(posedge clk);
+    if (first.loaded) begin
+      fail("vector p ended before ENABLE = 0 had reached the core");
+    end
+    progress("ENABLE = 0 in the core while p loads");
+    wait_loaded(first, 2000, "vector p");
+    wait_finished(1, 10000, "matrix of p");
+    if (second.started) begin
+      fail($sformatf("%0d beats of q were accepted with ENABLE = 0", second.loaded ? second.beats() : a_watch_beat));
+    end else begin
+      check_not_started(second, QUIET_CYCLES, "ENABLE = 0 after p");
+    end
+    check_gate_closes("q offered with ENABLE = 0");
+    check_idle(TAG, 6'd0, "q offered with ENABLE = 0");
+
+    progress("ENABLE = 1 written again");
+    apb_write(ADDR_CONTROL, 32'd1);
+    wait_started(second, 2000, "vector q after ENABLE = 1");
+    release_matrix(second_matrix);
+    wait_traffic(10000, "vector q");
+    check_idle_later(TAG, 6'd0, "after q");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // presetn ends while ENABLE = 1 and d = 32 are in force, and a vector with its matrix is offered
+  // 0 to 160 cycles later. The vector runs on the old word whole, or it waits for ENABLE with the
+  // reset word. The old settings are then written again, and the engine must end idle.
+  task automatic test_apb_reset_word_sweep();
+    localparam logic [31:0] EPSILON_OLD = 32'h3C80_0000;
+    localparam logic [7:0] TAG = 8'h86;
+    localparam int LAST_OFFSET = 160;
+    vector_job vector;
+    matrix_job matrix;
+    int errors_before;
+    int ran;
+    int waited;
+    int count;
+    bit started_early;
+    longint reset_end;
+    longint word_bound;
+    string missed;
+
+    // A matrix whose vector waits for ENABLE has its first beats in the weight skid buffer, where
+    // the engine does not count it as open yet, so the count check is left out here.
+    open_count_checks = 1'b0;
+    ran = 0;
+    waited = 0;
+    missed = "";
+    word_bound = longint'(close_bound_ns() / period_ns) + 1;
+    configure(32, 32, EPSILON_OLD, TAG);
+    progress($sformatf("vector offered 0 to %0d cycles after presetn, d = 32, epsilon 2^-6", LAST_OFFSET));
+    for (int offset = 0; offset <= LAST_OFFSET; offset++) begin
+      errors_before = error_count;
+      make_flat_pair(vector, matrix, 32, 32, EPSILON_OLD, TAG);
+      apb_reset($sformatf("vector offered %0d cycles after", offset), offset % 20 == 0);
+      reset_end = cycle;
+      repeat (offset) @(posedge clk);
+      submit(vector, matrix);
+
+      // Give the vector time to run on the old word, then write the old settings again.
+      count = 0;
+      while (traffic_pending() && count < 300) begin
+        @(negedge clk);
+        count++;
+      end
+      // The reset word, which has ENABLE = 0, is in the core by the status bound.
+      started_early = vector.started;
+      if (started_early && vector.first_cycle > reset_end + word_bound) begin
+        fail($sformatf("offset %0d: the vector started %0d cycles after presetn, past the reset word's arrival",
+                       offset, vector.first_cycle - reset_end));
+      end
+      if (started_early) begin
+        ran++;
+      end else begin
+        waited++;
+      end
+      configure(32, 32, EPSILON_OLD, TAG);
+      wait_traffic(5000, $sformatf("offset %0d", offset));
+      check_idle_later(TAG, 6'd0, $sformatf("offset %0d", offset));
+
+      // Start again from a core reset after a miss, so that the next offsets are judged alone.
+      if (error_count != errors_before) begin
+        missed = {missed, $sformatf(" %0d", offset)};
+        core_reset($sformatf("after the miss at offset %0d", offset));
+        poll_register(ADDR_STATUS, 32'h0000_0007, STATUS_READ_VALID | STATUS_READ_CONFIGURED, 4 * status_lag_ns(),
+                      "STATUS after the core reset");
+      end else if (offset % 20 == 0 && started_early) begin
+        progress($sformatf("offset %0d: the vector ran on the old word", offset));
+      end else if (offset % 20 == 0) begin
+        progress($sformatf("offset %0d: the vector waited for ENABLE", offset));
+      end
+    end
+    progress($sformatf("%0d offsets ran on the old word, %0d waited for ENABLE", ran, waited));
+    if (missed != "") begin
+      fail($sformatf("offsets that failed:%s", missed));
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Matrices back to back behind loaded vectors, with w_tvalid high throughout: one weight beat a
+  // cycle for every matrix.
+  task automatic test_back_to_back_weights();
+    localparam int SHORT_PAIRS = 32;
+    vector_job vectors[SHORT_PAIRS];
+    matrix_job matrices[SHORT_PAIRS];
+    matrix_job measured[$];
+
+    progress("two vectors loaded at d = 1024, M = 32, both matrices back to back");
+    configure(1024, 32, EPSILON_RESET, 8'h95);
+    for (int n = 0; n < 2; n++) begin
+      make_pair(vectors[n], matrices[n], 1024, 32, 8'h95);
+      submit(vectors[n], matrices[n], 1'b1);
+    end
+    wait_loaded(vectors[1], 5000, "second vector");
+    repeat (100) @(negedge clk);
+    measure_weights();
+    release_matrix(matrices[0]);
+    release_matrix(matrices[1]);
+    wait_traffic(10000, "two matrices of 1024 x 32");
+    measured = '{matrices[0], matrices[1]};
+    check_weight_rate(measured, 1'b1, "two matrices of 1024 x 32");
+    check_idle_later(8'h95, 6'd0, "after two matrices of 1024 x 32");
+
+    // The first two vectors are loaded ahead, and the others follow as their buffers free.
+    progress($sformatf("%0d pairs at d = 32, M = 32, matrices back to back", SHORT_PAIRS));
+    configure(32, 32, EPSILON_RESET, 8'h96);
+    for (int n = 0; n < 2; n++) begin
+      make_pair(vectors[n], matrices[n], 32, 32, 8'h96);
+      submit(vectors[n], matrices[n], 1'b1);
+    end
+    wait_loaded(vectors[1], 5000, "second vector");
+    repeat (100) @(negedge clk);
+    measure_weights();
+    release_matrix(matrices[0]);
+    release_matrix(matrices[1]);
+    for (int n = 2; n < SHORT_PAIRS; n++) begin
+      make_pair(vectors[n], matrices[n], 32, 32, 8'h96);
+      submit(vectors[n], matrices[n]);
+    end
+    wait_traffic(20000, "matrices of 32 x 32");
+    measured.delete();
+    foreach (matrices[n]) begin
+      measured.push_back(matrices[n]);
+    end
+    check_weight_rate(measured, 1'b0, "matrices of 32 x 32");
+    check_idle_later(8'h96, 6'd0, "after the matrices of 32 x 32");
+  endtask
+
+  // two 1024 x 1024 matrices back to back behind loaded vectors
+  task automatic test_back_to_back_large();
+    vector_job vectors[2];
+    matrix_job matrices[2];
+    matrix_job measured[$];
+
+    progress("two vectors loaded at d = 1024, M = 1024, both matrices back to back");
+    configure(1024, 1024, EPSILON_RESET, 8'h97);
+    for (int n = 0; n < 2; n++) begin
+      make_pair(vectors[n], matrices[n], 1024, 1024, 8'h97);
+      submit(vectors[n], matrices[n], 1'b1);
+    end
+    wait_loaded(vectors[1], 5000, "second vector");
+    repeat (100) @(negedge clk);
+    measure_weights();
+    release_matrix(matrices[0]);
+    release_matrix(matrices[1]);
+    wait_traffic(80000, "two matrices of 1024 x 1024");
+    measured = '{matrices[0], matrices[1]};
+    check_weight_rate(measured, 1'b1, "two matrices of 1024 x 1024");
+    check_idle_later(8'h97, 6'd0, "after two matrices of 1024 x 1024");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // rst_n falls at points across a clk cycle while both streams load at one beat a cycle from
+  // sources that go on offering beats, and then while result beats wait behind r_tready.
+  task automatic core_reset_in_traffic(real fraction, bit release_results_late, string what);
+    realtime fall_ns;
+    fall_ns = real'($rtoi(fraction * period_ns * 1000.0)) / 1000.0;
+    @(posedge clk);
+    #(fall_ns);
+    progress($sformatf("rst_n falls %0d ps after a rising edge: %s", $rtoi(fall_ns * 1000.0), what));
+    rst_n = 1'b0;
+    if (!release_results_late) begin
+      r_hold = 1'b0;
+    end
+    repeat (2) @(posedge clk);
+    @(negedge clk);
+    r_hold = 1'b0;
+    repeat (6) @(posedge clk);
+    flush_streams();
+    fork
+      repeat (RESET_CLK_CYCLES - 8) @(posedge clk);
+      repeat (RESET_PCLK_CYCLES) @(posedge pclk);
+    join
+    @(negedge clk);
+    rst_n = 1'b1;
+    streams_on = 1'b1;
+    last_activity = $realtime;
+    poll_register(ADDR_STATUS, 32'h0000_0007, STATUS_READ_VALID | STATUS_READ_CONFIGURED, 4 * status_lag_ns(),
+                  "STATUS after the core reset");
+  endtask
+
+  // Each fall point is drawn from its own sixth of the cycle, so that together they cover it.
+  function automatic real fall_point(int slice);
+    return (real'(slice) + real'(random_range(1, 99)) / 100.0) / 6.0;
+  endfunction
+
+  task automatic test_ports_shut_in_reset();
+    vector_job vector;
+    matrix_job matrix;
+    int count;
+
+    reset_port_checks = 1'b1;
+    configure(1024, 32, EPSILON_RESET, 8'h91);
+    for (int n = 0; n < 6; n++) begin
+      make_pair(vector, matrix, 1024, 32, 8'h91);
+      submit(vector, matrix);
+      wait_matrix_started(matrix, 2000, "matrix ahead of the reset");
+      repeat (random_range(20, 150)) @(negedge clk);
+      count = 0;
+      while (!(a_tvalid && a_tready && w_tvalid && w_tready) && count < 100) begin
+        @(negedge clk);
+        count++;
+      end
+      if (count == 100) begin
+        fail("the streams never ran together ahead of the reset");
+      end
+      core_reset_in_traffic(fall_point(n), 1'b0, "x and weights at one beat a cycle");
+    end
+
+    // results held in the output register, with r_tready rising as rst_n falls or at its third edge
+    configure(32, 32, EPSILON_RESET, 8'h92);
+    for (int n = 0; n < 2; n++) begin
+      r_hold = 1'b1;
+      for (int p = 0; p < 2; p++) begin
+        make_pair(vector, matrix, 32, 32, 8'h92);
+        submit(vector, matrix);
+      end
+      count = 0;
+      while (w_watch.size() != 0 && count < 2000) begin
+        @(negedge clk);
+        count++;
+      end
+      repeat (200) @(negedge clk);
+      if (r_tvalid !== 1'b1) begin
+        fail("no result beat waits ahead of the reset");
+      end
+      core_reset_in_traffic(fall_point(2 + 3 * n), n == 1, n == 0 ? "results waiting, r_tready rising with it" :
+                            "results waiting, r_tready rising at the third edge");
+    end
+    progress($sformatf("ports checked at %0d edges in reset", reset_edges_checked));
+
+    make_pair(vector, matrix, 32, 32, 8'h92);
+    submit(vector, matrix);
+    wait_traffic(5000, "pair after the resets");
+    check_idle_later(8'h92, 6'd0, "after the resets");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Inputs change late in the cycle, within their port budgets: x 480 ps after the rising edge,
+  // weights 350 ps and r_tready 440 ps after it. Every result must still be right.
+  task automatic test_late_port_inputs();
+    vector_job vector;
+    matrix_job matrix;
+
+    a_delay_ns = 0.48;
+    w_delay_ns = 0.35;
+    r_delay_ns = 0.44;
+    repeat (2) @(negedge clk);
+    inputs_late = 1'b1;
+    progress("x 480 ps, weights 350 ps and r_tready 440 ps after each rising edge, d = 96, M = 96");
+    configure(96, 96, EPSILON_RESET, 8'hA1);
+    for (int n = 0; n < 6; n++) begin
+      make_pair(vector, matrix, 96, 96, 8'hA1, 115 + 4 * n, 6);
+      if (n >= 2) begin
+        block_pause[vector.id] = n - 1;
+        vector.pause_beat = 5;
+        vector.pause_cycles = n;
+      end
+      submit(vector, matrix);
+      if (n == 3) begin
+        r_low_percent = 30;
+      end
+    end
+    wait_traffic(20000, "late inputs");
+    r_low_percent = 0;
+    check_idle_later(8'hA1, 6'd0, "after the late inputs");
+    progress($sformatf("%0d result beats checked", results_checked));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // rst_n falls in the low phase of clk while weights stream, and the sources drop their valid at
+  // the same moment, as masters in reset do. No assertion may fail.
+  task automatic test_reset_drops_valid();
+    real fractions[4] = '{0.1, 0.4, 0.7, 0.95};
+    vector_job vector;
+    matrix_job matrix;
+    realtime low_ns;
+    realtime drop_ns;
+    int count;
+    bit both;
+
+    low_ns = period_ns - real'($rtoi(period_ns * 500.0)) / 1000.0;
+    configure(1024, 32, EPSILON_RESET, 8'hB1);
+    foreach (fractions[n]) begin
+      both = n % 2 == 1;
+      make_pair(vector, matrix, 1024, 32, 8'hB1);
+      submit(vector, matrix);
+      if (both) begin
+        wait_matrix_started(matrix, 2000, "matrix ahead of the reset");
+        repeat (30) @(negedge clk);
+      end else begin
+        wait_loaded(vector, 2000, "vector ahead of the reset");
+        repeat (50) @(negedge clk);
+      end
+      count = 0;
+      while (!(w_tvalid && w_tready && (!both || (a_tvalid && a_tready))) && count < 100) begin
+        @(negedge clk);
+        count++;
+      end
+      if (count == 100) begin
+        fail("the streams never ran ahead of the reset");
+      end
+      drop_ns = real'($rtoi(fractions[n] * low_ns * 1000.0)) / 1000.0;
+      #(drop_ns);
+      progress($sformatf("rst_n falls and valid drops %0d ps after a falling edge, %s", $rtoi(drop_ns * 1000.0),
+                         both ? "x and weights streaming" : "weights streaming"));
+      rst_n = 1'b0;
+      valid_cut = 1'b1;
+      flush_streams();
+      fork
+        repeat (RESET_CLK_CYCLES) @(posedge clk);
+        repeat (RESET_PCLK_CYCLES) @(posedge pclk);
+      join
+      @(negedge clk);
+      valid_cut = 1'b0;
+      rst_n = 1'b1;
+      streams_on = 1'b1;
+      last_activity = $realtime;
+      poll_register(ADDR_STATUS, 32'h0000_0007, STATUS_READ_VALID | STATUS_READ_CONFIGURED, 4 * status_lag_ns(),
+                    "STATUS after the core reset");
+    end
+
+    make_pair(vector, matrix, 1024, 32, 8'hB1);
+    submit(vector, matrix);
+    wait_traffic(10000, "pair after the resets");
+    check_idle_later(8'hB1, 6'd0, "after the resets");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Activation rate with a_tvalid high throughout and both buffers free, each case from an idle
+  // engine. The first vector may take one cycle more than its beats, and a vector sent straight
+  // after another may end at most 13 cycles later than one beat a cycle gives.
+  task automatic test_activation_rate();
+    localparam int FIRST_EXTRA = 1;
+    localparam int SECOND_EXTRA = 13;
+    vector_job vectors[2];
+    matrix_job matrices[2];
+    longint cycles;
+
+    // first vector into an idle engine
+    configure(1024, 32, EPSILON_RESET, 8'hC1);
+    check_gate_closes("before the first vector");
+    make_pair(vectors[0], matrices[0], 1024, 32, 8'hC1);
+    submit(vectors[0], matrices[0], 1'b1);
+    wait_loaded(vectors[0], 5000, "first vector");
+    cycles = vectors[0].last_cycle - vectors[0].first_cycle + 1;
+    progress($sformatf("first vector into an idle engine, d = 1024: %0d beats in %0d cycles", vectors[0].beats(),
+                       cycles));
+    if (cycles > vectors[0].beats() + FIRST_EXTRA) begin
+      fail($sformatf("the first vector took %0d cycles for %0d beats, bound %0d", cycles, vectors[0].beats(),
+                     vectors[0].beats() + FIRST_EXTRA));
+    end
+    release_matrix(matrices[0]);
+    wait_traffic(10000, "first vector");
+
+    // two vectors straight after each other
+    for (int round = 0; round < 2; round++) begin
+      int length;
+      length = round == 0 ? 32 : 1024;
+      configure(length, 32, EPSILON_RESET, 8'hC2);
+      check_gate_closes($sformatf("before two vectors at d = %0d", length));
+      for (int n = 0; n < 2; n++) begin
+        make_pair(vectors[n], matrices[n], length, 32, 8'hC2);
+        submit(vectors[n], matrices[n], 1'b1);
+      end
+      wait_loaded(vectors[1], 5000, "second vector");
+      if (round == 0) begin
+        cycles = vectors[1].last_cycle - vectors[0].first_cycle + 1;
+        progress($sformatf("two vectors at d = 32: %0d beats in %0d cycles", 2 * vectors[0].beats(), cycles));
+        if (cycles > 2 * vectors[0].beats() + FIRST_EXTRA + SECOND_EXTRA) begin
+          fail($sformatf("two vectors at d = 32 took %0d cycles for %0d beats, bound %0d", cycles,
+                         2 * vectors[0].beats(), 2 * vectors[0].beats() + FIRST_EXTRA + SECOND_EXTRA));
+        end
+      end else begin
+        cycles = vectors[1].last_cycle - vectors[0].last_cycle;
+        progress($sformatf("two vectors at d = 1024: the first %0d beats in %0d cycles, the second %0d cycles later",
+                           vectors[0].beats(), vectors[0].last_cycle - vectors[0].first_cycle + 1, cycles));
+        if (cycles > vectors[1].beats() + SECOND_EXTRA) begin
+          fail($sformatf("the second vector at d = 1024 ended %0d cycles after the first, bound %0d", cycles,
+                         vectors[1].beats() + SECOND_EXTRA));
+        end
+      end
+      release_matrix(matrices[0]);
+      release_matrix(matrices[1]);
+      wait_traffic(10000, $sformatf("two vectors at d = %0d", length));
+    end
+    check_idle_later(8'hC2, 6'd0, "after the rate cases");
+  endtask
+
+  //--------------------------------------------------------------------------
   initial begin
     realtime limit_ns;
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1111,7 +1877,7 @@ module nqg_directed_tb;
     if ($value$plusargs("pclk_phase_ns=%f", pclk_phase_ns)) begin
     end
     random_seed(1);
-    limit_ns = 200_000.0;
+    limit_ns = test_name == "apb_reset_word_sweep" ? 2_000_000.0 : 200_000.0;
     fork
       begin
         #(limit_ns);
@@ -1129,6 +1895,18 @@ module nqg_directed_tb;
       "reset_with_gates": test_reset_with_gates();
       "events_from_gated_banks": test_events_from_gated_banks();
       "staging_rows": test_staging_rows();
+      "vector_keeps_epsilon": test_vector_keeps_epsilon();
+      "vector_keeps_length": test_vector_keeps_length();
+      "vector_survives_disable": test_vector_survives_disable();
+      "vector_survives_apb_reset": test_vector_survives_apb_reset();
+      "disabled_vector_waits": test_disabled_vector_waits();
+      "apb_reset_word_sweep": test_apb_reset_word_sweep();
+      "back_to_back_weights": test_back_to_back_weights();
+      "back_to_back_large": test_back_to_back_large();
+      "ports_shut_in_reset": test_ports_shut_in_reset();
+      "late_port_inputs": test_late_port_inputs();
+      "reset_drops_valid": test_reset_drops_valid();
+      "activation_rate": test_activation_rate();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (traffic_pending()) begin

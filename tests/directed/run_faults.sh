@@ -29,7 +29,7 @@ for patch in tests/directed/faults/*.patch; do
     missed=$((missed + 1))
   elif grep -q "directed: FAIL $test " "$copy/run.log"; then
     echo "faults: CAUGHT $name"
-    grep -m 3 -E 'ERROR|%Error' "$copy/run/$test.log"
+    grep -h -m 3 -E 'ERROR|%Error' "$copy/run/$test".*ps.log
     caught=$((caught + 1))
   else
     echo "faults: MISSED $name, the bench did not run (log $copy/run.log)"
