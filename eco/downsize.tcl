@@ -832,6 +832,22 @@ source $::env(FASTROUTE_TCL)
 # otherwise move by the change in width. A cell that shrinks stays where it is and leaves a gap for
 # new fill. Only fill within two um of a cell that grows goes, so the rest keeps its names and places.
 set fill_removed {}
+# legalize the cells given, with every other cell locked
+proc legalize {places} {
+  set block [ord::get_db_block]
+  set status {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $places $inst]} continue
+    dict set status $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  dict for {inst value} $status {
+    $inst setPlacementStatus $value
+  }
+}
+
+set home {}
 proc reroute {changes prefix} {
   set block [ord::get_db_block]
   set rows {}
@@ -859,25 +875,42 @@ proc reroute {changes prefix} {
   }
 
   global_route -start_incremental
+
+  # A cell goes back to the place that it had in the closed database, so that a resize taken back
+  # also takes back the legalizer's move.
   set places {}
   foreach change $changes {
     lassign $change inst master
-    set place [$inst getLocation]
+    set name [$inst getName]
+    if {![dict exists $::home $name]} {
+      dict set ::home $name [$inst getLocation]
+    }
+    set place [dict get $::home $name]
     $inst swapMaster $master
     $inst setLocation {*}$place
     dict set places $inst $place
   }
+  legalize $places
 
-  # Every other cell is locked while the legalizer runs, and then has its status back.
-  set status {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $places $inst]} continue
-    dict set status $inst [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
+  # Take back a resize that the legalizer moved further than the fill cells' reach, since the
+  # router would stretch its nets by as much; the cell returns to its place with its old master.
+  upvar #0 resized resized
+  set far {}
+  dict for {inst place} $places {
+    set name [$inst getName]
+    if {![dict exists $resized $name]} continue
+    lassign [$inst getLocation] x y
+    lassign $place x0 y0
+    if {abs($x - $x0) + abs($y - $y0) <= $reach} continue
+    puts [format "  FAR %s: moved %.2f um by legalization, resize taken back" $name \
+            [expr {double(abs($x - $x0) + abs($y - $y0)) / [$block getDbUnitsPerMicron]}]]
+    $inst swapMaster [lindex [dict get $resized $name] 1]
+    $inst setLocation {*}$place
+    dict set far $inst $place
+    dict unset resized $name
   }
-  detailed_placement
-  dict for {inst value} $status {
-    $inst setPlacementStatus $value
+  if {[dict size $far]} {
+    legalize $far
   }
 
   set nets {}
