@@ -117,16 +117,19 @@ module ctl_register_file_tb;
     end
   endtask
 
-  // The registers leave reset a cycle after the synchronizer, and apb_pready stays low
-  // until they have.
+  // The registers enter and leave reset a cycle after the synchronizer. apb_pready is held
+  // low from the synchronizer's reset until the registers have left theirs, so an access can
+  // still complete in the cycle in which only the synchronizer is in reset.
   logic registers_in_reset;
+  logic response_held;
   logic prst_seen;
 
   always @(posedge pclk) begin
     prst_seen <= prst;
   end
 
-  assign registers_in_reset = prst || prst_seen;
+  assign registers_in_reset = prst_seen;
+  assign response_held = prst || prst_seen;
 
   // check that no access completes while the registers are in reset
   always @(posedge pclk) begin
@@ -146,12 +149,12 @@ module ctl_register_file_tb;
     pwrite = write;
     paddr = address;
     pwdata = data;
-    reset_cycles = int'(registers_in_reset);
+    reset_cycles = int'(response_held);
     @(negedge pclk);
     penable = 1'b1;
     waits = 0;
     while (!pready) begin
-      reset_cycles += int'(registers_in_reset);
+      reset_cycles += int'(response_held);
       @(negedge pclk);
       waits++;
     end
@@ -205,6 +208,172 @@ module ctl_register_file_tb;
     input logic [31:0] epsilon, input logic [7:0] tag);
     return {2'b00, enable, length, rows_total, epsilon, tag, 4'b0000};
   endfunction
+
+  // count pclk edges
+  int unsigned pclk_edges = 0;
+
+  always @(posedge pclk) begin
+    pclk_edges++;
+  end
+
+  // read-write registers used by the traffic across presetn
+  localparam int TRAFFIC_REGISTERS = 5;
+
+  function automatic logic [11:0] traffic_address(input int index);
+    case (index)
+      0: return ADDR_CONTROL;
+      1: return ADDR_LENGTH;
+      2: return ADDR_ROWS_TOTAL;
+      3: return ADDR_EPSILON;
+      default: return ADDR_TAG;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] traffic_reset_value(input int index);
+    case (index)
+      0: return 32'd0;
+      1: return 32'(LENGTH_RESET);
+      2: return 32'(ROWS_TOTAL_RESET);
+      3: return EPSILON_RESET;
+      default: return 32'd0;
+    endcase
+  endfunction
+
+  // Keep LENGTH and ROWS_TOTAL in range, so that every write takes effect.
+  function automatic logic [31:0] traffic_value(input int index);
+    case (index)
+      0: return $urandom;
+      1: return 32'(32 * $urandom_range(MAX_LENGTH / 32, 1));
+      2: return 32'(32 * $urandom_range(2047, 1));
+      3: return $urandom;
+      default: return $urandom;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] traffic_read_value(input int index, input logic [31:0] value);
+    case (index)
+      0: return {31'd0, value[0]};
+      4: return {24'd0, value[7:0]};
+      default: return value;
+    endcase
+  endfunction
+
+  // points of the pclk period at which presetn falls, in ps after the rising edge
+  int unsigned traffic_phases [6] = '{1, 2500, 4999, 5001, 7500, 9999};
+
+  function automatic logic [31:0] register_value(input int index);
+    case (index)
+      0: return {31'd0, u_dut.enable};
+      1: return 32'(u_dut.length);
+      2: return 32'(u_dut.rows_total);
+      3: return u_dut.epsilon;
+      default: return {24'd0, u_dut.tag};
+    endcase
+  endfunction
+
+  // state of the traffic and of presetn
+  logic [31:0] traffic_model [TRAFFIC_REGISTERS];
+  bit          traffic_on = 1'b0;
+  bit          traffic_idle = 1'b1;
+  bit          setup_write = 1'b0;
+  int unsigned setup_edge = 0;
+  bit          pin_low = 1'b0;
+  bit          pin_released = 1'b0;
+  int unsigned fall_edge = 0;
+  int unsigned completions_in_reset = 0;
+  int unsigned completions_after_reset = 0;
+
+  task automatic reset_traffic_model();
+    for (int index = 0; index < TRAFFIC_REGISTERS; index++) begin
+      traffic_model[index] = traffic_reset_value(index);
+    end
+  endtask
+
+  // Check one completed access against presetn and the model. A read that completes between
+  // the fall of presetn and the reset of the registers can return either value.
+  task automatic complete_access(input bit write, input int index, input logic [31:0] data,
+                                 input logic [31:0] read_data, input logic error,
+                                 input int unsigned edge_number);
+    int unsigned edges_after_fall;
+    logic [31:0] expected;
+    expected = traffic_read_value(index, traffic_model[index]);
+    check(!error, $sformatf("traffic access to %h: pslverr", traffic_address(index)));
+    if (pin_low) begin
+      edges_after_fall = edge_number - fall_edge;
+      completions_in_reset++;
+      check(edges_after_fall < 4,
+            $sformatf("access to %h completed at rising edge %0d of pclk after presetn fell",
+                      traffic_address(index), edges_after_fall));
+      if (!write) begin
+        check(read_data == expected || read_data == traffic_reset_value(index),
+              $sformatf("read %h at the fall of presetn: %h", traffic_address(index), read_data));
+      end
+    end else begin
+      if (pin_released) begin
+        completions_after_reset++;
+      end
+      if (!write) begin
+        check(read_data == expected, $sformatf("traffic read %h: %h, expected %h",
+                                               traffic_address(index), read_data, expected));
+      end
+    end
+    if (write) begin
+      traffic_model[index] = traffic_read_value(index, data);
+    end
+  endtask
+
+  // Run accesses back to back, a setup phase on the edge after each completion.
+  task automatic drive_traffic();
+    int index;
+    bit write;
+    logic [31:0] data;
+    logic [31:0] read_data;
+    logic error;
+    int unsigned edge_number;
+    int waits;
+    int held_cycles;
+    traffic_idle = 1'b0;
+    while (traffic_on) begin
+      index = $urandom_range(TRAFFIC_REGISTERS - 1);
+      write = 1'($urandom_range(1));
+      data = traffic_value(index);
+      @(negedge pclk);
+      psel = 1'b1;
+      penable = 1'b0;
+      pwrite = write;
+      paddr = traffic_address(index);
+      pwdata = data;
+      setup_write = write;
+      setup_edge = pclk_edges + 1;
+      held_cycles = int'(response_held);
+      waits = 0;
+      @(negedge pclk);
+      penable = 1'b1;
+      while (!pready) begin
+        held_cycles += int'(response_held);
+        @(negedge pclk);
+        waits++;
+      end
+      read_data = prdata;
+      error = pslverr;
+      edge_number = pclk_edges + 1;
+      @(posedge pclk);
+      complete_access(write, index, data, read_data, error, edge_number);
+      check(waits == held_cycles, $sformatf("traffic access to %h: %0d wait states, %0d cycles held",
+                                            traffic_address(index), waits, held_cycles));
+      #1;
+      psel = 1'b0;
+      penable = 1'b0;
+
+      // A write that completed has taken effect, even where the registers reset next cycle.
+      if (write) begin
+        check(register_value(index) == traffic_read_value(index, data),
+              $sformatf("write %h to %h completed and was lost (rising edge %0d after presetn fell)",
+                        data, traffic_address(index), edge_number - fall_edge));
+      end
+    end
+    traffic_idle = 1'b1;
+  endtask
 
   // a status word in its field order, flags 5:4 above the configured bit
   function automatic logic [STATUS_W-1:0] status(
@@ -401,13 +570,14 @@ module ctl_register_file_tb;
       end
     end
 
-    // first cycle after the synchronized reset
+    // First cycle after the registers' reset. Poll on the falling edge, so that the setup
+    // does not race the rising edge at which it is sampled.
     @(negedge pclk);
     presetn = 1'b0;
     repeat (6) @(negedge pclk);
     presetn = 1'b1;
     while (registers_in_reset) begin
-      @(posedge pclk);
+      @(negedge pclk);
     end
     psel = 1'b1;
     penable = 1'b0;
@@ -422,6 +592,68 @@ module ctl_register_file_tb;
     psel = 1'b0;
     penable = 1'b0;
     settle();
+
+    // presetn in back-to-back traffic, at each phase and cycle of an access
+    $display("ctl_register_file: presetn in back-to-back traffic");
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (6) @(negedge pclk);
+    presetn = 1'b1;
+    settle();
+    reset_traffic_model();
+    foreach (traffic_phases[phase_index]) begin
+      int unsigned phase_errors;
+      int unsigned phase_in_reset;
+      int unsigned phase_after_reset;
+      phase_errors = errors;
+      phase_in_reset = completions_in_reset;
+      phase_after_reset = completions_after_reset;
+      for (int kind = 0; kind < 2; kind++) begin
+        for (int offset = 0; offset < 2; offset++) begin
+          for (int hold = 6; hold <= 7; hold++) begin
+            traffic_on = 1'b1;
+            fork
+              drive_traffic();
+            join_none
+            repeat (8) @(posedge pclk);
+
+            // wait for the setup phase of a read or a write
+            do begin
+              @(posedge pclk);
+              #1;
+            end while (setup_edge != pclk_edges || setup_write != kind[0]);
+
+            // drop presetn in the setup or access cycle
+            #(offset * 10000 + traffic_phases[phase_index] - 1);
+            presetn = 1'b0;
+            pin_low = 1'b1;
+            fall_edge = pclk_edges;
+
+            // Hold presetn for 6 or 7 periods. Six cover the minimum of 64 clk cycles, and the
+            // seventh moves the release to the other cycle of an access.
+            #(hold * 10000);
+            presetn = 1'b1;
+            pin_low = 1'b0;
+            pin_released = 1'b1;
+            reset_traffic_model();
+            repeat (16) @(posedge pclk);
+
+            // read back every register after the traffic
+            traffic_on = 1'b0;
+            wait (traffic_idle);
+            pin_released = 1'b0;
+            for (int index = 0; index < TRAFFIC_REGISTERS; index++) begin
+              read_register(traffic_address(index), traffic_read_value(index, traffic_model[index]),
+                            1'b0);
+            end
+            settle();
+          end
+        end
+      end
+      $display("ctl_register_file:   presetn %0d ps after an edge: %0d accesses completed with presetn low, %0d after it, %0d errors",
+               traffic_phases[phase_index], completions_in_reset - phase_in_reset,
+               completions_after_reset - phase_after_reset, errors - phase_errors);
+    end
 
     // back-to-back transfers with no idle cycle
     $display("ctl_register_file: back-to-back transfers");
