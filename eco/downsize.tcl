@@ -621,6 +621,10 @@ proc swapped_near_pin {pin_name} {
 # that was taken back is not tried again.
 set original {}
 set settled {}
+if {!$::env(ECO_RESIZE)} {
+  puts "Resizing left out: the Vt swaps stand alone"
+  set candidates {}
+}
 set rounds [open [file join $logs downsize_rounds.tsv] w]
 puts $rounds [join {round resized taken_back saving_uW setup_func_SS_ps setup_shift_SS_ps hold_func_FF_ps hold_shift_FF_ps \
                       hold_func_SS_ps hold_shift_SS_ps slew_margin_pct capacitance_margin_pct cells_TT_mW} \t]

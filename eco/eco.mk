@@ -66,6 +66,21 @@ define eco_check
 	  $(PNR_EXE) -exit -no_init -threads $(ECO_THREADS) eco/eco_check.tcl 2>&1 | tee $(4:.tsv=.log)
 endef
 
+# eco_downsize: 1 to resize or 0 to keep the Vt swaps alone, and the log's name
+# Where resizing cannot be routed without an endpoint under the margin after the attempts, the
+# stage runs again without resizing, so that the Vt swaps stand alone.
+define eco_downsize
+	ECO_DB=$(ECO_DB) ECO_SWAPS=$(ECO_LOGS)/swaps.tsv ECO_PARASITICS=$(ECO_PARASITICS) ECO_LIBERTY=$(ECO_LIBERTY) ECO_ACTIVITY=$(ECO_ACTIVITY) \
+	ECO_FUNC_SDC=$(FUNC_SDC) ECO_SHIFT_SDC=$(SHIFT_SDC) ECO_SIGNOFF_TIMING=$(ECO_SIGNOFF_TIMING) ECO_RESIZE=$(1) \
+	ECO_RESULTS=$(ECO_RESULTS) ECO_DOWNSIZED=$(ECO_DOWNSIZED) ECO_LOGS=$(ECO_LOGS) ECO_BATCH=$(ECO_BATCH) ECO_MARGIN=$(ECO_MARGIN) \
+	ECO_SLEW_BAND=$(ECO_SLEW_BAND) ECO_CAPACITANCE_BAND=$(ECO_CAPACITANCE_BAND) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) \
+	DONT_USE_CELLS='$(ORFS_DONT_USE)' FILL_CELLS=$(call eco_flow,FILL_CELLS) PLATFORM_DIR=$(call eco_flow,PLATFORM_DIR) \
+	FASTROUTE_TCL=$(call eco_flow,FASTROUTE_TCL) MIN_ROUTING_LAYER=$(call eco_flow,MIN_ROUTING_LAYER) \
+	MIN_CLK_ROUTING_LAYER=$(call eco_flow,MIN_CLK_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call eco_flow,MAX_ROUTING_LAYER) \
+	DETAILED_ROUTE_END_ITERATION=$(call eco_flow,DETAILED_ROUTE_END_ITERATION) \
+	  $(PNR_EXE) -exit -no_init -threads $(ECO_THREADS) eco/downsize.tcl 2>&1 | tee $(ECO_LOGS)/$(2).log
+endef
+
 $(ECO_KEYS)/eco.key: FORCE
 	@for input in $(ECO_INPUTS); do \
 	  test -f $$input || { echo "The ECO needs $$input: close the block and run its sign-off first"; exit 1; }; \
@@ -92,15 +107,8 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_KEYS)/eco.key
 	$(ECO_ORFS) RESULTS_DIR=$(abspath $(ECO_SWAPPED)) LOG_DIR=$(abspath $(ECO_SWAPPED)/logs) \
 	  OBJECTS_DIR=$(abspath $(ECO_SWAPPED)/objects) do-gds
 	python3 eco/gds_vias.py $(ECO_SWAPPED)/6_final.gds $(ECO_GDS) | tee $(ECO_LOGS)/gds_vias.log
-	ECO_DB=$(ECO_DB) ECO_SWAPS=$(ECO_LOGS)/swaps.tsv ECO_PARASITICS=$(ECO_PARASITICS) ECO_LIBERTY=$(ECO_LIBERTY) ECO_ACTIVITY=$(ECO_ACTIVITY) \
-	ECO_FUNC_SDC=$(FUNC_SDC) ECO_SHIFT_SDC=$(SHIFT_SDC) ECO_SIGNOFF_TIMING=$(ECO_SIGNOFF_TIMING) \
-	ECO_RESULTS=$(ECO_RESULTS) ECO_DOWNSIZED=$(ECO_DOWNSIZED) ECO_LOGS=$(ECO_LOGS) ECO_BATCH=$(ECO_BATCH) ECO_MARGIN=$(ECO_MARGIN) \
-	ECO_SLEW_BAND=$(ECO_SLEW_BAND) ECO_CAPACITANCE_BAND=$(ECO_CAPACITANCE_BAND) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) \
-	DONT_USE_CELLS='$(ORFS_DONT_USE)' FILL_CELLS=$(call eco_flow,FILL_CELLS) PLATFORM_DIR=$(call eco_flow,PLATFORM_DIR) \
-	FASTROUTE_TCL=$(call eco_flow,FASTROUTE_TCL) MIN_ROUTING_LAYER=$(call eco_flow,MIN_ROUTING_LAYER) \
-	MIN_CLK_ROUTING_LAYER=$(call eco_flow,MIN_CLK_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call eco_flow,MAX_ROUTING_LAYER) \
-	DETAILED_ROUTE_END_ITERATION=$(call eco_flow,DETAILED_ROUTE_END_ITERATION) \
-	  $(PNR_EXE) -exit -no_init -threads $(ECO_THREADS) eco/downsize.tcl 2>&1 | tee $(ECO_LOGS)/downsize.log
+	$(call eco_downsize,1,downsize) || \
+	  { grep -q 'still miss after' $(ECO_LOGS)/downsize.log && $(call eco_downsize,0,downsize_swaps_alone); }
 	cp $(ECO_SDC) $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) do-gds
 	$(call eco_check,SS,$(ECO_DB),$(ECO_DOWNSIZED)/closed.spef,$(ECO_LOGS)/closed_SS.tsv)
