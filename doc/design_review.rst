@@ -479,3 +479,94 @@ cases of findings 24 to 31 through them before the RTL changed.
      - low
      - At most four matrices are open (section Open matrices); the counter is three bits.
      - Directed ``open_matrices``, which fails on release 1.2's RTL
+
+Review of the repairs (release 2.1)
+-----------------------------------
+
+Release 2.1 repairs release 2.0 in four places: a vector starts when the port accepts its first
+beat and takes its descriptor there, the activation prefetch fetches the next matrix's first block
+ahead instead of flushing, the stream ports close from the reset synchronizer's output ahead of
+their logic's reset (and ``apb_pready`` ahead of the APB registers'), and the clock-gate simulation
+model holds its enable in a latch. The change was reviewed twice against the requirements alone by
+working concrete cases through it. The first round was made on a draft in which the core held a
+waiting configuration word off while a first beat could be accepted; the design then took the
+descriptor at the acceptance instead, so that no word waits, and the second round was made on that
+design. The rows below are the cases that found a fault or a condition, with what the RTL does.
+Cases found sound in both rounds are listed after the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix or finding
+     - Covered by
+   * - The last beat of a vector is accepted in cycle t and the next vector's first beat is
+       offered in t+1. If ``a_tready`` for t+1 is decided from the framing state at the start of
+       t, the first beat passes with no check of ENABLE, the buffer or the front end.
+     - high
+     - The port's next framing state includes the handshake of cycle t, so the first beat in t+1
+       meets every start condition.
+     - ``disabled_vector_waits`` (the next vector offered in the cycle after the last beat)
+   * - The vector's descriptor is overwritten by the next vector's acceptance while the norm unit
+       still computes with its length and epsilon (d = 4096 then d = 1024).
+     - medium
+     - The norm unit takes d / 32 and epsilon into its own registers when it accepts the square
+       sum, and the next first beat can be accepted only after that, so the bank may change.
+     - Reading of ``norm_unit``; no test of its own
+   * - A late vector into a freed buffer: the prefetch, parked on that buffer, reads the old
+       vector's block 0 while the buffer's stored-block count still shows it stored.
+     - medium
+     - A buffer is marked loaded, and its stored-block count cleared, at the same edge, when the
+       vector's first beat leaves the skid buffer; the prefetch reads only a loaded buffer, and the
+       mark falls at the matrix's last column beat.
+     - Assertion ``fetch_ahead_at_last_column``; ``back_to_back_weights``; no test of a vector
+       that arrives late into a freed buffer
+   * - rst_n: if the skid buffers, the port's framing counter or the descriptor bank's gate took the
+       synchronizer's reset, a beat would transfer into logic in reset one stage earlier.
+     - medium
+     - Only the ready and valid registers of the ports take the synchronizer's output; the logic
+       behind them takes the datapath reset.
+     - ``ports_shut_in_reset``
+   * - A configuration word captured in the cycle in which the first beat is accepted: the bank
+       takes the old copy at the edge at which the copy loads, so it depends on hold from the core
+       copy into the bank, whose clock comes later through its leaf gate.
+     - low
+     - Timed by sign-off's hold check at FF in both modes.
+     - Sign-off slack at both grades; ``apb_reset_word_sweep``
+   * - A skid buffer that passed a beat straight through when empty would load the control's
+       descriptors at the same edge as the bank, from the previous vector.
+     - low
+     - The skid buffers' outputs are registered; a beat leaves a cycle after it is accepted at the
+       earliest.
+     - Assertion ``first_beat_framed``
+   * - A parked prefetch counted as open work would keep the root gate open between layers.
+     - low
+     - Only a read in flight counts as the prefetch's activity.
+     - Own ``power-idle``; ``disabled_vector_waits`` (the root gate closes)
+   * - Programmed d = 32 and M = 16 would need the next vector's first block within 3 cycles of its
+       buffer freeing.
+     - low
+     - Not reachable: ``ROWS_TOTAL`` is at least 32, and a write of 16 completes with
+       ``apb_pslverr``. At M = 32 the front end's latency leaves 19 cycles.
+     - ``back_to_back_weights`` (34 cycles a matrix at d = 32)
+   * - Draft only: holding a waiting word off at the core side delays every clear and every gate
+       close by up to three ``clk`` cycles, which the interface's latencies do not include.
+     - medium
+     - The final design holds no word off: the port closes to first beats for one cycle after a
+       capture instead, and the descriptor is taken at the acceptance.
+     - Unit bench ``control_top`` (the clear's latency with a word in flight, and ``STATUS`` after
+       the resets)
+
+Found sound: configuration words captured in each cycle from three before to four after an
+acceptance, with the root gate open and closed; ENABLE = 0 written while a vector loads; d = 1024
+and M = 1024 across a matrix boundary (32,832 cycles a matrix); a late vector whose matrix's weights
+wait; ``rst_n`` and ``presetn`` alone and together, and an access or beat in the first cycle after
+each; APB accesses around ``presetn``; the counters at d = 4096 and M = 65504; and the latch model.
+
+Weaknesses that the review left and that stay: a reset in mid-vector leaves the source out of step
+until it restarts at a boundary, as the interface says; software cannot tell from which vector a
+word applies, and separate writes of ``LENGTH`` and ``ROWS_TOTAL`` with ENABLE = 1 can give one
+vector a new length and an old row count, each from one whole word, so the interface asks for
+ENABLE = 0 while several settings change.

@@ -69,6 +69,10 @@ no ``a_tlast`` on beat d/4 - 1    ``A_TLAST_MISSING``
 no ``w_tlast`` on the last beat   ``W_TLAST_MISSING``
 ================================= ==========================================
 
+A flag is raised when its beat passes from the stream's skid buffer into the datapath, which
+can be later than its acceptance at the port; ``ERROR`` shows it by the time ``STATUS`` shows
+``BUSY`` = 0.
+
 Non-finite flags (release 1.2 and later)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -147,11 +151,15 @@ STATUS       0x018  RO     0            bit 0 VALID, bit 1 CONFIGURED, bit 2 BUS
 COUNTS       0x01C  RO     0            bits 7:0 vectors started, bits 15:8 matrices finished
 ============ ====== ====== ============ ========================================================
 
+A vector starts when its first beat is accepted at the port.
+
 A write of ``LENGTH`` or ``ROWS_TOTAL`` with a value outside its range completes with
 ``apb_pslverr`` high and leaves the register unchanged.
 
 ``ERROR``, ``STATUS`` and ``COUNTS`` show the last status word that the core sent. Until a
 status word has arrived after ``presetn``, ``STATUS.VALID`` is 0 and all three read 0.
+After ``presetn``, or both resets, ``STATUS`` shows ``VALID`` = 1 and ``CONFIGURED`` = 1 within
+19 ``pclk`` periods and 22 ``clk`` cycles of the later release.
 ``CONFIGURED`` is 1 once the core holds a configuration after ``rst_n``. ``BUSY`` is 1
 while a vector or matrix is open or any stage holds data. A matrix is finished when its
 last result beat is accepted. The engine's clock stops within 18 ``pclk`` periods and 22
@@ -172,7 +180,8 @@ Register writes and vectors
 Every write to ``CONTROL``, ``LENGTH``, ``ROWS_TOTAL``, ``EPSILON``, ``TAG`` or ``ERROR``
 sends the whole configuration to the core. Writes that follow while a word is in flight
 are merged into one later word; the later value of a register wins, and ``ERROR`` clear
-masks are merged by OR, so no clear is lost. A vector takes the core's copy at its first beat. Whether
+masks are merged by OR, so no clear is lost. A vector starts when its first beat is accepted
+at the port, and takes the core's copy at that beat. Whether
 a write applies to a vector whose first beat arrives while the word is in flight is free:
 it depends on the clock ratio. Read ``STATUS.TAG`` to see which settings the last vector
 took. Settings written one after another can reach the core in two words, so a vector
@@ -188,9 +197,10 @@ is high and ``apb_pready`` is low, it loads ``apb_prdata`` and ``apb_pslverr`` f
 addressed register, and it raises ``apb_pready`` in the next cycle only (``apb_pready`` is the
 registered value of ``apb_psel`` and not ``apb_pready``), so each transfer has exactly one load
 cycle. A write takes effect
-in the cycle in which ``apb_psel``, ``apb_penable`` and ``apb_pready`` are high. An
-access whose setup phase falls inside the synchronized reset therefore completes one
-cycle later, with the right data.
+in the cycle in which ``apb_psel``, ``apb_penable`` and ``apb_pready`` are high. The APB
+registers leave ``presetn`` a cycle after its synchronizer does, and ``apb_pready`` stays low
+until they have. An access whose setup phase falls inside that reset therefore completes one
+cycle after it ends, with the right data.
 
 Resets
 ------
@@ -203,13 +213,21 @@ cycles.
 event        outcome
 ============ ===================================================================================
 ``rst_n``    The core stops at once. Beats in flight, open vectors and matrices and their results
-             are lost; ``a_tready`` and ``w_tready`` are low and ``r_tvalid`` falls. After the
-             reset the core sends a status word with ``CONFIGURED`` = 0, the APB side sends the
-             configuration, and the streams open when it arrives. The APB registers keep
-             their values. During the reset, reads return the last status word received.
-             Start every stream again at a vector or matrix boundary: the engine frames by
-             counts and does not search for a boundary.
-``presetn``  The APB registers return to their reset values and ``apb_pready`` is low. The
+             are lost. ``rst_n`` reaches the logic by the third rising edge of ``clk`` after
+             the pin falls, and from then on ``a_tready``, ``w_tready`` and ``r_tvalid`` are
+             low, so no beat transfers at the fourth edge or later; beats that transfer
+             before it are lost. After the reset the core sends a status word with
+             ``CONFIGURED`` = 0 and the counts, the flags and ``TAG`` at 0, the APB side
+             sends the configuration, and the streams open when it arrives. A configuration
+             word that was in flight at the reset can arrive first and open the streams; the
+             writes made during the reset follow in a later word, and which of the two a
+             vector takes is free. The APB registers keep their values. During the reset,
+             reads return the last status word received. Start every stream again at a
+             vector or matrix boundary: the engine frames by counts and does not search for a
+             boundary.
+``presetn``  The APB registers return to their reset values. ``presetn`` reaches them by the
+             third rising edge of ``pclk`` after the pin falls, and from then on
+             ``apb_pready`` is low, so no access completes at the fourth edge or later. The
              core goes on with its vectors. After the reset the APB side sends the reset
              configuration, which applies from the next vector, and the core answers with its
              status. Because the reset configuration has ``ENABLE`` = 0, no vector starts with it

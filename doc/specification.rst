@@ -34,7 +34,7 @@ Vectors and matrices pair in order: the n-th matrix is multiplied by the n-th ve
 Two vectors can be held at once, one in each activation buffer, so vector n+1 loads while
 matrix n streams. Weights of matrix n can start as soon as its vector's first block is
 quantized; the engine stalls the weight stream whenever the column that is next needs a
-block that is not yet stored.
+block that is not yet stored, and the weight skid buffer can still take two beats at the port.
 
 Each vector takes a descriptor (``LENGTH``, ``ROWS_TOTAL``, ``EPSILON``, ``TAG``) from
 the core's copy of the registers at its first x beat. Every unit that works on that
@@ -73,9 +73,15 @@ item                                                value
 =================================================== =========================================
 weight beats                                        1 a cycle, 32 weights
 1024 x 1024 matrix, x loaded, no back-pressure      32,832 cycles, first to last weight beat
-activation beats                                    1 a cycle, 4 elements
+activation beats                                    1 a cycle, 4 elements; the first vector into
+                                                    an idle engine takes one cycle more, and a
+                                                    vector sent straight after another ends at
+                                                    most 13 cycles later
 first result beat of a strip                        at most 16 cycles after its last weight beat
-inverse square root                                 at most 40 cycles after the last x beat
+inverse square root                                 at most 40 cycles after the last x beat; a
+                                                    strip's last column beat that waits for r
+                                                    is accepted at most 41 cycles after the
+                                                    last x beat
 =================================================== =========================================
 
 The result latency is counted from the cycle in which the strip's last column beat is
@@ -120,8 +126,8 @@ E8M0      OCP MX scale: 2^(s-127); 0xFF is NaN
 Every FP32 operation in the engine rounds to nearest, ties to even, with these rules.
 
 - A subnormal input is read as zero of the same sign.
-- A result whose rounded magnitude is below 2^-126 becomes zero with the sign of the
-  exact result.
+- A result whose magnitude, rounded to 24 significant bits with an unbounded exponent, is
+  below 2^-126 becomes zero with the sign of the exact result.
 - An overflow becomes infinity of the result's sign.
 - Any NaN result is the canonical NaN 0x7FC00000. NaN inputs give NaN.
 - Infinity minus infinity and zero times infinity give NaN.
@@ -329,8 +335,12 @@ reset        minimum length                            clears
 ``presetn``  4 ``pclk`` cycles and 64 ``clk`` cycles   the APB registers
 ============ ========================================= =====================================
 
-While a domain is in reset its ports accept nothing: ``a_tready``, ``w_tready`` and
-``r_tvalid`` are low during ``rst_n``, and ``apb_pready`` is low during ``presetn``.
+While a domain is in reset its ports accept nothing. ``rst_n`` reaches the logic by the third
+rising edge of ``clk`` after the pin falls, and from then on ``a_tready``, ``w_tready`` and
+``r_tvalid`` are low, so no beat transfers at the fourth edge or later; beats that transfer
+before it are lost. ``presetn`` reaches the APB registers by the third rising edge of ``pclk``
+after the pin falls, and from then on ``apb_pready`` is low, so no access completes at the
+fourth edge or later.
 
 The configuration crosses from ``pclk`` to ``clk`` as one word (enable, length, rows,
 epsilon, tag and an error-clear mask) by a four-phase request and acknowledge handshake
@@ -341,7 +351,9 @@ configuration after every register write, after ``presetn`` ends, and whenever a
 word shows that the core holds no configuration. The core sends its status whenever it
 differs from the last value sent, and once after each configuration word it receives.
 After ``rst_n`` the core holds ``a_tready`` and ``w_tready`` low until a configuration
-word has arrived.
+word has arrived. A vector copies its descriptor from the core's copy in the cycle in which its
+first beat is accepted, and the port takes no first beat in the cycle after the copy loads a
+word, so each vector takes one word whole and no word waits at the core.
 
 Release 1.2 adds the non-finite flags X_NONFINITE and R_NONFINITE to ``ERROR`` (see the
 interface specification, section Non-finite flags). The error flags and the clear mask
@@ -568,10 +580,12 @@ A matrix is open from the acceptance of its first header beat to the acceptance 
 result beat, and the root gate stays open while any matrix is open. The weight stream carries
 one matrix at a time, so at most one open matrix is still taking column beats, and every other
 open matrix has had all of its strips admitted and waits only for its results. A strip's last
-column beat is accepted only when the result FIFO has room for the strip's 4 beats, so the beats
-of admitted strips that have not reached the output register never exceed the FIFO's 16
-entries. The output register and its spare entry hold two more, so at most 18 beats of admitted
-strips wait for ``r_tready`` at any time. Results leave in matrix order, and a matrix gives M/4
+column beat passes from the weight skid buffer to the lanes only when the result FIFO has room
+for the strip's 4 beats, so the beats of admitted strips that have not reached the output
+register never exceed the FIFO's 16 entries. The output register and its spare entry hold two
+more, so at most 18 beats of strips past the skid buffer wait for ``r_tready``. The skid buffer
+can hold one more strip's last column beat at the port, so at most 22 beats of strips whose last
+column beat was accepted wait. Results leave in matrix order, and a matrix gives M/4
 beats, at least 8 because M is at least 32. Of the matrices past their last column beat, the
 oldest keeps at least its last beat and each younger one keeps all of its beats. Three of them
 need at least 1 + 8 + 8 = 17 waiting beats, and a fourth would need 25. At most three matrices
@@ -580,9 +594,10 @@ three bits wide.
 
 The bound is reached with d = 32 and M = 32 when ``r_tready`` falls with the last beat of
 matrix 1 in the output register. The first beat of matrix 2 goes to the spare entry, and its
-other 7 beats and the 8 of matrix 3 fill 15 FIFO entries. Matrix 4 then starts and stops at the
-last column beat of its first strip, where the credit check finds 15 beats committed against a
-limit of 12. The activation buffers do not lower the bound, because a buffer is released at its
+other 7 beats and the 8 of matrix 3 fill 15 FIFO entries. Matrix 4 then starts, and the last
+column beat of its first strip waits in the weight skid buffer, where the credit check finds 15
+beats committed against a limit of 12; the port takes the next strip's header and then holds
+``w_tready`` low. The activation buffers do not lower the bound, because a buffer is released at its
 matrix's last column beat, and neither does r, because a new r waits only for an earlier
 matrix's last row to leave the block-sum bank. The status crossing admits and holds no matrix.
 The same count bounds both stores of non-finite bits: at most three matrices lie between their
