@@ -89,17 +89,17 @@ input with those arcs and with them switched off (``set_disable_timing``), and a
 difference to that input's setup or hold table, per clock and edge, as one shift over the whole
 table. It stops with an error if an output's arrival differs, since clock-to-output tables have
 no early and late sides to shift apart, or if the number of shifted tables differs from the
-number of differences found. In release 2.0 only ``a_tvalid``'s tables moved (run 22).
+number of differences found. In release 2.0 only ``a_tvalid``'s tables moved (run 22); in release
+2.1 no port's path runs through the arc, and no table moved (run 24).
 ``make model-shift-fails`` plants a fault for each stop through ``MODEL_FAULT`` and passes only
 when the step stops with that stop's message: ``output`` times the second pass with 20 fF more
 load on ``r_tvalid``, as an arc left out on its path would move its arrival, and ``table``
 renames the first port to be shifted in the written model, as a model whose port names differ
 from the design's would. On the 1.1 GHz ECO database both stopped (run 23).
 
-With sign-off's parasitics, the model writer's timer reads the worst register-to-register setup
-at SS as +6.5 ps at 1.1 GHz and +5.3 ps at 1200, where sign-off reads +6.8 and +5.6 ps, and the
-models' ``minimum_period`` of ``clk`` at SS is 902.5 and 827.7 ps, below each grade's period
-(run 23).
+With sign-off's parasitics, the models' ``minimum_period`` of ``clk`` at SS is 903.5 ps at 1.1 GHz
+and 827.6 ps at 1200, below each grade's period (run 24), where sign-off reads the worst setup at
++5.5 ps at both grades.
 
 Each model contains:
 
@@ -138,8 +138,9 @@ and the output load, and its port delays name a register clock pin of this netli
 The target extracts the SPEF from the source's final DEF in an OpenROAD session of its own
 (``flow/scripts/extract_views.tcl``), as sign-off extracts the block: the kit's LEFs, the via
 resistances of the kit's RC settings (``setRC.tcl``, in kilohms there, in ohms on each cut layer
-here) and its extraction rules. On release 2.0's ECO databases the file equals sign-off's own
-extraction but for its header (run 23, *23 Hand-off parasitics from sign-off's extraction*). Up to
+here) and its extraction rules. On the ECO databases of releases 2.0 and 2.1 the file equals
+sign-off's own extraction but for its header (runs 23 and 24; *23 Hand-off parasitics from
+sign-off's extraction*). Up to
 run 22 the router's extractor wrote it, or the flow's ``6_final.spef`` was copied. On the same
 layout that extractor gives other parasitics (about 200,000 coupling capacitances against 649,000),
 and the model writer then read the worst register-to-register setup 15 to 18 ps worse than
@@ -185,20 +186,23 @@ switch together, and OpenSTA does not. Flat timing in the router gave the slacks
 at the APB inputs within 0.1 ps. The check ends with ``PASS models`` or ``FAIL models`` for each
 corner.
 
-The largest differences on release 2.0's views (run 23, written from sign-off's parasitics)
+The largest differences on release 2.1's views (run 24, written from sign-off's parasitics)
 were:
 
 ====== ======= ================================= ===============================
 grade  corner  optimistic                        pessimistic
 ====== ======= ================================= ===============================
-1.1    SS      0.1 ps (setup ``apb_paddr[11]``,  7.8 ps (hold ``apb_penable``)
-               hold ``apb_psel``, output
-               ``r_tlast``)
-1.1    FF      0.1 ps (setup ``w_tdata[127]``,   3.5 ps (hold ``apb_penable``)
-               output ``apb_prdata[0]``)
-1200   SS      0.1 ps (hold ``apb_pwrite``)      10.1 ps (setup ``apb_pwrite``)
-1200   FF      0.1 ps (hold ``apb_psel``)        5.3 ps (setup ``apb_pwrite``)
+1.1    SS      0.1 ps (setup ``w_tvalid``, hold  11.4 ps (hold ``apb_pwdata[0]``)
+               ``apb_paddr[2]``, outputs
+               ``apb_pslverr``, ``r_tdata[31]``)
+1.1    FF      0.1 ps (hold ``apb_psel``)        6.5 ps (hold ``apb_pwdata[0]``)
+1200   SS      0.1 ps (hold ``a_tdata[0]``,      10.4 ps (hold ``apb_pwdata[0]``)
+               output ``apb_prdata[31]``)
+1200   FF      0.1 ps (hold ``r_tready``, output 5.2 ps (hold ``apb_pwdata[0]``)
+               ``apb_prdata[0]``)
 ====== ======= ================================= ===============================
+
+Release 2.0's views (run 23) gave at most 0.1 ps optimistic and 10.1 ps pessimistic.
 
 Run 22's models, written from the router's extraction, gave the same bounds within 0.1 ps: the
 check compares each model with flat timing on the SPEF that it was written from, so it did not see

@@ -4,7 +4,7 @@ Integration of the nqg engine
 The nqg engine is one hard block in ASAP7, closed at 1.1 GHz with about 56,000 placed cells and
 five SRAMs. The accelerator's top level places it 128 times, one instance per HBM3E
 pseudo-channel. The views that you place are described in *Hand-off views*, and the ports and
-registers in *Interface of the nqg engine*. Section Release 2.0 gives what the current release
+registers in *Interface of the nqg engine*. Section Release 2.1 gives what the current release
 changes; the sections after it give the figures of the release that each names, release 1.0's
 where none is named.
 
@@ -52,6 +52,73 @@ models carry, and a top level built for release 1.0 cannot take the grade withou
 of the engines' clock pins. The grade's hold margin inside the block is no smaller than release
 1.0's, so nothing more has to be added at the top for hold. The drop figures are estimates for
 the same reasons as release 1.0's (see Power grid and IR drop).
+
+Release 2.1: repairs of release 2.0
+------------------------------------
+
+Release 2.1 is release 2.0 with four repairs, laid out again at both grades from the repaired RTL.
+The figures come from run 24 (*24 Release 2.1: the RTL repairs laid out again at both grades*),
+the whole runs of ``nqg-eco`` and ``nqg_1200-eco`` and their own checks.
+
+For the runtime:
+
+- A vector starts when its first beat is accepted at the port, and it takes ``LENGTH``,
+  ``ROWS_TOTAL``, ``EPSILON`` and ``TAG`` from the core's copy at that beat. A write or ``presetn``
+  that reaches the core later applies from the next vector; ``ENABLE`` = 0 keeps the next vector's
+  beats out of the port, and a vector already accepted completes with its matrix. In release 2.0
+  the skid buffer took the next vector's first two beats early, and such a write could change or
+  hang that vector.
+- A vector sent straight after another now ends up to 13 cycles later than one beat a cycle gives
+  (11 in release 2.0); every matrix still outlasts its vector.
+- A matrix that follows another takes one weight beat a cycle, 32,832 cycles for 1024 x 1024; in
+  release 2.0 each such matrix took two cycles more.
+- ``STATUS`` shows ``VALID`` and ``CONFIGURED`` within 19 ``pclk`` periods and 22 ``clk`` cycles of
+  the later release of ``presetn`` or both resets, one ``pclk`` period later than in release 2.0,
+  because the APB registers leave reset a cycle after ``apb_pready`` may rise.
+
+For the top-level owner:
+
+- No beat transfers on ``a_*``, ``w_*`` or ``r_*`` at the fourth ``clk`` edge after ``rst_n``
+  falls or later, and no APB access completes at the fourth ``pclk`` edge after ``presetn`` falls
+  or later (section Resets).
+- The LEF of each grade is byte for byte release 1.0's. The timing models and SDC are new
+  (``views/`` and ``views/1200/``), since the layouts are: time your top level with release 2.1's
+  models and balance the engine's clock pins on them. Compared with release 2.0's models table by
+  table at the smallest slew and load (``scripts/compare_models.py``), the ``clk`` arcs at SS move
+  by up to 73 ps in setup, 62 ps in hold (both ``a_tdata[56]``) and 34 ps in clock-to-output at
+  1.1 GHz, and by up to 79, 74 (both ``scan_in[5]``) and 76 ps at 1200; the ``pclk`` arcs move by up
+  to 282 ps at 1.1 GHz (setup of ``apb_paddr[3]``) and 217 ps at 1200. Hold at the ports rises by up
+  to 62 ps at 1.1 GHz and 74 ps at 1200 at SS, and 21 and 36 ps at FF.
+- The models' ``minimum_period`` of ``clk`` at SS is 903.5 ps at 1.1 GHz and 827.6 ps at 1200,
+  below each grade's period.
+- Clock latency: the mean ``clk`` arrival at the port registers at SS is 256.5 ps at 1.1 GHz and
+  287.9 ps at 1200 (254.3 and 257.6 ps in release 2.0), so the two grades now arrive 31 ps apart.
+  The clock-pin slew at TT is 43.5 and 44.9 ps, within 60 ps.
+- Hold inside the block at FF is +8.1 ps at 1.1 GHz, 0.3 ps less than release 2.0's, and +9.5 ps
+  at 1200, 1.4 ps more. At 1.1 GHz keep 0.3 ps more hold margin at the engine's ports than for
+  release 2.0.
+- The scan chains were stitched again: 691 to 693 flops on ``clk`` and 229 on ``pclk`` (10,605 in
+  all, 43 more than release 2.0's for the vector framing and the wider descriptor), so the longest
+  load is 693 shifts. Which chains come out inverted differs between the grades; section Scan
+  gives each chain.
+- Power at full load is 44.6 mW at 1.1 GHz and 48.1 mW at 1200 (44.7 and 47.9 mW in release 2.0),
+  so one engine draws about 64 and 69 mA at 0.70 V, and 128 engines about 8.2 and 8.8 A. The static
+  drop of the block is 1.02% and 1.09% on VDD, as before. Idle power of the standard cells rises
+  to 0.88 and 1.09 mW (0.85 and 0.92 mW), within each grade's limit.
+- Port budgets, the power grid and the SRAM views are those of release 2.0.
+
+========================================= ======================= =======================
+figure                                    1.1 GHz: 2.0, 2.1       1200: 2.0, 2.1
+========================================= ======================= =======================
+worst setup inside the block, SS          +6.8, +5.5 ps           +5.6, +5.5 ps
+worst hold inside the block, FF           +8.4, +8.1 ps           +8.1, +9.5 ps
+``clk`` port registers from the mean, SS  8.4, 8.5 ps             10.0, 6.1 ps
+power at full load, TT                    44.7, 44.6 mW           47.9, 48.1 mW
+standard cells at full load, TT           20.3, 20.2 mW           22.1, 22.3 mW
+static drop of the block, VDD             1.02%, 1.02%            1.09%, 1.09%
+idle power, standard cells, TT            0.85, 0.88 mW           0.92, 1.09 mW
+idle against full load                    4.2%, 4.4%              4.2%, 4.9%
+========================================= ======================= =======================
 
 Release 2.0: revision 2
 -----------------------
@@ -105,7 +172,8 @@ For the top-level owner:
   at the engine's ports than for release 1.2.
 - The scan chains were stitched again: 688, 689, 690, 689, 689, 691 and nine of 689 flops on
   ``clk`` (chains 0 to 14) and 225 on ``pclk`` at both grades. The longest load is 691 shifts,
-  one more than before, and chain 5's length is odd, so its ``scan_out`` comes out inverted.
+  one more than before. Every chain but 0 and 2 has an odd length, so its ``scan_out`` comes out
+  inverted.
 - Power at full load falls from 51.4 to 44.7 mW at 1.1 GHz and from 55.2 to 47.9 mW at 1200,
   so one engine draws about 64 and 68 mA at 0.70 V, and 128 engines about 8.2 and 8.8 A (9.4 and
   10.1 A before). The static drop of the block is 1.02% and 1.09% on VDD, as before, so the share
@@ -371,7 +439,9 @@ Root clock gate
 ``clk`` reaches the root clock gate (``u_root_gate``) behind two buffers, about 0.12 ns into the
 tree at SS and 0.06 ns at FF (run 08 timing reports), and the gate drives the whole datapath. The
 stream skid buffers, the reset synchronizer, the core halves of the crossings, the core copy of
-the configuration and the gate's enable register stay on the ungated branch.
+the configuration and the gate's enable register stay on the ungated branch, and from release 2.1
+the bank that takes a vector's descriptor when its first beat is accepted, behind a leaf gate of
+its own.
 
 The gate closes by itself (*Specification of the nqg engine*, section Clocks and resets). It
 passes one more edge after the last cycle in which a busy condition holds. With the streams empty
@@ -463,9 +533,12 @@ reset        minimum length                            clears
 ``presetn``  4 ``pclk`` cycles and 64 ``clk`` cycles   the APB registers
 ============ ========================================= ==================================
 
-While ``rst_n`` is low, ``a_tready``, ``w_tready`` and ``r_tvalid`` are low. After it, the core
-keeps ``a_tready`` and ``w_tready`` low until a configuration word has arrived from the APB side.
-While ``presetn`` is low, ``apb_pready`` is low. What a reset of one domain alone does is given in
+From the third rising edge of ``clk`` after ``rst_n`` falls, ``a_tready``, ``w_tready`` and
+``r_tvalid`` are low, so no beat transfers at the fourth edge or later, and beats that transfer
+before it are lost. After the reset, the core keeps ``a_tready`` and ``w_tready`` low until a
+configuration word has arrived from the APB side. From the third rising edge of ``pclk`` after
+``presetn`` falls, ``apb_pready`` is low, and a write that completes before it is undone by the
+reset. What a reset of one domain alone does is given in
 *Interface of the nqg engine*, section Resets.
 
 APB crossing
@@ -504,20 +577,23 @@ The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 t
 ``clk`` and chain 15 on ``pclk``. ``scan_en`` selects the scan path of the flops and holds all
 clock gates open. In functional use it must be 0.
 
-==================================== ======== ======= ===================
-chains                               clock    flops   ``scan_out``
-==================================== ======== ======= ===================
-0, 2, 6, 8, 10, 12                   clk      687     inverted
-1, 3, 4, 7, 9, 11, 13, 14            clk      688     as shifted in
-5                                    clk      690     as shifted in
-15                                   pclk     219     inverted
-==================================== ======== ======= ===================
+========= ======== ================================= =================================
+grade     clock    chains and flops                  ``scan_out``
+========= ======== ================================= =================================
+1.1 GHz   clk      1, 6, 7, 9, 11, 13, 14: 692       as shifted in
+1.1 GHz   clk      0, 2, 4, 8, 10, 12: 691;          inverted
+                   3, 5: 693
+1.1 GHz   pclk     15: 229                           inverted
+1200      clk      1 to 4, 7, 9, 11, 13, 14: 692     as shifted in
+1200      clk      0, 6, 8, 10, 12: 691; 5: 693      inverted
+1200      pclk     15: 229                           inverted
+========= ======== ================================= =================================
 
-The chains hold 10,535 flops (run 08, ``scan_chains.txt`` of the final layout). The scan flops
-have only ``QN``, and a chain of odd length therefore comes out inverted.
+The chains hold 10,605 flops at each grade (release 2.1, run 24, ``scan_chains.txt`` of the final
+layout). The scan flops have only ``QN``, and a chain of odd length therefore comes out inverted.
 
 Shift runs with both ``clk`` and ``pclk`` at 10 ns (100 MHz) from the tester, and ``scan_en`` held
-high. The longest chain needs 690 cycles a load, 6.9 us. Each clock gate opens on a falling edge
+high. The longest chain needs 693 cycles a load, 6.9 us. Each clock gate opens on a falling edge
 of its input clock. A flop behind two gates therefore first moves on the second rising edge after
 ``scan_en`` rises. The project's scan check shifts four cycles before its pattern, with both
 resets asserted and the functional inputs still, and found all 16 chains intact at their recorded

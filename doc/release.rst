@@ -1,6 +1,58 @@
 Releases
 ========
 
+Release 2.1
+-----------
+
+Release 2.1 repairs release 2.0 at both grades: a vector starts when the port accepts its first
+beat and takes its descriptor there, a matrix that follows another keeps one weight beat a cycle,
+the stream ports close from the third edge of ``rst_n`` and ``apb_pready`` from the third edge of
+``presetn``, and the clock-gate simulation model holds its enable in a latch (*Interface of the nqg
+engine*, sections Register writes and vectors and Resets). Ports, outline, pins and LEF are
+release 1.0's. Both grades were laid out again from the repaired RTL in a clean checkout: ``make
+final`` and a sign-off run of its parasitics, slack and power checks at commit 1460e6c, ``make eco
+views`` at commit 370fb7c, and the four whole runs with ``--record`` at commit 9f02802, which added
+only the generated frozen tables and the committed views (run 24, *24 Release 2.1: the RTL repairs
+laid out again at both grades*). The final DEFs are 68625cc9... (block) and bea126f5... (ECO) at
+1.1 GHz, and 88b79faa... and 47dd3354... at 1200. Neither ECO resized a cell, so each ECO database
+is its block with Vt swaps alone.
+
+Release 2.1 is signed off at commit 9f02802: the whole runs of ``nqg``, ``nqg_1200``,
+``nqg-eco`` and ``nqg_1200-eco`` in that checkout ended in SIGNOFF PASS, and ``signoff/pending``
+is empty. Their power goals pass (20.15 mW against 22.8 mW, 22.31 mW against 24.9 mW). The mutant
+check passes there with the testbench's clock gate rules as an extra bench (26 of 30 and 1 more
+equivalent, 15 of 20 in control logic), which a release does not count.
+
+Views
+~~~~~
+
+``make views`` (with ``GRADE=1200`` for the grade) builds every view from the ECO database into
+``build/views/`` or ``build/views_1200/``. The LEF, both Liberty models and the SDC are committed in
+``views/`` and ``views/1200/``, where they replace release 2.0's. Sizes and sums were read with
+``stat -c %s`` and ``sha256sum`` in the build of run 24.
+
+============== ============ ========== ================================================================ =========
+file           grade             bytes SHA-256                                                          committed
+============== ============ ========== ================================================================ =========
+``nqg.gds``    1.1 GHz      71,993,352 e2295159fe882405a624861152fcce961cf0bde3906a7df7166a6280fb252f69 no
+``nqg.gds``    1200         73,869,472 d2a2e1dc44e35b883e4b22f4163cd3a02cf79d7d96da71e7a76ae1d8d95eb157 no
+``nqg.lef``    1.1 GHz          80,235 28e094b29e9f7aefdf5faec6df86845b6b661faf359fdd0dfd429e4c66b02c69 yes
+``nqg.lef``    1200             80,235 28e094b29e9f7aefdf5faec6df86845b6b661faf359fdd0dfd429e4c66b02c69 yes
+``nqg_ss.lib`` 1.1 GHz       1,407,940 5c97f510e3adc1e2c31bb36d262651e4f613a545b19b67fe02961a155319e5e5 yes
+``nqg_ss.lib`` 1200          1,415,109 004ae78a4960db38a7b9fc9078d5281ab879bff8619b102dfa4b177a55a3b1cc yes
+``nqg_ff.lib`` 1.1 GHz       1,394,530 0541844ac33ccbd862384992ad4b63ba3296feeb330bac98e160511e92636f4b yes
+``nqg_ff.lib`` 1200          1,392,505 bb2282ef9d2b1524372e43f0329d578ca57daab6cffd2df53f56b034179716e9 yes
+``nqg.v``      1.1 GHz       7,655,436 0b27a399a933f7cc62dbc93e41ea2f83dd016e829afb48e2ec8c432bc84bd526 no
+``nqg.v``      1200          7,834,646 d4f0d6c331de7ed592772565cff7dd4efbd4a377276f28b0c32eed373a0de96a no
+``nqg.spef``   1.1 GHz      86,978,232 8e9e7bbfbc70c1829a67c834ad961acd664c6d54bed0d712dcb05d2005dd3bc1 no
+``nqg.spef``   1200         89,149,021 caf62a72f60fa40abbb992065c36ad74f598040485c65f77b6679b2e164368a9 no
+``nqg.sdc``    1.1 GHz         270,986 dd80db70787654c35f43bd9c128366dc41a0c9a8e43281b4bcd9fe2458b5cfa7 yes
+``nqg.sdc``    1200            264,393 5f274113ad35364754ac15058b5bc4a7fc095767fbaf4374e56b35005044939e yes
+============== ============ ========== ================================================================ =========
+
+Both LEFs are byte for byte release 1.0's. No ECO script or patch was left unused by the new
+layouts: the leakage-recovery ECO runs on them as on release 2.0's.
+
 Release 2.0
 -----------
 
@@ -35,9 +87,9 @@ Views
 ~~~~~
 
 ``make views`` (with ``GRADE=1200`` for the grade) builds every view from the ECO database into
-``build/views/`` or ``build/views_1200/``. The LEF, both Liberty models and the SDC are committed
-in ``views/`` and ``views/1200/``, where they replace release 1.2's, and each ECO configuration
-holds them equal to fresh builds. Sizes and sums were read with ``stat -c %s`` and ``sha256sum``
+``build/views/`` or ``build/views_1200/``. Release 2.0's LEF, both Liberty models and the SDC were
+committed in ``views/`` and ``views/1200/``, where they replaced release 1.2's, and each ECO
+configuration held them equal to fresh builds. Sizes and sums were read with ``stat -c %s`` and ``sha256sum``
 in the build of run 21, and those of the Liberty models and the SPEF again in run 23. Run 22 wrote
 the models with the delay of the full adder's carry-to-sum arc that the model writer leaves out,
 since run 21's were 8.8 ps optimistic at grade 1200 (*Hand-off views*, section Timing models).
@@ -86,7 +138,8 @@ release commit     commands (``GRADE=1200`` on each for grade 1200)
 1.2     805ff37    as release 1.0 or 1.1, then ``signoff run signoff/nqg-eco.toml --only slack
                    --out build/eco/signoff`` (``nqg_1200-eco``, ``build/eco_1200/signoff``),
                    ``make nonfinite`` and ``make views NONFINITE=1``
-2.0     see below  ``make signoff``, which also runs every whole sign-off and own check
+2.0     4cad103    ``make signoff``, which also runs every whole sign-off and own check
+2.1     9f02802    ``make signoff``
 ======= ========== ===========================================================================
 
 Release 1.2 was rebuilt so from commit 805ff37 after revision 2's closure runs (*20 Release 1.2

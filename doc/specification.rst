@@ -396,11 +396,15 @@ clock.
 =================== ===============================================================================
 signal              meaning
 =================== ===============================================================================
-vector_allow        the front end may accept the first beat of a new vector: the core holds a
-                    configuration, ``ENABLE`` is set, and buffer ``vector_buffer`` is free
+vector_allow        the port may take the first beat of a new vector in the next cycle: the core
+                    holds a configuration, ``ENABLE`` is set, buffer ``vector_buffer`` is free,
+                    and no word loads the core copy in this cycle
 vector_buffer       the buffer that the next or current vector writes; toggles at vector_done
-cfg_length          core copy of ``LENGTH``; the front end keeps its own copy from the first beat
-cfg_epsilon         core copy of ``EPSILON``; kept likewise
+cfg_length          core copy of ``LENGTH``; the front end's descriptor bank takes it in the cycle
+                    in which the port accepts a first beat
+cfg_epsilon         core copy of ``EPSILON``; taken likewise
+cfg_rows_total      core copy of ``ROWS_TOTAL``; taken likewise
+cfg_tag             core copy of ``TAG``; taken likewise
 r_release           one pulse per buffer: the matrix's last row has left the bank, r may be replaced
 =================== ===============================================================================
 
@@ -409,8 +413,11 @@ r_release           one pulse per buffer: the matrix's last row has left the ban
 =================== ===============================================================================
 signal              meaning
 =================== ===============================================================================
-vector_start        pulse: the vector's first beat was accepted; the descriptor loads from the
-                    configuration in this cycle
+vector_start        pulse: the vector's first beat has left the skid buffer; the buffer's
+                    descriptor loads from the front end's bank in this cycle
+vector_length,      the front end's descriptor bank, loaded when the port accepted the vector's
+vector_rows_total,  first beat
+vector_tag
 block_done          pulse: one more block of the current vector is complete in both stores
 vector_done         pulse, with the last block_done
 a_tlast_early       pulse: ``a_tlast`` on a beat before the last
@@ -429,8 +436,11 @@ matrix_allow        the vector of the next matrix has started, so its descriptor
 matrix_buffer       that vector's buffer; toggles at columns_done
 matrix_length       descriptor d of matrix_buffer
 matrix_rows_total   descriptor M of matrix_buffer
-blocks_ready        blocks of matrix_buffer's vector complete in the stores (0 to 128)
 r_ready             r of matrix_buffer's vector is valid (not the r of an older vector)
+fetch_allow,        the buffer ``fetch_buffer`` holds a vector, with its d, its M and its blocks
+fetch_length,       complete in the stores (0 to 128), for the activation prefetch
+fetch_rows_total,
+fetch_blocks_ready
 =================== ===============================================================================
 
 ``gemv`` to ``engine_control``
@@ -443,6 +453,9 @@ columns_done        pulse: last column beat of the matrix accepted; element word
                     matrix_buffer are released
 tail_done           pulse, with tail_buffer: the matrix's last row has left the block-sum bank
 matrix_done         pulse: the matrix's last result beat was accepted on ``r``
+fetch_buffer        the buffer that the activation prefetch reads; it moves to the other buffer
+                    after the last block of a matrix's last strip, once that matrix is the one
+                    being read
 w_tlast_early       pulse: ``w_tlast`` on a beat that is not the matrix's last
 w_tlast_missing     pulse: no ``w_tlast`` on the matrix's last beat
 wake, busy          as for the front end; busy also covers the result FIFO
@@ -496,20 +509,23 @@ total                          26.94          29.38
 
 Flops take more than half. A flop whose data holds still draws about 1.32 uW at 1.1 GHz (1.45
 uW in grade 1200) through its clock pin, and the clock tree about 0.43 uW (0.46 uW) for each
-sink. At full load, 3,901 of the 10,557 flops hold for most cycles: the front end's square sum
+sink. At full load, 3,901 of revision 2's 10,557 flops hold for most cycles: the front end's square sum
 and norm unit (1,395 flops) finish before the matrix streams, the result FIFO's entries (1,040)
 load only when a beat waits behind a held ``r_tready``, the output data registers (129) four
 times a strip, each row of FP32 partials (32 flops) once per block of 16 beats, the row scales
 (256) once per strip, the activation slots of the broadcast (528) two cycles in 16, and the
-front end's copy of the vector's descriptor (41) once per vector.
+front end's copy of the vector's descriptor (41, and 70 in release 2.1, which adds ``ROWS_TOTAL``
+and ``TAG`` to it) once per vector.
 
 Leaf clock gates
 ~~~~~~~~~~~~~~~~
 
 Each of these banks gets a leaf clock gate through the ``clock_gate`` wrapper, fed from the
-bank's own branch: ``gclk`` below the root gate for every bank but the output data registers,
-whose gate is fed from ``clk`` as the skid buffers' gates are, because a second gate level in
-front of the result port's registers would take 76 to 121 ps at SS from the port's budget. A
+bank's own branch: ``gclk`` below the root gate for every bank but two, whose gates are fed from
+``clk`` as the skid buffers' gates are. The output data registers' gate is, because a second gate
+level in front of the result port's registers would take 76 to 121 ps at SS from the port's
+budget, and the front-end descriptor's, because it loads when the port accepts a first beat,
+which can come while the root gate is closed. A
 gate sits beside its bank, and its enable comes from a flop or a shallow cone formed in a small
 module of its own, because the gate's clock pin arrives ahead of its sinks and the clock-gating
 setup check at SS takes that time from the period. An enable register runs on the gate's parent

@@ -48,6 +48,10 @@ run                              commit    stage     setup WNS setup TNS hold WN
 23_signoff_parasitics (1200 ECO) 48cd784   sign-off  +5.6      0         +8.1     0         0   8,836
 23_signoff_parasitics (nqg)      bd0856c   sign-off  +23.8     0         +8.4     0         0   8,790
 23_signoff_parasitics (nqg_1200) bd0856c   sign-off  +25.7     0         +8.6     0         0   8,855
+24_release_2_1 (nqg)             9f02802   sign-off  +28.8     0         +8.1     0         0   8,793
+24_release_2_1 (nqg_1200)        9f02802   sign-off  +17.1     0         +9.5     0         0   8,895
+24_release_2_1 (1.1 ECO)         9f02802   sign-off  +5.5      0         +8.1     0         0   8,793
+24_release_2_1 (1200 ECO)        9f02802   sign-off  +5.5      0         +9.5     0         0   8,895
 ================================ ========= ========= ========= ========= ======== ========= === =====
 
 Rows 14 and 15 are the functional ECO of release 1.2 (``nqg-nonfinite`` and
@@ -68,3 +72,5 @@ checkout moved to the commits named (*22 Mutant benches, models and the blocks' 
 23 are the four whole runs again in that checkout, after the views' parasitics and models were
 made as sign-off extracts the layout (*23 Hand-off parasitics from sign-off's extraction*); the
 layout did not change.
+Rows 24 are the four whole runs of release 2.1, the RTL repairs laid out again at both grades, in
+one clean checkout (*24 Release 2.1: the RTL repairs laid out again at both grades*).
