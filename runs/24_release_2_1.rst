@@ -153,6 +153,14 @@ Idle power rose from release 2.0's 0.852 and 0.920 mW, by 0.03 mW at 1.1 GHz and
 1200, within both limits (1.06 and 1.16 mW); the share of the new ungated framing flops, the
 descriptor bank's gate and the new clock trees in it was not broken down.
 
+``make -k own-checks-fails`` then ran for each grade in the same checkout, and 12 of its 13
+targets passed at each: every own check refused its planted fault, and the model step stopped on
+its output fault. ``model-shift-fails`` failed at both grades, because its ``table`` fault renames
+the first port whose tables the step shifts for the adder's arc, and release 2.1's models shift no
+table, so the step stopped with ``No table is to be shifted, so the planted fault has no port to
+rename`` and not with the count mismatch that the target waits for. That stop was last seen to fail
+in run 23, on release 2.0's layout.
+
 CI (``.ci/run``) from a clean clone of 9f02802 with an empty ``HOME`` passed 14 of 14 in 800 s,
 beside grade 1200's ECO whole run and the 1.1 GHz own checks.
 
