@@ -21,7 +21,11 @@ Release 2.1 is signed off at commit 9f02802: the whole runs of ``nqg``, ``nqg_12
 ``nqg-eco`` and ``nqg_1200-eco`` in that checkout ended in SIGNOFF PASS, and ``signoff/pending``
 is empty. Their power goals pass (20.15 mW against 22.8 mW, 22.31 mW against 24.9 mW). The mutant
 check passes there with the testbench's clock gate rules as an extra bench (26 of 30 and 1 more
-equivalent, 15 of 20 in control logic), which a release does not count.
+equivalent, 15 of 20 in control logic), which a release does not count. ``signoff run --release``
+on both ECO configurations, on the same build at commit d0bf0c3 (which added the run's record and
+pictures), ended in SIGNOFF FAIL on the mutant score alone, 30 checks passed each: 22 of 30 caught
+by the testbench alone, 2 more proved equivalent, against 26. Release 2.1 therefore passes every
+release bar but the mutant score, as release 2.0 did.
 
 Views
 ~~~~~

@@ -167,7 +167,19 @@ beside grade 1200's ECO whole run and the 1.1 GHz own checks.
 What was not run
 ----------------
 
-No release run (``--release``) was part of the sign-off above. The copies of mutants
+No release run (``--release``) was part of the sign-off above. After it, ``signoff run --release``
+ran on both ECO configurations in the same checkout, moved to d0bf0c3 (the run's record and
+pictures), at ``-j 4`` side by side, in about 48 minutes each:
+
+::
+
+   SIGNOFF FAIL nqg-eco (not signed off): 30 passed; failed: mutants; not applicable: antenna,
+   levels, faults
+   SIGNOFF FAIL nqg_1200-eco (not signed off): 30 passed; failed: mutants; not applicable:
+   antenna, levels, faults
+
+The testbench alone caught 22 of 30 in the general draw with 2 more proved equivalent (73.3%, 85%
+needed; release 2.0: 23 and 2) and 15 of 20 in control logic; ``record`` passed 25 of 25. The copies of mutants
 91, 93 and 101 that were run against the directed tests were made by hand and are stronger than the
 mutants drawn (they change the whole core copy's load and one FIFO bit's load in every cycle), and
 they ran at 909 ps only.
