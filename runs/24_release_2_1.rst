@@ -162,7 +162,8 @@ rename`` and not with the count mismatch that the target waits for. That stop wa
 in run 23, on release 2.0's layout.
 
 CI (``.ci/run``) from a clean clone of 9f02802 with an empty ``HOME`` passed 14 of 14 in 800 s,
-beside grade 1200's ECO whole run and the 1.1 GHz own checks.
+beside grade 1200's ECO whole run and the 1.1 GHz own checks, and from one of 18629df, which adds
+only the run's record, pictures and documents, in 755 s with the machine to itself.
 
 What was not run
 ----------------
